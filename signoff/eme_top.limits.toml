@@ -69,3 +69,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_well_frames_per_us"
 min = 5500.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 190600.0
