@@ -47,7 +47,8 @@ SLOW_BLOCK_LIBS_eme_top := $(B)/eme_lane/views/eme_lane.slow.lib
 FAST_BLOCK_LIBS_eme_top := $(B)/eme_lane/views/eme_lane.fast.lib
 TYPICAL_BLOCK_LIBS_eme_top := $(B)/eme_lane/views/eme_lane.typical.lib
 
-FLOW_LIB := $(filter-out flow/lib/check.tcl flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+# procedures that every block's setup reads
+FLOW_LIB := $(foreach procs,stage report pins scan clock checks,flow/lib/$(procs).tcl)
 
 rtl_files = $(shell sed -e 's://.*$$::' -e 's:#.*$$::' -e '/^ *+/d' $1 2>/dev/null)
 
@@ -61,10 +62,13 @@ define stage_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# a stage runs the block's own script if it has one, else the shared one
+stage_script = $(firstword $(wildcard flow/$1/$2.tcl) flow/lib/$2.tcl)
+
 define layout_run
 	@mkdir -p $(B)/$1/logs $(B)/$1/reports
 	@echo "$1 $2"
-	@$(call block_env,$1) $3 $(PNR) flow/$1/$2.tcl > $(B)/$1/logs/$2.log 2>&1 \
+	@$(call block_env,$1) $3 $(PNR) $(call stage_script,$1,$2) > $(B)/$1/logs/$2.log 2>&1 \
 	  || { tail -n 30 $(B)/$1/logs/$2.log; exit 1; }
 	@if grep -E '$(PNR_UNMATCHED_MESSAGES)' $(B)/$1/logs/$2.log; then \
 	  echo "$1 $2: a constraint matches nothing"; exit 1; fi
@@ -94,17 +98,12 @@ $(B)/%/floorplan.key: FORCE $(B)/%/synth.v flow/%/floorplan.tcl
 $(B)/%/floorplan.odb: $(B)/%/floorplan.key
 	$(call layout_run,$*,floorplan)
 
-$(B)/%/pdn.key: FORCE $(B)/%/floorplan.odb flow/%/pdn.tcl
-	$(call stage_key,$^ $(LAYOUT_CONTEXT),$(THREADS))
-$(B)/%/pdn.odb: $(B)/%/pdn.key
-	$(call layout_run,$*,pdn)
-
-$(B)/%/place.key: FORCE $(B)/%/pdn.odb flow/%/place.tcl
+$(B)/%/place.key: FORCE $(B)/%/floorplan.odb flow/lib/place.tcl
 	$(call stage_key,$^ $(LAYOUT_CONTEXT),$(THREADS))
 $(B)/%/place.odb: $(B)/%/place.key
 	$(call layout_run,$*,place)
 
-$(B)/%/detail.key: FORCE $(B)/%/place.odb flow/%/detail.tcl
+$(B)/%/detail.key: FORCE $(B)/%/place.odb flow/lib/detail.tcl
 	$(call stage_key,$^ $(LAYOUT_CONTEXT),$(THREADS))
 $(B)/%/detail.odb: $(B)/%/detail.key
 	$(call layout_run,$*,detail)
@@ -114,22 +113,17 @@ $(B)/%/clock.key: FORCE $(B)/%/detail.odb flow/%/clock.tcl
 $(B)/%/clock.odb: $(B)/%/clock.key
 	$(call layout_run,$*,clock)
 
-$(B)/%/eco.key: FORCE $(B)/%/clock.odb flow/%/eco.tcl
-	$(call stage_key,$^ $(LAYOUT_CONTEXT),$(THREADS))
-$(B)/%/eco.odb: $(B)/%/eco.key
-	$(call layout_run,$*,eco)
-
-$(B)/%/groute.key: FORCE $(B)/%/clock.odb flow/%/groute.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+$(B)/%/groute.key: FORCE $(B)/%/clock.odb flow/lib/groute.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
 	$(call stage_key,$^ $(LAYOUT_CONTEXT),$(THREADS))
 $(B)/%/groute.odb: $(B)/%/groute.key
 	$(call layout_run,$*,groute)
 
-$(B)/%/route.key: FORCE $(B)/%/groute.odb flow/%/route.tcl
+$(B)/%/route.key: FORCE $(B)/%/groute.odb flow/lib/route.tcl
 	$(call stage_key,$^ $(LAYOUT_CONTEXT),$(THREADS))
 $(B)/%/route.odb: $(B)/%/route.key
 	$(call layout_run,$*,route)
 
-$(B)/%/final.key: FORCE $(B)/%/route.odb flow/%/final.tcl
+$(B)/%/final.key: FORCE $(B)/%/route.odb flow/lib/final.tcl
 	$(call stage_key,$^ $(LAYOUT_CONTEXT),$(THREADS))
 $(B)/%/final.odb: $(B)/%/final.key
 	$(call layout_run,$*,final)
@@ -195,11 +189,10 @@ $(B)/%/lec.pass: $(B)/%/lec.key
 	@touch $@
 
 # targets
-.PHONY: synth-% floorplan-% pdn-% place-% clock-% groute-% route-% final-% views-eme_lane eco-% check-% lec-% ci ci-flow ci-floorplan ci-early
+.PHONY: synth-% floorplan-% place-% clock-% groute-% route-% final-% views-eme_lane check-% lec-% ci ci-flow ci-floorplan ci-early
 
 synth-%: $(B)/%/synth.v ;
 floorplan-%: $(B)/%/floorplan.odb ;
-pdn-%: $(B)/%/pdn.odb ;
 place-%: $(B)/%/detail.odb $(B)/%/detail.png ;
 clock-%: $(B)/%/clock.odb ;
 groute-%: $(B)/%/groute.odb ;
@@ -207,7 +200,6 @@ route-%: $(B)/%/route.odb ;
 final-%: $(B)/%/final.gds $(B)/%/final.png ;
 final-eme_top: $(B)/eme_top/power_sources.toml
 views-eme_lane: $(LANE_VIEWS) ;
-eco-%: $(B)/%/eco.odb ;
 check-%: $(B)/%/check.pass ;
 lec-%: $(B)/%/lec.pass ;
 

@@ -5,6 +5,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 estimate_parasitics -placement
 
+# tree buffers
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+
 # memories stay off the tree while it is built, so the builder makes no separate tree for them
 set memory_clocks [detach_clock_pins]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew
@@ -34,6 +38,6 @@ estimate_parasitics -placement
 report_slacks $summary "repaired"
 report_clock_arrivals $summary clk_core {slow fast}
 report_periods $summary {1298.7 1250} placement
-report_utilization $summary $macro_halo
+report_utilization $summary $utilization_halo
 report_clock_skew > $build/reports/clock.skew
 write_stage clock

@@ -1,7 +1,7 @@
 set block eme_lane
 set build $::env(BUILD)
-foreach script [lsort [glob flow/lib/*.tcl]] {
-  if {[file tail $script] ni {check.tcl picture.tcl}} { source $script }
+foreach procs {stage report pins scan clock checks} {
+  source flow/lib/$procs.tcl
 }
 
 set site asap7sc7p5t
@@ -18,6 +18,7 @@ set top_height 12.0
 
 # memories
 set macro_halo 1.5
+set utilization_halo $macro_halo
 # memory pins are on M4, whose tracks repeat every 48 nm
 set macro_pitch 0.048
 set sample_master fakeram_256x64
@@ -33,24 +34,27 @@ set strap_m6 {0.288 0.096 5.4 0.513}
 # strap pairs of its own. They are as wide as the kit's wide M4-M5 via, and the middle VDD strap lies over the centre.
 set moment_strap_m5 {0.216 0.192 2.8 1.0}
 
+# clocks and blocks in the stages' reports
+set clocks {clk_core}
+set hardened_blocks {}
+
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
 set routing_adjustment 0.25
+set groute_hooks {}
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # scan
 set scan_flops {DFFHQNx SDFHx}
 # every scan port of the lane, all on the core clock
-set scan_clock clk_core
+set scan_chains {clk_core {0 1 2 3 4 5 6 7}}
 
 # placement
 set place_density 0.62
 
 # clock tree
 set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_skew 30
 set hold_margin 5
 set hold_cells {*/HB*_ASAP7_75t_R}

@@ -1,7 +1,7 @@
 set block eme_top
 set build $::env(BUILD)
-foreach script [lsort [glob flow/lib/*.tcl]] {
-  if {[file tail $script] ni {check.tcl picture.tcl}} { source $script }
+foreach procs {stage report pins scan clock checks} {
+  source flow/lib/$procs.tcl
 }
 
 set site asap7sc7p5t
@@ -19,6 +19,7 @@ set spine 10.0
 set core_margin 0.54
 set lane_halo_x 1.0
 set lane_halo_y 0.27
+set utilization_halo $lane_halo_x
 
 # lane pins that every lane takes from one register along the spine
 set spine_broadcasts {lane_rst_n smp_take ret_hold}
@@ -31,11 +32,17 @@ set strap_m6 {0.288 0.096 5.4 0.513}
 set strap_m7 {0.544 0.192 10.8 2.0}
 set strap_clearance 0.3
 
+# clocks and blocks in the stages' reports
+set clocks {clk_core clk_state}
+set hardened_blocks [list $lane_master]
+
 # routing
 set signal_layers M2-M7
 # clocks keep to M5 and up, so that the long branches along the spine do not drop to the slower M4
 set clock_layers M5-M7
 set routing_adjustment 0.25
+# the tree is evened out on its global routes, before the repairs
+set groute_hooks {clock_after_global_route}
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # scan
@@ -48,9 +55,6 @@ set place_density 0.62
 # clock tree
 # clock wires are priced as M6, on which the long branches along the spine run
 set clock_wire_layer M6
-# larger drivers on the spine trunk, whose 1 mm of wire sets the latency of every lane
-set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_skew 30
 # the top's own paths are timed alike alone and flat, so its margin covers only the extraction
 set hold_margin 2

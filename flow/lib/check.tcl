@@ -7,7 +7,7 @@ read_constraints $::env(MODE)
 set faults [check_constrained]
 if {$::env(MODE) eq "func"} {
   incr faults [check_macros {R0 MY}]
-  incr faults [check_supplies [expr {$::env(STAGE) ni {floorplan pdn}}]]
+  incr faults [check_supplies [expr {$::env(STAGE) ne "floorplan"}]]
 }
 if {$faults} {
   error "check: $faults faults in $::block $::env(STAGE), mode $::env(MODE)"

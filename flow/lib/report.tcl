@@ -108,3 +108,13 @@ proc report_block_arrivals {file master clock corners} {
     report_line $file "$master $clock pins, $corner: $times ps"
   }
 }
+
+# registers' clock arrivals, and the clock pins of each hardened block
+proc report_arrivals {file clocks} {
+  foreach clock $clocks {
+    report_clock_arrivals $file $clock {slow fast}
+  }
+  foreach master $::hardened_blocks {
+    report_block_arrivals $file $master clk_core {slow fast}
+  }
+}

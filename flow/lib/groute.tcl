@@ -1,4 +1,4 @@
-source flow/eme_lane/setup.tcl
+source flow/$::env(BLOCK)/setup.tcl
 
 read_stage clock
 set ::clock_tree_built 1
@@ -13,9 +13,15 @@ global_route -congestion_report_file $build/reports/groute.congestion.rpt -verbo
 report_line $summary "global routes: [count_markers $build/reports/groute.congestion.rpt] gcell edges over the adjusted capacity"
 estimate_parasitics -global_routing
 report_slacks $summary "global routes"
+report_arrivals $summary {clk_core}
 
 # repairs on global-route wires, with the routes of the touched nets redone at the end
 global_route -start_incremental
+foreach hook $groute_hooks {
+  run_hook $hook
+  estimate_parasitics -global_routing
+  report_arrivals $summary {clk_core}
+}
 repair_timing -setup
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
@@ -29,6 +35,6 @@ check_placement
 estimate_parasitics -global_routing
 report_slacks $summary "repaired"
 report_periods $summary {1298.7 1250} global_routing
-report_clock_arrivals $summary clk_core {slow fast}
-report_utilization $summary $macro_halo
+report_arrivals $summary $clocks
+report_utilization $summary $utilization_halo
 write_stage groute

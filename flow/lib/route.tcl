@@ -1,4 +1,4 @@
-source flow/eme_lane/setup.tcl
+source flow/$::env(BLOCK)/setup.tcl
 
 read_stage groute
 set ::clock_tree_built 1

@@ -1,4 +1,4 @@
-source flow/eme_lane/setup.tcl
+source flow/$::env(BLOCK)/setup.tcl
 
 read_stage place
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -16,7 +16,7 @@ check_placement
 
 set summary $build/reports/detail.summary
 file delete -force $summary {*}[glob -nocomplain $build/reports/detail.*.paths]
-report_utilization $summary $macro_halo
+report_utilization $summary $utilization_halo
 report_periods $summary {1298.7 1250} placement
 write_stage detail
 

@@ -1,4 +1,4 @@
-source flow/eme_top/setup.tcl
+source flow/$::env(BLOCK)/setup.tcl
 
 read_stage route
 set ::clock_tree_built 1
@@ -18,7 +18,5 @@ write_spef $build/final.spef
 read_spef $build/final.spef
 report_slacks $summary "extracted"
 report_periods $summary {1298.7 1250} extracted
-report_clock_arrivals $summary clk_core {slow fast}
-report_clock_arrivals $summary clk_state {slow fast}
-report_block_arrivals $summary $lane_master clk_core {slow fast}
-report_utilization $summary $lane_halo_x
+report_arrivals $summary $clocks
+report_utilization $summary $utilization_halo

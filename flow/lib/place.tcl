@@ -1,13 +1,13 @@
-source flow/eme_lane/setup.tcl
+source flow/$::env(BLOCK)/setup.tcl
 
-read_stage pdn
+read_stage floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # first placement, for the chain order
 global_placement -density $place_density -skip_routability
 
 # chains by location
-stitch_scan_chains SDFHx [dict create $scan_clock [scan_port_numbers]]
+stitch_scan_chains SDFHx $scan_chains
 
 # a buffer at each port, the stitched scan ports included
 buffer_ports
