@@ -10,24 +10,100 @@ What is seen at the ports and in the status registers is specified in the Interf
 
    * - Level
      - Instances
-     - Cells (estimate)
+     - Cells planned
+     - Cells synthesized
+     - Cells placed
      - Cell limit
      - Macros
    * - ``eme_lane``
      - 8
      - 24,000
+     - 37,478
+     - 47,662
      - 48,000
      - 4 ``fakeram_256x64``, 6 ``fakeregfile_64x64``
    * - ``eme_top``
      - 1
      - 14,000 of its own
+     - 24,091
+     - 50,737
      - 28,000
      - none of its own
    * - Chip block
      -
      - 206,000
+     - 323,915
+     - 432,033
      -
      - 80 (32 and 48)
+
+The lane's counts are those of run 007 and the top's those of run 004. Cell counts leave out macros, the lanes inside the top, and fill and tap cells, and the chip block is eight lanes and the top. The cell limit is the sign-off setting of each level, which holds synthesized cells to 1.5 times it.
+
+The planned counts are the requirements' figures. They leave out most of the state that the specification keeps in flops, with the selects around it, and every cell that layout adds. The largest contributors are listed below. Cells are from a synthesis with the hierarchy kept (38,356 in the lane, 23,929 in the top), registers from the flat netlist, and layout cells from the routed databases. Scan adds no cells, since each flop is swapped for its scan twin, but together with the added buffers it takes the lane's cell area from 5,950 um² synthesized to 7,625 um² placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and step
+     - Contributor
+     - Cells
+     - Registers
+   * - Lane, synthesis
+     - Chain node (six record buffers, chain registers)
+     - 10,660
+     - 2,970
+   * -
+     - Sample ingest (per-slot and per-pair tables, bank buffers)
+     - 7,720
+     - 1,497
+   * -
+     - Update datapaths with their drift adapters
+     - 5,942
+     - 1,552
+   * -
+     - Record path
+     - 5,198
+     - 1,280
+   * -
+     - Model port (ring of eight 320-bit entries)
+     - 5,113
+     - 2,891
+   * - Lane, layout
+     - Hold buffers, 2,327 of them at the model port
+     - 5,263
+     -
+   * -
+     - Repair and port buffers
+     - 4,263
+     -
+   * -
+     - Clock tree buffers
+     - 729
+     -
+   * - Top, synthesis
+     - Outbound FIFO (32 entries of 256 bits)
+     - 12,916
+     - 8,272
+   * -
+     - Return collector
+     - 3,608
+     - 1,021
+   * -
+     - Receive FIFO (8 entries of 256 bits)
+     - 3,205
+     - 2,096
+   * - Top, layout
+     - Hold buffers, 10,006 at the outbound FIFO's storage, 2,020 at the receive FIFO's and 5,098 on outputs
+     - 17,958
+     -
+   * -
+     - Repair and port buffers
+     - 7,345
+     -
+   * -
+     - Clock tree buffers
+     - 1,091
+     -
 
 Clocks and resets
 -----------------
@@ -186,6 +262,42 @@ The moment store holds one 384-bit record per slot across six ``fakeregfile_64x6
      - 25.2 mW
 
 A bank always holds 8 pairs of 32 frames, so every sample bank is full at any W. At W = 80 the second moment group uses 16 of its 64 words. Every W must elaborate and work in simulation. Only W = 64 is laid out, because the floorplan below has room for exactly four sample banks across a lane.
+
+The lane was synthesized at three values of W (run 008), and each of them elaborates and synthesizes. The top does not depend on W. The chip's placed counts at W = 48 and 96 are estimates, scaled by the lane's ratio of placed to synthesized cells in run 007 (1.27).
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - Lane cells
+     - Lane registers
+     - Lane macros
+     - Chip cells synthesized
+     - Chip cells placed
+     - Chip macros
+   * - 48
+     - 35,398
+     - 10,684
+     - 9
+     - 307,275
+     - 410,900 (estimate)
+     - 72
+   * - 64
+     - 37,478
+     - 11,043
+     - 10
+     - 323,915
+     - 432,033
+     - 80
+   * - 96
+     - 41,573
+     - 11,763
+     - 18
+     - 356,675
+     - 473,700 (estimate)
+     - 144
+
+W stays 64, because that design comes nearest the required size of about 206,000 placed cells and 80 macros. The lane grows by about 130 cells a well, so only about 8,300 of its cells follow W and the rest already exceed the 24,000 planned. Every accepted W therefore places about twice the required cells (1.99 times at W = 48, 2.10 at 64 and 2.30 at 96), and the cell count hardly separates the values. The macro count does, and it is exact only at W = 64. Taken as the product of the two ratios, each counted as a factor of at least one, the distance from the required size is 2.22 at W = 48, 2.10 at W = 64 and 4.14 at W = 96. The excess cells are the stored state and the buffers listed at the start of this plan, which no value of W removes.
 
 Swaps
 ~~~~~
@@ -516,7 +628,7 @@ The macro read path from edge 1 to edge 2 leaves about 1,000 ps for the wire fro
 Vt and revision B
 ~~~~~~~~~~~~~~~~~
 
-SLVT cells are at most 25% of each level's cells, and LVT is free. Revision A aims at under 5% SLVT, so that revision B has about 20 points to swap. ASAP7's Vt flavours share footprints, so a Vt swap moves no instance. Revision B's period is 48.7 ps (3.75%) shorter. To leave room, placed worst slack against 1.25 ns at the slow corner must be no worse than about -62 ps (5% of 1.25 ns), and the lanes keep their starting utilization. An ECO round may move at most 3% of a partition's instances, 720 in a lane and 420 in the top. One lane ECO serves all eight instances and the top has its own. RTL, floorplan, pins, macros and clock tree structure stay as frozen, and each ECO round is proven equivalent to the frozen RTL.
+SLVT cells are at most 25% of each level's cells, and LVT is free. Revision A aims at under 5% SLVT, so that revision B has about 20 points to swap. ASAP7's Vt flavours share footprints, so a Vt swap moves no instance. Revision B's period is 48.7 ps (3.75%) shorter. To leave room, placed worst slack against 1.25 ns at the slow corner must be no worse than about -62 ps (5% of 1.25 ns), and the lanes keep their starting utilization. An ECO round may move at most 3% of a partition's instances. The budget is taken on the instances that carry logic in the routed database (cells, macros and lanes), because fill and tap cells carry no logic, and counting them would raise it to 7,488 in a lane and 26,987 in the top. It is 1,430 instances in a lane (3% of 47,672 in run 007) and 1,522 in the top (3% of 50,745 in run 004), and it is counted again on each rebuilt database. One lane ECO serves all eight instances and the top has its own. RTL, floorplan, pins, macros and clock tree structure stay as frozen, and each ECO round is proven equivalent to the frozen RTL.
 
 Estimates and open figures
 --------------------------
