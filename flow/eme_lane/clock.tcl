@@ -6,8 +6,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # tree buffers
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer BUFx12f_ASAP7_75t_R
+# LVT, because with RVT buffers the cells on the latest sink path alone took 310 ps of the 300 ps allowed
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
 
 # memories stay off the tree while it is built, so the builder makes no separate tree for them
 set memory_clocks [detach_clock_pins]

@@ -5,9 +5,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # tree buffers
-# larger drivers on the spine trunk, whose 1 mm of wire sets the latency of every lane
-set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-set clock_root_buffer BUFx24_ASAP7_75t_R
+# The 1 mm run from the west pins to the far lane sets the latency of every lane. BUFx12f repeats it fastest,
+# because BUFx16f and BUFx24 have the same input load and are slower up to 40 fF, and LVT takes 0.1 ps/um off RVT.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
 
 # the lanes are sinks with the insertion delay of their own views, so the trunk along the spine is balanced against
 # the registers inside them
