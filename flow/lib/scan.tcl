@@ -75,29 +75,59 @@ proc scan_domains {scan} {
   return $domains
 }
 
-# cut the flops into strips across the longer side of their spread, and snake each strip out and back
-proc order_chains {names count} {
+# Flops are taken gate by gate, so that a scan hop leaves its clock gate's branch only where one group ends. Hops
+# between branches had to cover 17 ps of clock skew and took nearly all the hold buffers. Groups follow each other
+# along the longer side of the spread, each is walked in slices across it, and the sequence is cut into equal chains.
+proc order_chains {names count {slice 20.0}} {
   set block [ord::get_db_block]
-  set points {}
+  set dbu [$block getDbUnitsPerMicron]
+  set groups {}
+  set xs {}
+  set ys {}
   foreach name $names {
-    set box [[$block findInst $name] getBBox]
-    lappend points [list $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend xs $x
+    lappend ys $y
+    set net [[$inst findITerm CLK] getNet]
+    set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+    dict lappend groups $key [list $name $x $y]
   }
-  set xs [lmap point $points { lindex $point 1 }]
-  set ys [lmap point $points { lindex $point 2 }]
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set across [expr {$wide ? 1 : 2}]
-  set along [expr {$wide ? 2 : 1}]
-  set points [lsort -integer -index $across $points]
+  set across [expr {$wide ? 2 : 1}]
+  set along [expr {$wide ? 1 : 2}]
+
+  # groups by the middle of their spread along the strip
+  set placed {}
+  dict for {key points} $groups {
+    set values [lmap point $points { lindex $point $along }]
+    lappend placed [list $key [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]]
+  }
+
+  set sequence {}
+  set step [expr {round($slice * $dbu)}]
+  foreach entry [lsort -integer -index 1 $placed] {
+    set points [lsort -integer -index $along [dict get $groups [lindex $entry 0]]]
+    set slices {}
+    foreach point $points {
+      dict lappend slices [expr {[lindex $point $along] / $step}] $point
+    }
+    set turn 0
+    foreach index [lsort -integer [dict keys $slices]] {
+      set order [expr {$turn ? "-decreasing" : "-increasing"}]
+      foreach point [lsort -integer $order -index $across [dict get $slices $index]] {
+        lappend sequence [lindex $point 0]
+      }
+      set turn [expr {!$turn}]
+    }
+  }
 
   set chains {}
-  set total [llength $points]
+  set total [llength $sequence]
   for {set chain 0} {$chain < $count} {incr chain} {
-    set strip [lrange $points [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set out [lsort -integer -decreasing -index $along [lrange $strip 0 $half-1]]
-    set back [lsort -integer -index $along [lrange $strip $half end]]
-    lappend chains [lmap point [concat $out $back] { lindex $point 0 }]
+    lappend chains [lrange $sequence [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
   }
   return $chains
 }
