@@ -114,10 +114,25 @@ lassign $strap_m6 width spacing pitch offset
 set core_bottom [microns [[[ord::get_db_block] getCoreArea] yMin]]
 set offset [expr {fmod([microns [expr {[lindex [$lane getLocation] 1] + $lane_strap}]] - $core_bottom - $spacing - $width / 2.0 + 10 * $pitch, $pitch)}]
 set strap_m6 [list $width $spacing $pitch $offset]
-foreach layer {M5 M6 M7} {
+foreach layer {M5 M6} {
   lassign [set strap_[string tolower $layer]] width spacing pitch offset
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
+
+# M7 pairs centred on the middle of every lane, at a pitch that follows the placed lanes
+lassign $strap_m7 width spacing
+set first_lane [microns [lindex [[lindex $lanes 0] getLocation] 0]]
+set last_lane [microns [lindex [[lindex $lanes end] getLocation] 0]]
+set pitch [expr {round(($last_lane - $first_lane) / (([llength $lanes] - 1) * $m7_pairs_per_lane) * 1000) / 1000.0}]
+set core_left [microns [[[ord::get_db_block] getCoreArea] xMin]]
+set offset [expr {fmod($first_lane + $lane_width / 2.0 - ($width + $spacing) / 2.0 - $core_left, $pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
+set lane_pitch [expr {$m7_pairs_per_lane * $pitch}]
+foreach side $m7_side_pairs {
+  set side_offset [expr {fmod($offset + $side * 2 * ($width + $spacing) + $lane_pitch, $lane_pitch)}]
+  add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $lane_pitch -offset $side_offset
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -29,7 +29,12 @@ set sample_control_width 60.0
 # supply straps; M5 and M6 over the top's own areas, M7 over the whole die
 set strap_m5 {0.12 0.072 5.4 0.3}
 set strap_m6 {0.288 0.096 5.4 0.513}
-set strap_m7 {0.544 0.192 10.8 2.0}
+# M7 width and spacing; twelve pairs to a lane pitch put one pair on the middle of every lane
+set strap_m7 {0.544 0.192}
+set m7_pairs_per_lane 12
+# pairs added beside the middle one, in pair pitches, because the IR analysis joins each lane pin to its lane's
+# current at the middle of the pin
+set m7_side_pairs {-1 1}
 set strap_clearance 0.3
 
 # clocks and blocks in the stages' reports
