@@ -27,11 +27,8 @@ file delete -force $summary
 report_clock_arrivals $summary clk_core {slow fast}
 report_slacks $summary "tree built"
 
+# hold is repaired once, on the global routes
 repair_timing -setup
-# the kit's hold buffers are barred with the other weak cells, but give a scan hop or a port twice a buffer's delay
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement
 

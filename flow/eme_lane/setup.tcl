@@ -57,6 +57,7 @@ set place_density 0.62
 set clock_wire_layer M5
 set clock_skew 30
 set hold_margin 5
+set port_hold_margins {}
 set hold_cells {*/HB*_ASAP7_75t_R}
 
 # revision B, until the routed database exists

@@ -61,8 +61,11 @@ set place_density 0.62
 # clock wires are priced as M6, on which the long branches along the spine run
 set clock_wire_layer M6
 set clock_skew 30
-# the top's own paths are timed alike alone and flat, so its margin covers only the extraction
-set hold_margin 2
+# the top's own paths are timed alike alone and flat, so its margin covers the extraction, which took up to 4 ps
+set hold_margin 5
+# Inputs that run straight into a lane keep more. Flat timing takes the mean clock arrival over the lanes' registers
+# too, about 4 ps earlier than the top's own, and derates the lanes' own tree by about 4 ps more than their views.
+set port_hold_margins {{smp_tdata[*] lbl_valid[*] lbl_data[*]} 8}
 set hold_cells {*/HB*_ASAP7_75t_R}
 
 # revision B, until the routed database exists

@@ -23,7 +23,12 @@ foreach hook $groute_hooks {
   report_arrivals $summary {clk_core}
 }
 repair_timing -setup
+
+# the kit's hold buffers are barred with the other weak cells, but give a scan hop or a port twice a buffer's delay
 unset_dont_use [get_lib_cells $hold_cells]
+foreach {ports margin} $port_hold_margins {
+  set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$margin}] [get_ports $ports]
+}
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
