@@ -102,6 +102,15 @@ check-vt-eme_top:
 	  $(foreach lef,$(VT_LEFS) $(BLOCK_LEFS_eme_top),--lef $(lef)) \
 	  --halo $(shell sed -n 's/^set lane_halo_x //p' flow/eme_top/setup.tcl) $(shell sed -n 's/^set lane_halo_y //p' flow/eme_top/setup.tcl))
 
+# hold buffers by path class, with the clock arrival difference each class covers; a report, not a target
+.PHONY: hold-classes
+hold-classes:
+	$(call run_check,hold.eme_lane,python3 checks/hold_classes.py --tool "$(PNR)" --threads $(CHECK_THREADS) \
+	  --level eme_lane --layout $(B)/eme_lane --work $(CHECKS)/hold)
+	$(call run_check,hold.eme_top,python3 checks/hold_classes.py --tool "$(PNR)" --threads $(CHECK_THREADS) \
+	  --level eme_top --layout $(B)/eme_top --block-lef $(BLOCK_LEFS_eme_top) \
+	  --block-lib slow=$(SLOW_BLOCK_LIBS_eme_top) --block-lib fast=$(FAST_BLOCK_LIBS_eme_top) --work $(CHECKS)/hold)
+
 # each check seen to fail on a bad input
 check-selftest:
 	python3 -m unittest discover -s tests -p 'test_checks_*.py'
