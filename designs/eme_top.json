@@ -77,7 +77,8 @@
       "+test=resets",
       "+test=resets +latency=12 +seed=2",
       "+test=stream",
-      "+test=stream +latency=2 +seed=2"
+      "+test=stream +latency=2 +seed=2",
+      "+test=recovery"
     ]
   },
   "spec": "doc/interface.rst",

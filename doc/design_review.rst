@@ -85,8 +85,8 @@ Each row is a fault that was shown in the plan with a concrete case, and the fix
    * - S3
      - A reset of the state domain alone left the lanes with half a round, restarted credits against full buffers, stale records, and a lost outgoing record.
      - serious
-     - In part. Rounds commit only when the whole packet has arrived and are otherwise aborted in every lane. Credits and committed rounds are reset only by the core reset. Outgoing records wait in their lanes while the outbound FIFO is short of room or in reset. Still open, and listed in the Interface specification: records that had entered the outbound FIFO when a reset hits are lost.
-     - resets run
+     - Rounds commit only when the whole packet has arrived and are otherwise aborted in every lane. Credits and committed rounds are reset only by the core reset. Outgoing records wait in their lanes while the outbound FIFO is short of room or in reset. Records that had entered the collector or the outbound FIFO are still lost at a reset, and the host recovers from the top status record (rows P1 to P3).
+     - resets runs, recovery run
    * - S4
      - Two record buffers per lane cannot carry one round per rotation, because the buffer loop takes L + 27 cycles and more.
      - serious
@@ -132,3 +132,39 @@ The first synthesis and placement of both levels changed the plan in the points 
      - serious
      - The registers that drive ``lane_rst_n``, ``smp_take`` and ``ret_hold`` into every lane are placed at the middle of the spine.
      - placement run of the top
+
+Recovery after a state reset
+----------------------------
+
+After RTL freeze, a state reset close to a round's last beat still left the host unable to tell from the ports whether the round was committed, and unable to count the records lost in the outbound FIFO. The fix is a change to the top alone: the top status record gains wrapping counts of committed rounds and of records taken from each lane, and a flag that the core reset sets, and the Interface specification gives the host's procedure (section Resets, Recovery after a state reset). Two reviews that had no part in the change read the procedure, the second also the RTL change, and worked cases through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - A procedure built on ``rounds_done`` and the lanes' ``swaps_done`` fails: both saturate at 65,535 after about 1.5 ms of swaps at the highest rate, ``swaps_done`` counts a swap about nine cycles before its outgoing record is ready, and a record on the return chain or in the collector during a reset is counted nowhere.
+     - serious
+     - ``rounds_committed`` and ``records_taken`` of each lane wrap at 65536 and are counted at the commit beat and where a record's credit returns. The top status record is taken 16 cycles after ``ret_hold`` rises, behind every record that it counts.
+     - recovery run
+   * - P2
+     - A status record lost in a second state reset cleared ``core_reset``, so the host trusted slots that a core reset had emptied.
+     - serious
+     - ``core_reset`` is cleared only by a status request with bit 13 set, which the decoder takes in stream order.
+     - recovery run (core reset cases)
+   * - P3
+     - The procedure left the host's half-sent packet, the cut outbound packet, the order of lost records after two resets, the modular comparison, and marks of unsettled rounds undefined, and one pending top request could merge with a later one.
+     - serious
+     - Steps 1 to 4 state each of these. A top status request that arrives once the counters have been read gets a record of its own.
+     - recovery run, model self-test
+   * - P4
+     - ``rounds_aborted`` was defined as counting after a whole record had gone out, while the top counts a round once its first chain beat has gone.
+     - minor
+     - The specification states the top's rule.
+     - recovery run
+

@@ -286,7 +286,7 @@ Swaps
 A swap replaces the well in slot s of a lane with a new one. The host sends a swap round packet on the state stream, which carries slot s and one 384-bit record for each lane in its lane mask. The top forwards the records to their lanes, and each lane swaps in its own time, in the label gap that marks the end of the old well.
 
 1. Before sending a round the top waits until every lane in the mask has a free record buffer. Each lane has six, and a buffer is free again once its outgoing record has reached the host, so the host can keep the count itself.
-2. The round is committed when the top has sent its last record to the lanes. A round cut short by a reset or a malformed packet, or still waiting in the top when either reset is asserted, changes nothing in any lane (see State stream), and the host sends it again. With a free buffer in every lane of its mask, a round is committed within 64 core cycles of its last beat on ``st_in``. The front end must not mark the old well's last sample earlier than 128 core cycles after that beat, because a mark that meets no committed round is ignored.
+2. The round is committed when the top sends its commit beat, right behind its last record to the lanes. A round cut short by a reset or a malformed packet, or still waiting in the top when either reset is asserted, changes nothing in any lane (see State stream), and the host sends it again. With a free buffer in every lane of its mask, a round is committed within 64 core cycles of its last beat on ``st_in``. The front end must not mark the old well's last sample earlier than 128 core cycles after that beat, because a mark that meets no committed round is ignored.
 3. The front end marks the old well's last sample with the last mark. The top takes the swap boundary at the first accepted beat whose slot equals the oldest committed round's slot and that has a last mark in any slice. It then holds ``smp_tready`` low for at least one cycle, and longer until the round's records have reached every lane. Boundaries are at least 17 cycles apart, because a slot returns only after a full rotation of 16 beats. A last mark on a beat that matches no committed round is ignored and counted (``marks_unmatched``, top).
 4. In each lane of the round the next sample of slot s is the new well's first (frame 0). Its base and residency bit are set then.
 5. The withheld beat returns as a label gap right after the label of the old well's last sample. In the first gap after that label the lane reads the old record, writes the new one 9 cycles later, and sends the new well's model word 11 cycles after the gap. The old well's last label is still in flight when the swap reads, so its masked write is merged into the outgoing record.
@@ -340,10 +340,10 @@ Packets in
      - Swap round: header with slot ``[22:16]``, then one record for each lane of the mask in ascending lane order, packed end to end (record j in payload bits ``[384j+383:384j]``, payload beat 1 holding bits ``[255:0]``)
      - 1 + ceil(384 · n / 256) beats for n lanes
    * - 3
-     - Status request: every lane of the mask, and the top if bit 12 is set, returns its status record
+     - Status request: every lane of the mask, and the top if bit 12 is set, returns its status record. Bit 13 set clears the top's ``core_reset`` flag
      - 1 beat
 
-A packet whose length does not match its kind, whose kind is unknown, or whose swap round has an empty mask or a slot of W or more is dropped up to its TLAST and counted (``rx_bad_packets``, top). A dropped swap round changes nothing in any lane. Beats that arrive after a packet was cut by a reset are dropped up to the next TLAST and counted once per cut packet (``rx_cut_packets``, top).
+A packet whose length does not match its kind, whose kind is unknown, or whose swap round has an empty mask or a slot of W or more is dropped up to its TLAST and counted (``rx_bad_packets``, top). A dropped swap round changes nothing in any lane. Beats that arrive after a packet was cut by a core reset are dropped up to the next TLAST and counted once per cut packet (``rx_cut_packets``, top). A state reset clears this framing, so after it the host first sends a beat that ends any packet (see Recovery after a state reset).
 
 Configuration fields in the header:
 
@@ -396,12 +396,12 @@ The top returns records in record packets: one to eight records packed end to en
 
 Records go into packets in the order in which they reach the top, and that order is free. A packet is closed after eight records, or once no record has arrived for 32 core cycles. While the outbound FIFO is short of room the lanes hold their records back.
 
-The transmitter holds TVALID and the beat until it is taken. A packet cut by a reset is closed with one beat of kind 15 and TLAST.
+The transmitter holds TVALID and the beat until it is taken. A packet cut by a core reset is closed with one beat of kind 15 and TLAST. A state reset clears the transmitter too, so a packet that it cuts simply ends, and the host discards its beats.
 
 Status records
 ~~~~~~~~~~~~~~
 
-Counters are 16 bits wide, saturate at 65535, are cleared by the core reset, and are read without being cleared. Counter i is in record bits ``[16i+15:16i]``. Unused bits are 0.
+Counters are 16 bits wide, saturate at 65535, are cleared by the core reset, and are read without being cleared. Counter i is in record bits ``[16i+15:16i]``. The top's counters 6 to 14 serve the recovery after a state reset and wrap at 65536 instead of saturating. Bit 255 of the top record is ``core_reset``, which the core reset sets and a status request with bit 13 set clears. Unused bits are 0.
 
 .. list-table::
    :header-rows: 1
@@ -429,27 +429,33 @@ Counters are 16 bits wide, saturate at 65535, are cleared by the core reset, and
      - ``packets_sent``
    * - 6
      - ``discard_state``
-     -
+     - ``rounds_committed``
    * - 7
      - ``discard_stale``
-     -
+     - ``records_taken`` of lane 0
    * - 8
      - ``pair_broken``
-     -
+     - ``records_taken`` of lane 1
    * - 9
      - ``bank_overrun``
-     -
+     - ``records_taken`` of lane 2
    * - 10
      - ``bound_errors``
-     -
+     - ``records_taken`` of lane 3
    * - 11
      - ``samples_taken``
-     -
+     - ``records_taken`` of lane 4
    * - 12
      - ``sample_range``
+     - ``records_taken`` of lane 5
+   * - 13
      -
+     - ``records_taken`` of lane 6
+   * - 14
+     -
+     - ``records_taken`` of lane 7
 
-A status record is taken when it is sent. A status request during swaps returns counters that may or may not include a swap in progress.
+``rounds_done`` counts rounds when they are committed. ``rounds_aborted`` counts rounds aborted by a reset or a malformed packet after the top had begun to send their first record, which it does with that record's first chain beat once the packet's first payload beat has arrived and every lane of its mask has a free record buffer. A round still in the receive FIFO or waiting for credits at a reset is dropped without being counted. A status record is taken when it is sent. A status request during swaps returns counters that may or may not include a swap in progress.
 
 Resets
 ------
@@ -483,6 +489,27 @@ Resets
      - lost
 
 A committed round is never cut by the state reset: it completes in every lane, and its outgoing records wait in their lanes until the outbound FIFO runs again. Records that had already entered the outbound FIFO are lost with it. While the core reset is low and for up to four cycles after it rises, ``smp_tready`` is low, labels are ignored and ``mdl_valid`` is low. While either reset is low and for up to four ``clk_state`` cycles after, ``st_in_tready`` is low. A transfer offered in the first cycle after a reset ends waits until the ready rises and is then handled as usual.
+
+Recovery after a state reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A state reset close to a round's last beat leaves the host unsure whether the round was committed, and it loses the outgoing records that were in the collector or the outbound FIFO. The core domain keeps its credits, its committed rounds and the top's counters across a state reset, and the top status record carries three fields for the host's recovery: ``rounds_committed``, ``records_taken`` for each lane and ``core_reset`` (see Status records). The first two wrap instead of saturating. The procedure rests on these rules.
+
+- A round is committed in the cycle in which the top sends its commit beat, right behind the round's last record, and ``rounds_committed`` counts it then. Once the last record has left, the commit beat goes out even if a reset comes in that cycle.
+- Rounds are committed in the order of their packets on ``st_in``, because the decoder takes no further packet while a round waits for credits.
+- ``records_taken`` of lane i counts each outgoing record of lane i in the cycle in which its second beat reaches the top and its credit is returned. A record that reaches the top while the collector is in reset is counted and then dropped.
+- The collector takes the top status record 16 cycles after ``ret_hold`` rises, by which time every record that a lane started before has arrived, and writes it behind every record that it has counted. Every counted record that was not lost therefore reaches the host ahead of the top status record, in its packet or an earlier one. Records behind it in its packet are not counted in it.
+- The records of one lane reach the host in the order of that lane's swaps. Only the order between lanes is free.
+- A status request that reaches a lane while its status record is still pending is merged with it. A top status request gets a record of its own unless one is pending whose counters have not been read yet.
+
+Once ``st_in_tready`` is high again the host proceeds as follows, and it starts again at step 1 whenever ``st_in_tready`` falls before step 2 has its record.
+
+1. It drops the rest of any packet that it was sending on ``st_in`` when the reset began, including a beat that it was still offering, and sends one beat of kind 0 with TLAST, which the top drops either as the tail of a cut packet or as a bad packet. It discards the ``st_out`` beats received since the last TLAST before the reset, and their records count as not received. The front end sends no last mark for a round sent before the reset until step 3 has settled that round.
+2. It sends a status request with bit 12 set and waits for the top status record. If another state reset comes first, it starts again at step 1.
+3. If ``core_reset`` is set, a core reset has emptied every slot. The host then sends a status request with bit 13 set, which clears the flag, and reloads every well. Otherwise the host numbers its rounds n in the order it first sent them since the core reset, starting at 1, and a round sent again keeps its number. Round n was committed, and completes in every lane of its mask, if (``rounds_committed`` - n) modulo 65536 is below 32768. The host sends the later rounds again, in order, and also the configuration packets sent since its last top status record, which is harmless because a configuration is applied whole.
+4. For each lane, ``records_taken`` less the outgoing records received from that lane ahead of the top status record and those already counted as lost, all since the core reset and modulo 65536, is the number N of records newly lost. They are that lane's first N swaps, in swap order, whose records have neither been received nor counted as lost, because counted records reach the top in swap order. The host restarts each such well from its own latest copy of the well's record, normally the one it sent at the well's swap-in, and counts the record's buffer as free.
+
+A round committed before the reset may still wait for its mark, so its swap and outgoing record come later and are counted by a later top status record.
 
 Lane partition
 --------------

@@ -6,7 +6,7 @@ The estimator is verified at the top level by one self-checking testbench, writt
 Testbench runs
 --------------
 
-Each run is selected by a plusarg, has a watchdog, and ends with BENCH PASS only if every check passed and a minimum number of checks ran. The eleven runs take about 10 s together in the simulator that the sign-off uses, and about 19 s in the event-driven simulator (``make test-bench``).
+Each run is selected by a plusarg, has a watchdog, and ends with BENCH PASS only if every check passed and a minimum number of checks ran. The twelve runs take about 10 s together in the simulator that the sign-off uses, and about 37 s in the event-driven simulator, which compiles each run (``make test-bench``). Of these, the recovery run takes about 5 s and 13 s.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +32,29 @@ Each run is selected by a plusarg, has a watchdog, and ends with BENCH PASS only
    * - ``stream`` (latency 2 and 16)
      - Malformed packets, ``st_out_tready`` low for 3,000 cycles with no record lost, trailers, tags and padding, status with partial masks.
      -
+   * - ``recovery``
+     - The state reset alone, held for 10 ns, at every core-cycle offset from 40 cycles before to 128 cycles after the last beat of a round for all eight lanes, with the round's beats three state cycles apart. At even offsets the outgoing records of two earlier rounds wait in the outbound FIFO behind a stalled ``st_out`` and are lost. Four more resets hit a round that waits in the top for a record buffer. Nine cases add a second state reset inside the procedure: before ``st_in_tready`` rises, on the closing beat, on the status request, on the top record's packet and on the rounds sent again. Three cases are a core reset, alone and together with the state reset. The testbench acts as the host of the recovery procedure and checks each conclusion against what the ports show.
+     - R8, S3
 
-The sign-off's coverage check measured 99.0% of the RTL's lines and 97.6% of its branches over these runs (commit 1a29fe7).
+The host of the recovery run follows the procedure of the Interface specification (section Resets, Recovery after a state reset). It drops every packet that it was sending or had queued, sends the closing beat of kind 0 and a status request for the top alone, and starts again whenever ``st_in_tready`` falls first. It numbers its rounds from the core reset, settles them from ``rounds_committed``, and sends the later rounds and any configuration packet not yet confirmed by a top status record again. It then takes each lane's newly lost records from ``records_taken`` and marks them on its own log of that lane's swaps, and holds back every last mark until the rounds are settled. A ``core_reset`` flag makes it acknowledge the flag with bit 13, configure the lanes and reload every well. The power-up reset is acknowledged in the same way before the first well is loaded.
+
+After each case the testbench waits until every swap's record has arrived or has been taken as lost, and then requires the following.
+
+- Every record taken as lost never arrived, and the host's copy of its well equals the record that the lane loaded at the well's swap-in. Every record that never arrived was taken as lost.
+- Every round sent since the core reset swapped exactly once, and a later mark on its slot meets no round.
+- A round whose last beat was never taken is not committed, and one whose last beat came 64 or more core cycles before the reset is committed unless it waited for a record buffer.
+- ``rounds_aborted`` does not grow for a round that was committed, waited for a record buffer, or had only its header taken, because the top begins to send the first record with the round's first payload beat.
+- Once settled, ``rounds_committed`` equals the rounds and ``records_taken`` the lane's swaps since the core reset, and ``core_reset`` is 0.
+
+Each mismatch prints a ``RECOVERY FAULT`` line with the case's offset, the cycle, the field and its observed and expected values. The run ends with one summary line that counts the procedures that ended committed, not committed and after a core reset, and one line with the offsets of the first two outcomes in the sweep.
+
+Every top status record of every run is also checked field by field. ``rounds_committed`` must equal ``rounds_done``, each lane's ``records_taken`` must lie between the records received from that lane ahead of the top record and the swaps that the lane has done, ``core_reset`` must follow the core reset and the acknowledgement, and bits 254 to 240 and the record's second beat must be 0.
+
+The wrap of the recovery counters at 65,536 is not exercised. Each committed round holds a record buffer that only a swap frees, and boundaries are at least 17 cycles apart, so the wrap needs more than 1.1 million core cycles, about 60 s in the simulator that the sign-off uses. The host's comparisons are written modulo 65,536.
+
+With seed 1 the recovery run passes in both simulators (``make test-bench`` and the sign-off's bench check). The round was committed at every offset from 4 core cycles after its last beat on and at none before. Of 189 procedures, 127 ended committed, 59 not committed and 3 after a core reset, 4 second resets made the host start again at step 1, and 718 lost records (706 in the simulator that the sign-off uses) were found and matched to the host's copies.
+
+The sign-off's coverage check measured 99.0% of the RTL's lines and 97.6% of its branches over the eleven runs before the recovery run (commit 1a29fe7).
 
 Other checks
 ------------
@@ -66,5 +87,5 @@ These were found while building and running the checks and are not yet covered.
 - Labels within four cycles after the core reset ends may be ignored or counted as ``discard_empty``, and the testbench accepts either.
 - A reset asserted exactly on a clock edge in zero-delay simulation makes the testbench's ready checks race the asynchronous clear. The committed runs place resets off the edges.
 - When a state reset arrives while a header beat is offered but not taken, the testbench drops that beat and sends the rest of the packet. The design then drops the headless packet as malformed, as it should, and the testbench does not model that.
-- After a state reset close to a round's last beat, the host cannot tell from the ports alone whether the round was committed. The testbench gives such rounds up.
+- After a state reset close to a round's last beat, the host cannot tell from the ports alone whether the round was committed. The resets run gives such rounds up, and only the recovery run reads the outcome from the status records.
 - The assertions inside the round control use the registered reset in ``disable iff``, so they can fire before the first reset in a run from a random two-state start.

@@ -27,6 +27,7 @@ class Host:
         self.models = []
         self.outcomes = []
         self.tready = 0
+        self.out_ready = 1
 
     def send(self, beats):
         for i, beat in enumerate(beats):
@@ -71,7 +72,7 @@ class Host:
         self.core_cycle = t + 1
 
     def _state(self):
-        inputs = StateInputs(rst_n=self.state_rst_n, st_out_tready=1)
+        inputs = StateInputs(rst_n=self.state_rst_n, st_out_tready=self.out_ready)
         if self.stream_in:
             inputs.st_in_tdata, inputs.st_in_tlast = self.stream_in[0]
             inputs.st_in_tvalid = 1
@@ -79,7 +80,9 @@ class Host:
             self.stream_in.pop(0)
         presented = self.top.presented
         out = self.top.step_state(inputs)
-        if presented is not None and self.state_rst_n:
+        if not self.state_rst_n:
+            self.packet = []
+        elif presented is not None and self.out_ready:
             self.packet.append(presented[0])
             if presented[1]:
                 self.packets.append(self.packet)

@@ -58,12 +58,16 @@ class LaneOutputs:
 
 class Counters:
 
-    def __init__(self, names):
+    def __init__(self, names, wrapping=()):
         self.names = names
+        self.wrapping = set(wrapping)
         self.values = dict.fromkeys(names, 0)
 
     def count(self, name):
-        self.values[name] = min(self.values[name] + 1, 65535)
+        if name in self.wrapping:
+            self.values[name] = (self.values[name] + 1) % 65536
+        else:
+            self.values[name] = min(self.values[name] + 1, 65535)
 
     def __getitem__(self, name):
         return self.values[name]

@@ -30,8 +30,8 @@ def config_header(config, lane_mask=0xFF):
     return header(KIND_CONFIG, lane_mask) | config.header_fields()
 
 
-def status_request(lane_mask, top=False):
-    return header(KIND_STATUS, lane_mask) | (int(top) << 12)
+def status_request(lane_mask, top=False, clear_core_reset=False):
+    return header(KIND_STATUS, lane_mask) | (int(top) << 12) | (int(clear_core_reset) << 13)
 
 
 def pack_records(records):

@@ -8,11 +8,14 @@ from .stream import (KIND_CONFIG, KIND_STATUS, KIND_SWAP, TAG_LANE_STATUS, TAG_T
 
 LANES = 8
 RECORD_BUFFERS = 6
+RECOVERY_COUNTERS = ("rounds_committed",) + tuple(f"records_taken_{lane}" for lane in range(LANES))
 TOP_COUNTERS = ("rx_bad_packets", "rx_cut_packets", "rounds_done", "rounds_aborted",
-                "marks_unmatched", "packets_sent")
+                "marks_unmatched", "packets_sent") + RECOVERY_COUNTERS
+CORE_RESET_BIT = 255
 PACKET_RECORDS = 8
 PACKET_TIMEOUT = 32
 HOLD_ROOM = 32
+STATUS_DELAY = 16
 
 
 @dataclass
@@ -111,7 +114,8 @@ class Top:
     def reset_core(self):
         self.cycle = 0
         self.core_release = self.release + 1
-        self.counters = Counters(TOP_COUNTERS)
+        self.counters = Counters(TOP_COUNTERS, wrapping=RECOVERY_COUNTERS)
+        self.core_reset = 1
         self.credits = [RECORD_BUFFERS] * LANES
         self.rounds = []
         self.commits = []
@@ -133,13 +137,14 @@ class Top:
         self.round_mask = 0
         self.round_lanes = []
         self.round_sent = []
+        self.round_begun = False
         self.payload = 0
         self.payload_bits = 0
         self.payload_beats = 0
         self.returning = [0] * LANES
         self.packet = []
         self.idle = 0
-        self.status_pending = False
+        self.status_wait = None
 
     # core domain
 
@@ -203,13 +208,16 @@ class Top:
         mask = header_mask(data)
         if kind in (KIND_CONFIG, KIND_STATUS) and last:
             self.chain_queue.append(ChainBeat(CHAIN_CONFIG if kind == KIND_CONFIG else CHAIN_STATUS, 0, 1, data))
-            if kind == KIND_STATUS and bits(data, 12, 12):
-                self.status_pending = True
+            if kind == KIND_STATUS and bits(data, 12, 12) and self.status_wait is None:
+                self.status_wait = STATUS_DELAY
+            if kind == KIND_STATUS and bits(data, 13, 13):
+                self.core_reset = 0
         elif kind == KIND_SWAP and mask and not last and bits(data, 22, 16) < self.wells:
             self.round_slot = bits(data, 22, 16)
             self.round_mask = mask
             self.round_lanes = [lane for lane in range(LANES) if mask >> lane & 1]
             self.round_sent = []
+            self.round_begun = False
             self.payload = 0
             self.payload_bits = 0
             self.payload_beats = 0
@@ -232,8 +240,11 @@ class Top:
             self.chain_queue.append(ChainBeat(CHAIN_RECORD, lane, 0, record & ((1 << 256) - 1)))
             self.chain_queue.append(ChainBeat(CHAIN_RECORD, lane, 1, (record >> 256) | (self.round_slot << 128)))
 
+        # The top sends a record's first chain beat with the payload beat that carries it, so the round counts as
+        # begun from its first well-formed payload beat, although the model queues both chain beats together.
         expected = -(-RECORD_BITS * len(self.round_lanes) // 256)
         if self.payload_beats < expected and not last:
+            self.round_begun = True
             return
         if self.payload_beats == expected and last:
             round_ = Round(self.round_slot, self.round_mask)
@@ -251,8 +262,10 @@ class Top:
         self.chain_queue.append(ChainBeat(CHAIN_ABORT, 0, 1, 0))
         for lane in self.round_sent:
             self.credits[lane] += 1
-        self.counters.count("rounds_aborted")
+        if self.round_begun:
+            self.counters.count("rounds_aborted")
         self.round_sent = []
+        self.round_begun = False
 
     def _samples(self, t, inputs, in_reset):
         if in_reset or not (inputs.smp_tvalid and self.tready):
@@ -264,7 +277,6 @@ class Top:
             return 1, 0
         if self.rounds and self.rounds[0].slot == slot:
             round_ = self.rounds.pop(0)
-            self.counters.count("rounds_done")
             self.hold_min = t + 2
             self.hold_round = round_
             return 1, round_.mask
@@ -276,7 +288,9 @@ class Top:
         if chain is not None and chain.kind == CHAIN_COMMIT:
             # lane 7 acts on a beat nine edges after it leaves the queue
             self.commits.pop(0).reached = self.cycle + LANES + 1
-        hold = int(self.state_release > 0 or self.st_out.room() < HOLD_ROOM)
+            self.counters.count("rounds_done")
+            self.counters.count("rounds_committed")
+        hold = int(self.state_release > 0 or self.st_out.room() < HOLD_ROOM or self.status_wait is not None)
         previous = self.lane_outputs
         results = []
         for i, lane in enumerate(self.lanes):
@@ -316,12 +330,18 @@ class Top:
                 kind = TAG_WELL if beat.kind == RETURN_WELL else TAG_LANE_STATUS
                 if kind == TAG_WELL:
                     self.credits[beat.lane] += 1
-                self.packet.append((tag(beat.lane, slot, kind), record))
+                    self.counters.count(f"records_taken_{beat.lane}")
+                # a record that arrives while the collector is in reset is counted and dropped
+                if not self.state_release:
+                    self.packet.append((tag(beat.lane, slot, kind), record))
+                    arrived = True
+        if self.status_wait is not None:
+            if self.status_wait:
+                self.status_wait -= 1
+            else:
+                self.status_wait = None
+                self.packet.append((tag(0, 0, TAG_TOP_STATUS), self.status_record()))
                 arrived = True
-        if not arrived and self.status_pending:
-            self.status_pending = False
-            self.packet.append((tag(0, 0, TAG_TOP_STATUS), self.counters.record()))
-            arrived = True
 
         self.idle = 0 if arrived else self.idle + 1
         full = len(self.packet) == PACKET_RECORDS or self.idle >= PACKET_TIMEOUT
@@ -331,6 +351,9 @@ class Top:
                 self.st_out.push((data, int(i == len(beats) - 1)))
             self.counters.count("packets_sent")
             self.packet = []
+
+    def status_record(self):
+        return self.counters.record() | self.core_reset << CORE_RESET_BIT
 
     # state domain
 

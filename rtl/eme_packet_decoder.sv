@@ -19,6 +19,7 @@ module eme_packet_decoder (
   output logic [6:0]   round_slot,
 
   output logic         top_status_request,
+  output logic         core_reset_clear,
   output logic         count_bad_packet,
   output logic         count_cut_packet
 );
@@ -111,6 +112,7 @@ module eme_packet_decoder (
   logic       first_beat;
   logic       split_first;
   logic       status_request;
+  logic       reset_clear;
   logic       bad_packet;
   logic       cut_packet;
 
@@ -132,6 +134,7 @@ module eme_packet_decoder (
     first_beat = 1'b0;
     split_first = 1'b0;
     status_request = 1'b0;
+    reset_clear = 1'b0;
     bad_packet = 1'b0;
     cut_packet = 1'b0;
 
@@ -168,6 +171,7 @@ module eme_packet_decoder (
             beat_valid = head_mask != 8'd0;
             beat_kind = CHAIN_STATUS;
             status_request = head_data[12];
+            reset_clear = head_data[13];
           end
         end
       end
@@ -240,11 +244,13 @@ module eme_packet_decoder (
       sent_any <= 1'b0;
       second_part <= 1'b0;
       top_status_request <= 1'b0;
+      core_reset_clear <= 1'b0;
       count_bad_packet <= 1'b0;
       count_cut_packet <= 1'b0;
     end else begin
       state <= state_next;
       top_status_request <= status_request;
+      core_reset_clear <= reset_clear;
       count_bad_packet <= bad_packet;
       count_cut_packet <= cut_packet;
 

@@ -13,7 +13,7 @@ module eme_return_collector (
   output logic [2:0]   credit_return_lane,
 
   input  logic         top_status_request,
-  input  logic [95:0]  top_counters,
+  input  logic [255:0] top_counters,
 
   output logic         fifo_write_valid,
   output logic [256:0] fifo_write_data,
@@ -85,10 +85,11 @@ module eme_return_collector (
     end else begin
       inject_second <= inject_first;
 
-      if (inject_second) begin
-        status_pending <= 1'b0;
-      end else if (top_status_request) begin
+      // a request in the cycle the counters are read gets a record of its own
+      if (top_status_request) begin
         status_pending <= 1'b1;
+      end else if (inject_first) begin
+        status_pending <= 1'b0;
       end
 
       if (!status_pending || !ret_hold) begin
@@ -114,7 +115,7 @@ module eme_return_collector (
     end else begin
       in_valid = inject_first || inject_second;
       in_first = inject_first;
-      in_data = inject_first ? {160'd0, top_counters} : 256'd0;
+      in_data = inject_first ? top_counters : 256'd0;
       in_tag = {TYPE_TOP_STATUS, 7'd0, 3'd0};
     end
   end

@@ -109,6 +109,7 @@ module eme_top (
   logic         round_room_one;
   logic         round_room_two;
   logic         top_status_request;
+  logic         core_reset_clear;
   logic [5:0]   count_increment;
 
   eme_packet_decoder u_decoder (
@@ -128,6 +129,7 @@ module eme_top (
     .beat_data          (beat_data),
     .round_slot         (round_slot),
     .top_status_request (top_status_request),
+    .core_reset_clear   (core_reset_clear),
     .count_bad_packet   (count_increment[0]),
     .count_cut_packet   (count_increment[1])
   );
@@ -211,7 +213,7 @@ module eme_top (
   logic [2:0]   return_lane [8];
   logic         return_last [8];
   logic [255:0] return_data [8];
-  logic [95:0]  top_counters;
+  logic [255:0] top_counters;
   logic         ret_hold;
   logic         transmit_write_valid;
   logic [256:0] transmit_write_data;
@@ -273,10 +275,14 @@ module eme_top (
 
   // top counters
   eme_top_counters u_counters (
-    .clk_core   (clk_core),
-    .core_rst_n (core_rst_n),
-    .increment  (count_increment),
-    .counters   (top_counters)
+    .clk_core        (clk_core),
+    .core_rst_n      (core_rst_n),
+    .increment       (count_increment),
+    .round_committed (count_increment[2]),
+    .record_taken    (credit_return_valid),
+    .record_lane     (credit_return_lane),
+    .core_reset_clear (core_reset_clear),
+    .counters        (top_counters)
   );
 
   // lanes

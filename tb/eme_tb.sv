@@ -115,6 +115,11 @@ module eme_tb;
     end
   end
 
+  real core_edge_time;
+  real core_edge_before;
+  real state_edge_time;
+  real state_edge_before;
+
   // core-side bookkeeping
   longint cycle;
   longint state_cycle;
@@ -211,6 +216,10 @@ module eme_tb;
 
   stream_beat_t send_queue[$];
   packet_t packets[int];
+  real packet_start_time[int];
+  real packet_end_time[int];
+  int st_in_pace;
+  int pace_left;
   int packet_count;
   int packet_in_progress;
   stream_beat_t send_now;
@@ -241,6 +250,30 @@ module eme_tb;
   bit out_hold_valid;
   int well_records_received;
   longint last_record_cycle;
+
+  // records received since the core reset
+  int arrived_count[LANES];
+  int arrived_slot[LANES][$];
+  int arrived_swap[LANES][$];
+  int records_lost[LANES];
+  int top_status_arrived[LANES];
+  int lane_status_count[LANES];
+  int top_status_count;
+  logic [383:0] top_status_value;
+  int packets_lost_slack;
+  int bound_rounds[$];
+
+  // expected core_reset flag
+  localparam int FLAG_CLEAR = 0;
+  localparam int FLAG_SET = 1;
+  localparam int FLAG_EITHER = 2;
+  int core_flag;
+  int top_status_flag;
+  longint flag_cleared;
+
+  // recovery host
+  bit host_recovery;
+  bit receive_dropping;
 
   function automatic logic [31:0] slice_of(int slot, int x0, int x1, bit mark);
     logic [31:0] s;
@@ -427,6 +460,17 @@ module eme_tb;
     out_cut_strict = out_beats.size() > 0;
     packets_since_reset = 0;
     aborted_packets = 0;
+    packets_lost_slack = 0;
+    core_flag = FLAG_SET;
+    receive_dropping = packet_in_progress >= 0;
+    // a record of an earlier swap can still arrive in a packet that the transmitter held, and is not counted
+    foreach (expect_records[i]) expect_records[i].swap_number = -1;
+    for (int i = 0; i < lane_count; i++) begin
+      arrived_count[i] = 0;
+      arrived_slot[i].delete();
+      arrived_swap[i].delete();
+      records_lost[i] = 0;
+    end
   endfunction
 
   // the state reset loses the FIFOs and the round being received
@@ -452,6 +496,9 @@ module eme_tb;
     foreach (expect_optional[i]) expect_optional[i] = 1'b1;
     for (int i = 0; i < lane_count; i++) lane_status_expect[i].valid = 1'b0;
     top_status_valid = 1'b0;
+    receive_dropping = 1'b0;
+    // an acknowledgement still in the receive FIFO is lost
+    if (core_flag == FLAG_CLEAR && cycle - flag_cleared < 200) core_flag = FLAG_EITHER;
   endfunction
 
   always @(posedge clk_core) begin
@@ -504,6 +551,7 @@ module eme_tb;
             fail($sformatf("cycle %0d: boundaries %0d cycles apart", cycle - 1, cycle - 1 - last_boundary));
           last_boundary = cycle - 1;
           boundaries++;
+          bound_rounds.push_back(r.id);
           boundary_cycles.push_back(cycle - 1);
           if (window_open) window_rounds++;
           top_counters[ROUNDS_DONE].confirm();
@@ -703,8 +751,15 @@ module eme_tb;
     st_in_tlast = 1'b0;
     packet_count = 0;
     packet_in_progress = -1;
+    st_in_pace = 0;
+    pace_left = 0;
     state_cycle = 0;
     top_status_valid = 1'b0;
+    top_status_flag = FLAG_EITHER;
+    core_flag = FLAG_SET;
+    flag_cleared = -1000;
+    host_recovery = 1'b0;
+    receive_dropping = 1'b0;
     status_records = 0;
     for (int i = 0; i < lane_count; i++) lane_status_expect[i].valid = 1'b0;
   end
@@ -746,6 +801,12 @@ module eme_tb;
           top_status_valid = 1'b1;
           for (int c = 0; c < TOP_COUNTERS; c++) top_status_low[c] = top_counters[c].low;
           packets_at_request = packets_since_reset;
+          // the order of the clear and the read in one request is free
+          top_status_flag = (p.clear_core_reset && core_flag != FLAG_CLEAR) ? FLAG_EITHER : core_flag;
+        end
+        if (p.clear_core_reset) begin
+          core_flag = FLAG_CLEAR;
+          flag_cleared = cycle;
         end
       end
       default: ;
@@ -766,9 +827,16 @@ module eme_tb;
       // the host resets with its own domain and gives up the packet
       if (packet_in_progress >= 0) begin
         while (send_queue.size() > 0 && send_queue[0].packet == packet_in_progress) void'(send_queue.pop_front());
-        if (packets[packet_in_progress].kind == 2) rounds_queued--;
+        if (packets[packet_in_progress].kind == 2 && !packets[packet_in_progress].dropped) rounds_queued--;
+        packets[packet_in_progress].dropped = 1'b1;
         packet_in_progress = -1;
       end
+      if (host_recovery) abandon_packets();
+      pace_left = 0;
+      st_in_tvalid <= 1'b0;
+    end else if (host_recovery && !rst_core_n) begin
+      abandon_packets();
+      pace_left = 0;
       st_in_tvalid <= 1'b0;
     end else begin
       taken = st_in_tvalid && (st_in_tready === 1'b1);
@@ -778,15 +846,22 @@ module eme_tb;
           p = packets[send_now.packet];
           p.started = cycle;
           packets[send_now.packet] = p;
+          packet_start_time[send_now.packet] = $realtime;
         end
         packet_in_progress = send_now.packet;
         if (send_now.last) begin
           packet_in_progress = -1;
+          receive_dropping = 1'b0;
+          packet_end_time[send_now.packet] = $realtime;
           packet_complete(send_now.packet);
         end
+        pace_left = st_in_pace;
       end
       if (taken || !st_in_tvalid) begin
-        if (send_queue.size() > 0) begin
+        if (!taken && pace_left > 0) pace_left--;
+        if (pace_left > 0) begin
+          st_in_tvalid <= 1'b0;
+        end else if (send_queue.size() > 0) begin
           send_now = send_queue.pop_front();
           st_in_tdata <= send_now.data;
           st_in_tlast <= send_now.last;
@@ -797,6 +872,22 @@ module eme_tb;
       end
     end
   end
+
+  // host drops on reset
+  function automatic void drop_packet(int id);
+    packet_t p;
+    for (int b = send_queue.size() - 1; b >= 0; b--) if (send_queue[b].packet == id) send_queue.delete(b);
+    p = packets[id];
+    if (p.dropped || p.complete >= 0) return;
+    p.dropped = 1'b1;
+    p.cut = 1'b1;
+    if (p.kind == 2) rounds_queued--;
+  endfunction
+
+  function automatic void abandon_packets();
+    if (st_in_tvalid) drop_packet(send_now.packet);
+    while (send_queue.size() > 0) drop_packet(send_queue[0].packet);
+  endfunction
 
   // packet builders
   function automatic int new_packet(int kind);
@@ -828,7 +919,7 @@ module eme_tb;
     return id;
   endfunction
 
-  function automatic int send_status(logic [7:0] mask, bit top);
+  function automatic int send_status_request(logic [7:0] mask, bit top, bit clear_core_reset);
     int id;
     packet_t p;
     logic [255:0] h;
@@ -836,13 +927,19 @@ module eme_tb;
     p = packets[id];
     p.mask = mask;
     p.top = top;
+    p.clear_core_reset = clear_core_reset;
     packets[id] = p;
     h = '0;
     h[3:0] = KIND_STATUS;
     h[11:4] = mask;
     h[12] = top;
+    h[13] = clear_core_reset;
     queue_beat(id, h, 1'b1);
     return id;
+  endfunction
+
+  function automatic int send_status(logic [7:0] mask, bit top);
+    return send_status_request(mask, top, 1'b0);
   endfunction
 
   // beats of a swap round; extra or missing beats make a malformed packet
@@ -887,6 +984,15 @@ module eme_tb;
     out_hold_valid = 1'b0;
     well_records_received = 0;
     last_record_cycle = 0;
+    top_status_count = 0;
+    top_status_value = '0;
+    packets_lost_slack = 0;
+    for (int i = 0; i < LANES; i++) begin
+      arrived_count[i] = 0;
+      records_lost[i] = 0;
+      top_status_arrived[i] = 0;
+      lane_status_count[i] = 0;
+    end
   end
 
   function automatic void check_lane_status(int lane, logic [383:0] r);
@@ -895,6 +1001,7 @@ module eme_tb;
       return;
     end
     lane_status_expect[lane].valid = 1'b0;
+    lane_status_count[lane]++;
     for (int c = 0; c < LANE_COUNTERS; c++) begin
       longint value;
       longint low;
@@ -919,6 +1026,9 @@ module eme_tb;
       return;
     end
     top_status_valid = 1'b0;
+    top_status_value = r;
+    top_status_count++;
+    for (int i = 0; i < lane_count; i++) top_status_arrived[i] = arrived_count[i];
     for (int c = 0; c < TOP_COUNTERS; c++) begin
       longint value;
       longint low;
@@ -928,7 +1038,7 @@ module eme_tb;
       high = top_counters[c].high;
       if (c == PACKETS_SENT) begin
         low = packets_at_request;
-        high = packets_since_reset + 1 + aborted_packets;
+        high = packets_since_reset + 1 + aborted_packets + packets_lost_slack;
       end
       if (low > 65535) low = 65535;
       if (high > 65535) high = 65535;
@@ -936,13 +1046,42 @@ module eme_tb;
         fail($sformatf("top counter %0d is %0d, expected %0d to %0d", c, value, low, high));
       else pass_check();
     end
-    if (r[383:16*TOP_COUNTERS] != 0) fail("top status unused bits not zero");
+
+    // both round counters count at the commit, and only rounds_done saturates
+    if (r[16*ROUNDS_COMMITTED +: 16] != r[16*ROUNDS_DONE +: 16] && r[16*ROUNDS_DONE +: 16] != 16'hFFFF)
+      fail($sformatf("top counter %0d (rounds_committed) is %0d, rounds_done is %0d", ROUNDS_COMMITTED,
+                     r[16*ROUNDS_COMMITTED +: 16], r[16*ROUNDS_DONE +: 16]));
+    else pass_check();
+
+    // records_taken span, modulo 65536
+    for (int i = 0; i < lane_count; i++) begin
+      logic [15:0] value;
+      longint low;
+      longint high;
+      value = r[16*(RECORDS_TAKEN + i) +: 16];
+      low = arrived_count[i] + records_lost[i];
+      high = lanes[i].counters[SWAPS_DONE].low;
+      if (longint'(16'(value - 16'(low))) > high - low)
+        fail($sformatf("top counter %0d (records_taken of lane %0d) is %0d, expected %0d to %0d modulo 65536",
+                       RECORDS_TAKEN + i, i, value, low, high));
+      else pass_check();
+    end
+
+    if (top_status_flag != FLAG_EITHER && r[CORE_RESET_BIT] !== 1'(top_status_flag))
+      fail($sformatf("top status core_reset is %0b, expected %0d", r[CORE_RESET_BIT], top_status_flag));
+    else pass_check();
+    if (r[CORE_RESET_BIT-1:16*TOP_FIELDS] != 0 || r[383:256] != 0) fail("top status unused bits not zero");
     status_records++;
   endfunction
 
   function automatic void take_well_record(int lane, int slot, logic [383:0] r);
     for (int i = 0; i < expect_records.size(); i++) begin
       if (expect_records[i].lane == lane && expect_records[i].slot == slot && expect_records[i].record == r) begin
+        if (expect_records[i].swap_number >= 0) begin
+          arrived_count[lane]++;
+          arrived_slot[lane].push_back(slot);
+          arrived_swap[lane].push_back(expect_records[i].swap_number);
+        end
         expect_records.delete(i);
         expect_optional.delete(i);
         well_records_received++;
@@ -1066,7 +1205,8 @@ module eme_tb;
   bit in_hold_valid;
   initial in_hold_valid = 1'b0;
   always @(posedge clk_state) begin
-    if (judging && rst_state_n && in_hold_valid && (st_in_tvalid !== 1'b1 || st_in_tdata !== in_hold_data))
+    if (judging && rst_state_n && !(host_recovery && !rst_core_n) && in_hold_valid &&
+        (st_in_tvalid !== 1'b1 || st_in_tdata !== in_hold_data))
       fail("bench dropped an st_in beat");
     in_hold_valid = rst_state_n && st_in_tvalid && (st_in_tready !== 1'b1);
     in_hold_data = st_in_tdata;
@@ -1210,7 +1350,11 @@ module eme_tb;
 
   // watchdog
   initial begin
-    #(80000.0);
+    string name;
+    real limit;
+    limit = 80000.0;
+    if ($value$plusargs("test=%s", name) && name == "recovery") limit = 400000.0;
+    #(limit);
     $display("BENCH FAIL watchdog: run %s did not finish", test_name);
     $finish(0);
   end
@@ -1306,6 +1450,26 @@ module eme_tb;
     else if (checks < minimum) $display("BENCH FAIL %s: only %0d checks ran, %0d needed", test_name, checks, minimum);
     else $display("BENCH PASS");
     $finish(0);
+  end
+
+  // kept below the other processes, so that theirs keep the random seeds they had before
+  initial begin
+    wait (test_started);
+    if (test_name == "recovery") begin
+      test_known = 1'b1;
+      test_recovery(test_minimum);
+      test_done = 1'b1;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_edge_before = core_edge_time;
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge clk_state) begin
+    state_edge_before = state_edge_time;
+    state_edge_time = $realtime;
   end
 
 endmodule

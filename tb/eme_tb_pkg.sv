@@ -33,7 +33,14 @@ package eme_tb_pkg;
   localparam int MARKS_UNMATCHED = 4;
   localparam int PACKETS_SENT = 5;
 
+  // recovery fields, which wrap
+  localparam int ROUNDS_COMMITTED = 6;
+  localparam int RECORDS_TAKEN = 7;
+  localparam int TOP_FIELDS = 15;
+  localparam int CORE_RESET_BIT = 255;
+
   // packet kinds
+  localparam logic [3:0] KIND_END = 4'd0;
   localparam logic [3:0] KIND_CONFIG = 4'd1;
   localparam logic [3:0] KIND_SWAP = 4'd2;
   localparam logic [3:0] KIND_STATUS = 4'd3;
@@ -82,6 +89,8 @@ package eme_tb_pkg;
     int lane;
     int slot;
     logic [383:0] record;
+    int swap_number;
+    logic [383:0] loaded;
   } outgoing_t;
 
   function automatic config_t config_default();
@@ -226,10 +235,12 @@ package eme_tb_pkg;
     config_t settings;
     logic [7:0] mask;
     bit top;
+    bit clear_core_reset;
     bit bad;
     longint started;
     longint complete;
     bit cut;
+    bit dropped;
 
     function new(int packet_kind);
       kind = packet_kind;
@@ -237,10 +248,12 @@ package eme_tb_pkg;
       settings = config_default();
       mask = 8'h00;
       top = 1'b0;
+      clear_core_reset = 1'b0;
       bad = 1'b0;
       started = -1;
       complete = -1;
       cut = 1'b0;
+      dropped = 1'b0;
     endfunction
   endclass
 
@@ -339,6 +352,7 @@ package eme_tb_pkg;
     int lane;
 
     logic [383:0] record[WELLS];
+    logic [383:0] loaded[WELLS];
     bit has_well[WELLS];
     int well_generation[WELLS];
     longint last_touch[WELLS];
@@ -552,8 +566,11 @@ package eme_tb_pkg;
       o.lane = lane;
       o.slot = s;
       o.record = has_well[s] ? record[s] : '0;
+      o.swap_number = int'(counters[SWAPS_DONE].low);
+      o.loaded = has_well[s] ? loaded[s] : '0;
       outgoing.push_back(o);
       record[s] = swap_record;
+      loaded[s] = swap_record;
       has_well[s] = 1'b1;
       well_generation[s]++;
       counters[SWAPS_DONE].add();

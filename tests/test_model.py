@@ -7,7 +7,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 from model.host import Host  # noqa: E402
-from model.lane import ChainBeat, Lane, LaneInputs, record_beats  # noqa: E402
+from model.lane import ChainBeat, Counters, Lane, LaneInputs, record_beats  # noqa: E402
 from model.record import Channel, Config, Record, model_word  # noqa: E402
 from model.stream import (parse_record_packet, record_packet, status_request, swap_round,  # noqa: E402
                           swap_round_length, tag)
@@ -339,6 +339,30 @@ class Resets(unittest.TestCase):
         self.assertEqual(host.top.credits, [6] * 8)
         self.assertFalse(any(lane.receiving or lane.committed for lane in host.top.lanes))
 
+    def state_reset_after(self, host, beats):
+        host.stream_in.extend((beat, 0) for beat in beats)
+        host.run(40)
+        host.state_rst_n = 0
+        host.run(12)
+        host.state_rst_n = 1
+        host.run(30)
+
+    def test_round_counted_from_first_payload_beat(self):
+        host = self.started()
+        beats = swap_round(3, {lane: 1 for lane in range(8)})
+        self.state_reset_after(host, beats[:1])
+        self.assertEqual(host.top.counters["rounds_aborted"], 0)
+        self.state_reset_after(host, beats[:2])
+        self.assertEqual(host.top.counters["rounds_aborted"], 1)
+        self.assertEqual(host.top.credits, [6] * 8)
+
+    def test_round_ending_at_first_payload_beat(self):
+        host = self.started()
+        host.send(swap_round(3, {lane: 1 for lane in range(8)})[:2])
+        host.run(60)
+        self.assertEqual(host.top.counters["rx_bad_packets"], 1)
+        self.assertEqual(host.top.counters["rounds_aborted"], 0)
+
     def test_core_reset_drops_rest_of_packet(self):
         host = self.started()
         host.send(swap_round(3, {lane: 1 for lane in range(8)}))
@@ -362,6 +386,94 @@ class Resets(unittest.TestCase):
         self.assertEqual(len(host.packets), 1)
         self.assertEqual(host.packets[0][-1], 15)
         self.assertIsNone(parse_record_packet(host.packets[0]))
+
+
+class TopStatus(unittest.TestCase):
+    """The top status record's recovery fields."""
+
+    def started(self):
+        def label_for(beat):
+            return [(beat >> 24 & 0x7F) << 3] * 8
+
+        host = Host(latency=5, label_for=label_for)
+        host.core_rst_n = host.state_rst_n = 0
+        host.run(8)
+        host.core_rst_n = host.state_rst_n = 1
+        host.run(8)
+        return host
+
+    def top_record(self, host, clear=False):
+        seen = len(host.records())
+        host.send([status_request(0, top=True, clear_core_reset=clear)])
+        host.run_until(lambda: any(kind == 3 for _, _, kind, _ in host.records()[seen:]), limit=2000)
+        ahead = [0] * 8
+        for lane, _, kind, record in host.records()[seen:]:
+            if kind == 3:
+                return record, ahead
+            ahead[lane] += 1
+
+    def counter(self, record, index):
+        return record >> (16 * index) & 0xFFFF
+
+    def swap(self, host, slot, mask):
+        host.send(swap_round(slot, {lane: slot + 1 for lane in range(8) if mask >> lane & 1}))
+        host.run(200)
+        host.offer([sum((slot << 24 | 1 << 31) << (32 * lane) for lane in range(8))] + [0] * 16)
+        host.run(40)
+
+    def test_core_reset_flag(self):
+        host = self.started()
+        record, _ = self.top_record(host)
+        self.assertEqual(record >> 255, 1)
+        self.assertEqual(record >> 240 & 0x7FFF, 0)
+        record, _ = self.top_record(host, clear=True)
+        self.assertIn(record >> 255, (0, 1))
+        record, _ = self.top_record(host)
+        self.assertEqual(record >> 255, 0)
+        self.assertEqual(record >> 240, 0)
+        host.core_rst_n = 0
+        host.run(12)
+        host.core_rst_n = 1
+        host.run(20)
+        record, _ = self.top_record(host)
+        self.assertEqual(record >> 255, 1)
+
+    def test_rounds_and_records(self):
+        host = self.started()
+        self.swap(host, 2, 0x03)
+        self.swap(host, 4, 0x81)
+        host.run(200)
+        record, _ = self.top_record(host)
+        self.assertEqual(self.counter(record, 2), 2)
+        self.assertEqual(self.counter(record, 6), 2)
+        self.assertEqual([self.counter(record, 7 + lane) for lane in range(8)], [2, 1, 0, 0, 0, 0, 0, 1])
+
+    def test_lost_records_are_counted(self):
+        host = self.started()
+        host.out_ready = 0
+        for slot in range(6):
+            self.swap(host, slot, 0xFF)
+        host.run(300)
+        host.state_rst_n = 0
+        host.run(12)
+        host.state_rst_n = 1
+        host.out_ready = 1
+        host.run(20)
+        record, ahead = self.top_record(host)
+        lost = [(self.counter(record, 7 + lane) - ahead[lane]) % 65536 for lane in range(8)]
+        self.assertTrue(all(lost))
+        host.run(600)
+        returned = [0] * 8
+        for lane, _, kind, _ in host.records():
+            returned[lane] += kind == 1
+        self.assertEqual([returned[lane] + lost[lane] for lane in range(8)], [6] * 8)
+
+    def test_recovery_counters_wrap(self):
+        counters = Counters(("saturating", "wrapping"), wrapping=("wrapping",))
+        counters.values = {"saturating": 65535, "wrapping": 65535}
+        counters.count("saturating")
+        counters.count("wrapping")
+        self.assertEqual((counters["saturating"], counters["wrapping"]), (65535, 0))
 
 
 if __name__ == "__main__":
