@@ -31,8 +31,10 @@ set moment_top_gap 8.0
 set strap_m5 {0.12 0.072 5.4 0.3}
 set strap_m6 {0.288 0.096 5.4 0.513}
 # Each register file draws about 5.5 mW through M4 pins that a single core strap crosses, so it gets three
-# strap pairs of its own. They are as wide as the kit's wide M4-M5 via, and the middle VDD strap lies over the centre.
-set moment_strap_m5 {0.216 0.192 2.8 1.0}
+# strap pairs of its own, and the middle VDD strap lies over the centre. They are as narrow as the core's, because on
+# a 0.216 um strap the kit's wide via takes an M4 plate of the pins' 0.096 um height, an even multiple of the least
+# width, which the deck forbids.
+set moment_strap_m5 {0.12 0.288 2.8 1.048}
 
 # clocks and blocks in the stages' reports
 set clocks {clk_core}

@@ -50,6 +50,14 @@ set spine_y [expr {$core_top - 4 * $row_height}]
 foreach row [[ord::get_db_block] getRows] {
   if {abs([microns [lindex [$row getOrigin] 1]] - $spine_y) < 0.001} { set spine_orientation [$row getOrient] }
 }
+set spine_taps {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+  set box [$inst getBBox]
+  if {abs([microns [$box yMin]] - $spine_y) < 0.001} {
+    lappend spine_taps [list [microns [$box xMin]] [microns [$box xMax]]]
+  }
+}
 foreach pin $spine_broadcasts {
   set net [[[lindex $lanes 0] findITerm $pin] getNet]
   while 1 {
@@ -63,9 +71,15 @@ foreach pin $spine_broadcasts {
     set net [lindex $inputs 0]
   }
   if {$driver eq ""} { error "$pin has no driver" }
-  place_inst -name [$driver getName] -location [list [snap_down $spine_x $site_width] $spine_y] -orientation $spine_orientation \
-    -status FIRM
-  set spine_x [expr {$spine_x + 2.0}]
+  # clear of the taps in that row
+  set x [snap_down $spine_x $site_width]
+  set width [microns [[$driver getMaster] getWidth]]
+  foreach tap $spine_taps {
+    lassign $tap left right
+    if {$x < $right && $x + $width > $left} { set x [expr {$right}] }
+  }
+  place_inst -name [$driver getName] -location [list $x $spine_y] -orientation $spine_orientation -status FIRM
+  set spine_x [expr {$x + $width + 2.0}]
 }
 
 # scan flops in place of plain ones

@@ -10,9 +10,11 @@ set site_width 0.054
 
 # outline: west block, eight lanes with channels between them, north spine; the west block holds the top's cells of
 # the first synthesis at about half its area
+# The channels are 9.2 um wide, so that the die stays within the area fixed at RTL freeze (190,600 um2). With 10 um it
+# was 1,074.2 x 178.3 um, 191,551 um2, and a west block narrowed to 70 um instead overflowed global routing there.
 set lane_master eme_lane
 set west_block 76.0
-set lane_channel 10.0
+set lane_channel 9.2
 set east_margin 2.0
 set south_margin 2.0
 set spine 10.0
