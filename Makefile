@@ -1,5 +1,7 @@
 include tools/tools.mk
 -include checks/checks.mk
+-include flow/eco.mk
+-include flow/handoff.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -162,7 +164,7 @@ $(B)/%.png: $(B)/%.odb flow/lib/picture.tcl
 	  || { tail -n 20 $(B)/$(*D)/logs/$(*F).picture.log; exit 1; }
 
 # lane views for the top, one session for each corner
-$(B)/eme_lane/views.key: FORCE $(B)/eme_lane/final.odb flow/eme_lane/views.tcl
+$(B)/eme_lane/views.key: FORCE $(B)/eme_lane/final.odb flow/lib/views.tcl
 	$(call stage_key,$^ $(FLOW_LIB) flow/eme_lane/setup.tcl constraints/eme_lane.func.sdc,$(THREADS))
 $(LANE_VIEWS) &: $(B)/eme_lane/views.key
 	$(call layout_run,eme_lane,views,CORNER=slow)

@@ -441,7 +441,7 @@ Lanes route signals on M2 to M6 and clocks on M4 to M6. The top routes up to M7.
 Power
 -----
 
-Lanes carry M1 and M2 rails on every row and M5 and M6 straps at a pitch of 5.4 um (20 rows). The M6 straps are the lane's supply pins. The sample memories' M4 supply pins connect to the core's M5 straps that cross them. A register file draws about 5.5 mW in the workload, and one core strap crosses it, so each register file carries three VDD and VSS pairs of its own on M5. They are 0.216 um wide, the width of the kit's wide M4 to M5 via, and land on the M6 straps. The top adds M7 straps over the whole die, which land on the lanes' M6 pins, and its own rails and M5 and M6 straps over the west block, the spine and the channels.
+Lanes carry M1 and M2 rails on every row and M5 and M6 straps at a pitch of 5.4 um (20 rows). The M6 straps are the lane's supply pins. The sample memories' M4 supply pins connect to the core's M5 straps that cross them. A register file draws about 5.5 mW in the workload, and one core strap crosses it, so each register file carries three VDD and VSS pairs of its own on M5. They are 0.216 um wide, the width of the kit's wide M4 to M5 via, and land on the M6 straps. The top adds M7 straps over the whole die, which land on the lanes' M6 pins, and its own rails and M5 and M6 straps over the west block, the spine and the channels. The M7 straps go in VDD and VSS pairs at a twelfth of the lanes' pitch (10.481 um), with one pair on the middle of every lane and one beside it on each side. The IR analysis joins each lane's current to its M6 pins at the lane's middle, and with the first pitch of 10.8 um the nearest straps fell up to 4.9 um from it, so the current ran along the 0.288 um pins and the drop reached 2.5%.
 
 The chip's M8 straps cross the top's M7 straps, and each crossing is a feed point of the block. The integration notes state the pitch that the IR analysis assumes.
 

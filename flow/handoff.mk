@@ -1,0 +1,85 @@
+.SECONDEXPANSION:
+
+HANDOFF ?= build/handoff
+HANDOFF_LEVELS := eme_lane eme_top
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_MODES := func shift
+
+handoff_views = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/$1/$(level).,\
+  gds lef v $(addsuffix .lib,$(HANDOFF_CORNERS)) $(addsuffix .spef,$(HANDOFF_CORNERS)) $(addsuffix .sdc,$(HANDOFF_MODES))))
+
+# a view is named <level>/<revision>/<level>.<corner or mode> below the hand-off folder
+view_folder = $(patsubst %/,%,$(dir $1))
+view_level = $(firstword $(subst /, ,$1))
+view_revision = $(word 2,$(subst /, ,$1))
+view_kind = $(subst .,,$(suffix $1))
+
+# revision A is the flow's routed database and revision B the ECO's, in the folders that the ECO names where it
+# sets them (REVA_<level>, REVB_<level>)
+view_source = $(strip $(if $(filter b,$(call view_revision,$1)),\
+  $(or $(REVB_$(call view_level,$1)),$(B)/$(call view_level,$1)/revb),\
+  $(or $(REVA_$(call view_level,$1)),$(B)/$(call view_level,$1))))
+
+# Revision B's databases must exist before its hand-off. A missing one is replaced by the check below, which
+# fails, rather than built from here.
+view_input = $(strip $(if $(filter b,$(call view_revision,$1)),\
+  $(or $(wildcard $(call view_source,$1)/$2),handoff-inputs-b),$(call view_source,$1)/$2))
+
+# revision B has functional constraints of its own, and scan shift is the same in both
+view_constraints = constraints/$(call view_level,$1)$(if $(filter b.func,$(call view_revision,$1).$2),_revb).$2.sdc
+
+# the top is timed with the lane views of its own revision
+view_blocks = $(if $(filter eme_top,$(call view_level,$1)),$(addprefix $(HANDOFF)/eme_lane/$(call view_revision,$1)/eme_lane.,lef $(addsuffix .lib,$(HANDOFF_CORNERS))))
+
+view_inputs = $(call view_input,$1,final.odb) flow/lib/views.tcl flow/$(call view_level,$1)/setup.tcl $(call view_blocks,$1)
+
+view_env = BLOCK=$(call view_level,$1) BUILD=$(B)/$(call view_level,$1) VIEWS=$(HANDOFF)/$(call view_folder,$1) \
+  DATABASE=$(call view_source,$1)/final.odb PARASITICS=$(call view_source,$1)/final.spef \
+  BLOCK_LEFS="$(filter %.lef,$(call view_blocks,$1))" \
+  SLOW_BLOCK_LIBS="$(filter %.slow.lib,$(call view_blocks,$1))" \
+  FAST_BLOCK_LIBS="$(filter %.fast.lib,$(call view_blocks,$1))" \
+  TYPICAL_BLOCK_LIBS="$(filter %.typical.lib,$(call view_blocks,$1))"
+
+# one session of the view script: $1 the view, $2 its mode, $3 its settings, $4 the log
+define view_session
+	@mkdir -p $(HANDOFF)/logs/$(call view_folder,$1)
+	@echo "$(call view_level,$1) revision $(call view_revision,$1): $4"
+	@$(call view_env,$1) CONSTRAINTS=$(call view_constraints,$1,$2) $3 $(PNR) flow/lib/views.tcl \
+	  > $(HANDOFF)/logs/$(call view_folder,$1)/$4.log 2>&1 || { tail -n 30 $(HANDOFF)/logs/$(call view_folder,$1)/$4.log; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED_MESSAGES)' $(HANDOFF)/logs/$(call view_folder,$1)/$4.log; then \
+	  echo "$(call view_level,$1) revision $(call view_revision,$1) $4: a constraint matches nothing"; exit 1; fi
+endef
+
+# layout and parasitics as built
+# The kit's extraction rules hold a single corner, so each corner's SPEF is a copy of that one extraction.
+$(HANDOFF)/%.gds: $$(call view_input,$$*,final.gds)
+	@mkdir -p $(@D)
+	cp $(call view_source,$*)/final.gds $@
+
+$(HANDOFF)/%.spef: $$(call view_input,$$*,final.odb)
+	@mkdir -p $(@D)
+	cp $(call view_source,$*)/final.spef $@
+
+# timing models, one session a corner; the slow one also writes the abstract and the netlist
+$(HANDOFF)/%.slow.lib $(HANDOFF)/%.lef $(HANDOFF)/%.v: $$(call view_inputs,$$*) $$(call view_constraints,$$*,func)
+	$(call view_session,$*,func,CORNER=slow,liberty.slow)
+
+$(HANDOFF)/%.lib: $$(call view_inputs,$$*) $$(call view_constraints,$$*,func)
+	$(call view_session,$*,func,CORNER=$(call view_kind,$*),liberty.$(call view_kind,$*))
+
+# constraints of each mode
+$(HANDOFF)/%.sdc: $$(call view_inputs,$$*) $$(call view_constraints,$$*,$$(call view_kind,$$*))
+	$(call view_session,$*,$(call view_kind,$*),MODE=$(call view_kind,$*),sdc.$(call view_kind,$*))
+
+# revision B's databases of both levels
+handoff-inputs-b:
+	@status=0; \
+	for file in $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(call view_source,$(level)/b)/final.,odb spef gds)); do \
+	  if [ ! -e $$file ]; then echo "revision B: $$file does not exist, so its views cannot be written; run the ECO first"; status=1; fi; \
+	done; \
+	exit $$status
+
+.PHONY: handoff handoff-a handoff-b handoff-inputs-b
+handoff: handoff-a handoff-b
+handoff-a: $(call handoff_views,a)
+handoff-b: handoff-inputs-b $(call handoff_views,b)
