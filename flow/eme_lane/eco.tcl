@@ -1,38 +1,91 @@
 source flow/eme_lane/setup.tcl
+source flow/lib/eco.tcl
 
-# revision B: the core clock at 1.25 ns on the frozen database
-set ::env(CORE_PERIOD_PS) 1250
+# revision A's routed lane, at 800 MHz
+set start $::env(ECO_START)
+read_kit
+read_db $start/final.odb
 set ::clock_tree_built 1
-read_stage $eco_from
+read_revb_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+read_spef $start/final.spef
 
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
-}
+file mkdir $build/reports
+set summary $build/reports/eco.summary
+file delete -force $summary {*}[glob -nocomplain $build/reports/eco.*.path]
+set classes {port chain memory internal}
+report_slacks $summary "revision A"
+report_path_classes $summary before "revision A" $classes
 
-# only new and resized cells may move
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-}
-repair_timing -setup -hold -hold_margin $hold_margin
+# the tree stays as built
+set before [cell_snapshot]
+set tree [clock_tree_layout]
+foreach inst [clock_tree_cells] { $inst setDoNotTouch 1 }
+
+# Repairs in place, by sizes and thresholds first, with no cell removed. The hold cells are free in setup repair too,
+# so that it can shrink hold delay that a path no longer needs. The setup margin covers the repair's estimate of the
+# rerouted nets, which came out up to 1 ps short of extraction.
+remove_fillers
+global_route -start_incremental
+set setup_margin 10
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -skip_last_gasp -skip_cell_moves
+
+# Hold repair given a margin also pads thousands of endpoints that already meet it. It therefore takes only the
+# endpoints that miss hold outright, and those that miss the margin get a delay cell each.
+repair_timing -hold -hold_margin -0.01 -skip_cell_moves
+set_dont_use [get_lib_cells $hold_cells]
+set delay_cells [lsort -unique [lmap cell [get_lib_cells $hold_cells] { get_name $cell }]]
+report_line $summary "hold: delay cells in front of [mend_hold $hold_margin $delay_cells] endpoints"
+
+# only new and resized cells find places
+set locked [lock_unchanged $before]
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+unlock $locked
 check_placement
 
-set moved 0
-dict for {name location} $before {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [$inst getLocation] ne $location} { incr moved }
-}
-set summary $build/reports/eco.summary
-file delete -force $summary
-report_line $summary [format "moved or removed %d of %d instances (%.2f%%, limit %.0f%%)" $moved [dict size $before]   [expr {100.0 * $moved / [dict size $before]}] $eco_move_limit]
-report_line $summary [format "wns %.1f ps, tns %.1f ps, hold wns %.1f ps" [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
-write_stage eco
-if {$moved > $eco_move_limit / 100.0 * [dict size $before]} { error "eco: too many instances moved" }
+# routes of every net whose pins changed or moved
+set changes [cell_changes $before]
+set touched [touched_nets $before $changes]
+destroy_wires $touched
+global_route -end_incremental
+route_changes $build/reports/eco.drc $signal_layers
+
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -check_only -output_drc $build/reports/eco.check.drc
+report_line $summary "nets routed again: [llength $touched]"
+report_line $summary "router violations: [count_markers $build/reports/eco.check.drc]"
+report_line $summary "antenna violations: [check_antennas -report_file $build/reports/eco.antenna]"
+
+write_stage final
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+report_slacks $summary "revision B"
+report_path_classes $summary after "revision B" $classes
+report_arrivals $summary $clocks
+
+# the round's changes and its limits
+set changes [cell_changes $before]
+set served [write_change_list $build/changes.txt $changes $before [list \
+  "cell changes of the lane's revision B round, written by flow/eme_lane/eco.tcl" \
+  "start $start/final.odb, [dict size $before] instances other than fill, $::env(THREADS) threads" \
+  "kind class instance master..., where class is the path that the change served"]]
+dict for {change count} $served { report_line $summary "changes: $change $count" }
+lassign [moved_share $before $changes] moved count share
+report_line $summary [format "moved or removed: %d against %d placed cells, %.2f%%" $moved $count $share]
+lassign [slvt_share] slvt cells slvt_percent
+report_line $summary [format "SLVT: %d of %d cells, %.2f%%" $slvt $cells $slvt_percent]
+set tree_kept [expr {[clock_tree_layout] eq $tree}]
+report_line $summary "clock tree: [expr {$tree_kept ? {unchanged} : {changed}}], [llength $tree] cells"
+
+write_check_netlist final
+
+if {$share > 3.0} { error "eco: $share% of the lane's placed cells moved, more than 3%" }
+if {$slvt_percent > 25.0} { error "eco: $slvt_percent% of the lane's cells are SLVT, more than 25%" }
+if {!$tree_kept} { error "eco: the clock tree changed" }
