@@ -3,6 +3,11 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/handoff.mk
 
+# both revisions of both levels, to GDS
+.DEFAULT_GOAL := all
+.PHONY: all
+all: final-eme_top eco-eme_lane eco-eme_top
+
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:

@@ -12,11 +12,11 @@ NETLIST_SIM = $(SIM_RUN) $(SIM_NETLIST)
 
 run_check = @mkdir -p $(CHECKS); set -o pipefail; $2 | tee $(CHECKS)/$1.log
 
-.PHONY: checks check-scan-eme_lane check-scan-eme_top check-reset check-reset-netlist check-flat \
+.PHONY: checks check-flat-revb check-vt-revb check-scan-eme_lane check-scan-eme_top check-reset check-reset-netlist check-flat \
   check-clocks-eme_lane check-clocks-eme_top check-vt-eme_lane check-vt-eme_top check-scan-case check-selftest
 
 checks: check-scan-eme_lane check-scan-eme_top check-reset check-reset-netlist check-flat \
-  check-clocks-eme_lane check-clocks-eme_top check-vt-eme_lane check-vt-eme_top
+  check-clocks-eme_lane check-clocks-eme_top check-vt-eme_lane check-vt-eme_top check-flat-revb check-vt-revb
 
 # scan shift through every chain, the top with the lanes' netlists linked in
 scan_inputs = $(foreach model,$(MACRO_MODELS),--model $(model)) $(foreach model,$(CELL_MODELS),--cells $(model)) \
@@ -89,6 +89,27 @@ check-clocks-eme_top:
 	  --block-lib typical=$(TYPICAL_BLOCK_LIBS_eme_top) --block-lib slow=$(SLOW_BLOCK_LIBS_eme_top) \
 	  --view typical=$(TYPICAL_BLOCK_LIBS_eme_top) --view slow=$(SLOW_BLOCK_LIBS_eme_top) --work $(CHECKS)/clocks)
 
+# flat timing of revision B at 1,250 ps, from its own sign-off runs
+flat_signoff_revb = --netlist $(call SIGNOFF_OUT,eme_top_revb)/layout/final.v \
+  --netlist $(call SIGNOFF_OUT,eme_lane_revb)/layout/final.v \
+  $(foreach corner,slow=SS fast=FF,\
+    --top-spef $(subst =,=$(call SIGNOFF_OUT,eme_top_revb)/parasitics/,$(corner)).spef \
+    --block-spef $(subst =,=$(call SIGNOFF_OUT,eme_lane_revb)/parasitics/,$(corner)).spef)
+
+check-flat-revb:
+	$(call run_check,flat.revb,python3 checks/flat_timing.py --tool "$(PNR)" --threads $(CHECK_THREADS) \
+	  --top eme_top --hard-block eme_lane --copies 8 --sdc constraints/eme_top_revb.func.sdc --corner slow --corner fast \
+	  $(flat_signoff_revb) --work $(CHECKS)/flat-revb)
+
+# SLVT share of revision B's layouts
+check-vt-revb:
+	$(call run_check,vt.revb.eme_lane,python3 checks/cells.py --level eme_lane --def $(B)/eme_lane/revb/final.def \
+	  $(foreach lef,$(VT_LEFS),--lef $(lef)) \
+	  --halo $(shell sed -n 's/^set macro_halo //p' flow/eme_lane/setup.tcl) $(shell sed -n 's/^set macro_halo //p' flow/eme_lane/setup.tcl))
+	$(call run_check,vt.revb.eme_top,python3 checks/cells.py --level eme_top --def $(B)/eme_top/revb/final.def \
+	  $(foreach lef,$(VT_LEFS) $(REVB_eme_lane)/views/eme_lane.lef,--lef $(lef)) \
+	  --halo $(shell sed -n 's/^set lane_halo_x //p' flow/eme_top/setup.tcl) $(shell sed -n 's/^set lane_halo_y //p' flow/eme_top/setup.tcl))
+
 # threshold flavours and utilization of each level's layout
 VT_LEFS = $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
 
@@ -136,11 +157,19 @@ test-bench:
 	  case "$$result" in "BENCH PASS") ;; *) failed=1 ;; esac; \
 	done; exit $$failed
 
-# every level from RTL to GDS, the sign-off of each, then the project's own checks
+# both revisions of every level from RTL to GDS, the sign-off of each, the project's own checks and the hand-off
+# views; SIGNOFF_FLAGS=--release makes it the release run
 .PHONY: signoff
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) final-eme_lane views-eme_lane
 	$(MAKE) final-eme_top
-	signoff run signoff/eme_lane.toml
-	signoff run signoff/eme_top.toml
+	$(MAKE) eco-eme_lane
+	$(MAKE) eco-eme_top
+	$(MAKE) lec-revb-eme_lane lec-revb-eme_top
+	signoff run signoff/eme_lane.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/eme_top.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/eme_lane_revb.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/eme_top_revb.toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks
+	$(MAKE) handoff
