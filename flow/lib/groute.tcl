@@ -22,6 +22,11 @@ foreach hook $groute_hooks {
   estimate_parasitics -global_routing
   report_arrivals $summary {clk_core}
 }
+# Slew and load on the global routes. scan_en is freed from its case for this repair, since a constant net carries
+# no slew in the timer and its tree went unrepaired (0.35 ns at sign-off against 0.32).
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 
 # the kit's hold buffers are barred with the other weak cells, but give a scan hop or a port twice a buffer's delay
