@@ -1,14 +1,14 @@
 Integration notes
 =================
 
-``eme_top`` is a hard block of 1,074.2 × 178.3 um in ASAP7. It is placed between the ingest front end on its north side and the detector array on its south side. It takes one sample beat a cycle for eight lanes, returns one model word a cycle for each lane, and exchanges well records with the host over a 256-bit state stream at its west end. The block contains eight copies of the hardened lane ``eme_lane`` and the top's own logic. The ports and their behaviour are specified in the Interface specification.
+``eme_top`` is a hard block of 1,068.6 × 178.3 um (190,554 um²) in ASAP7. It is placed between the ingest front end on its north side and the detector array on its south side. It takes one sample beat a cycle for eight lanes, returns one model word a cycle for each lane, and exchanges well records with the host over a 256-bit state stream at its west end. The block contains eight copies of the hardened lane ``eme_lane`` and the top's own logic. The ports and their behaviour are specified in the Interface specification.
 
-Layout figures are taken from the final layouts of run 004 (top) and run 007 (lane), and the clock figures from the final stage's report of each.
+Every measured figure below is taken from the current final layouts of both levels, the ones that sign-off runs 010 (lane) and 011 (top) checked and passed. Layout figures are read from the layouts themselves, clock and slack figures from the flow's final report of each level and from the project's clock check of the same layouts, and sign-off figures from runs 010 and 011. The memories have a typical timing view only, so slack and clock figures on paths through them are estimates.
 
 Outline and pins
 ----------------
 
-The lanes stand in one row along the south edge, 2.11 um above it, each 115.78 × 166.32 um. Their west edges lie at x = 76.03, 201.78, 327.56, 453.35, 579.13, 704.88, 830.66 and 956.45 um. Lane i's slices of the wide buses are placed on the north and south edges within its own span, so the front end and the detector connect to each lane with short straight wires. The state stream, clocks, resets and scan are on the west edge. No pin is on the east edge.
+The lanes stand in one row along the south edge, 2.11 um above it, each 115.78 × 166.32 um. Their west edges lie at x = 76.03, 200.99, 325.98, 450.94, 575.93, 700.88, 825.88 and 950.83 um. The channels between them are 9.18 and 9.22 um wide in turn, where the floorplan asks for 9.2 um. The west block is 76.03 um wide, and 2.0 um are left at the east edge. Lane i's slices of the wide buses are placed on the north and south edges within its own span, so the front end and the detector connect to each lane with short straight wires. The state stream, clocks, resets and scan are on the west edge. No pin is on the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +77,7 @@ The lanes stand in one row along the south edge, 2.11 um above it, each 115.78 �
      - ``VDD``, ``VSS``
      - top face
      - M7
-     - 102 and 101 straps
+     - 121 straps each
      - full height, see Power
 
 In all, 256 signal pins are on the north edge, 2,760 on the south edge and 673 on the west edge. The exact shapes are in the LEF view. The abstract blocks M1 to M7 over the whole die apart from the pins, so the chip routes over the block on M8 and above.
@@ -106,7 +106,7 @@ Clocks
 
 The clocks are those of the Interface specification, section Clocks and resets, and of the Design plan, section Clocks and resets. The block was closed with the uncertainties above, and the chip's clocks must stay within them at the block's pins. In scan shift ``scan_en`` is 1 and both clocks run at 100 MHz.
 
-Each clock pin drives its own tree inside the block. The lanes' clock pins are fed from a tree in the top, and the top's own core registers are balanced to the arrival at the lanes' registers. The latencies below run from the block's clock pin to the clock pins of the registers, as the final stage reports them.
+Each clock pin drives its own tree inside the block, and both levels build their trees from LVT buffers. The lanes' clock pins are fed from a tree in the top, and the top's own core registers are balanced to the arrival at the lanes' registers. Each lane builds its own tree from its north clock pin. The latencies below run from the block's clock pin to the clock pins of the registers, as the flow's final report gives them for the current layouts. The port registers are those on a path from an input or to an output, and their arrival is given against the mean of their level.
 
 .. list-table::
    :header-rows: 1
@@ -115,19 +115,69 @@ Each clock pin drives its own tree inside the block. The lanes' clock pins are f
      - Slow corner, mean (range)
      - Fast corner, mean (range)
    * - ``clk_core``, top registers
-     - 873.8 ps (846.3 to 898.7)
-     - 529.6 ps (516.3 to 537.2)
+     - 661.5 ps (647.7 to 677.0)
+     - 414.2 ps (403.7 to 422.0)
+   * - ``clk_core``, top port registers (55), against the mean
+     - -10.9 to +10.5 ps
+     - -5.6 to +7.8 ps
    * - ``clk_core``, lane clock pins
-     - 541.7 to 574.1 ps
-     - 334.7 to 355.9 ps
+     - 402.3 to 428.3 ps
+     - 259.3 to 278.6 ps
    * - ``clk_core``, inside a lane from its pin
-     - 328.2 ps (321.0 to 336.4)
-     - 181.6 ps (174.3 to 188.4)
+     - 248.6 ps (240.6 to 261.1)
+     - 150.3 ps (142.8 to 161.1)
+   * - ``clk_core``, lane port registers (2,954), against the lane's mean
+     - -7.9 to +12.5 ps
+     - -4.1 to +10.8 ps
    * - ``clk_state``, top registers
-     - 218.4 ps (213.6 to 223.8)
-     - 118.6 ps (113.9 to 127.9)
+     - 166.6 ps (162.4 to 170.8)
+     - 92.4 ps (89.5 to 98.9)
+   * - ``clk_state``, port registers (2,343), against the mean
+     - -4.1 to +4.2 ps
+     - -2.9 to +6.5 ps
 
-The top's figures are from run 004, whose lanes are the layout of run 003, and the lane's own figures are from run 007. The timing views include the clock trees in their arcs.
+The project's clock check measures the same layouts at the typical and slow corners, with the router's extraction and without the OCV derates. It reaches a lane's registers from the top through the lane's timing view, which adds 195.2 ps at the typical corner and 257.9 ps at the slow corner to the arrival at the lane's clock pin. Its latencies lie 5 to 13 ps above those of the final report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, clock and sinks
+     - Count
+     - Typical, min / mean / max
+     - Slow, min / mean / max
+     - Skew, typical / slow
+   * - ``eme_lane``, ``clk_core``, registers
+     - 11,043
+     - 183.1 / 190.8 / 202.2 ps
+     - 246.1 / 257.1 / 268.7 ps
+     - 19.1 / 22.6 ps
+   * - ``eme_lane``, ``clk_core``, memory clock pins
+     - 10
+     - 183.9 / 192.1 / 199.6 ps
+     - 246.1 / 256.3 / 266.1 ps
+     - 15.6 / 20.1 ps
+   * - ``eme_top``, ``clk_core``, top registers
+     - 10,197
+     - 500.2 / 512.1 / 522.1 ps
+     - 657.6 / 673.8 / 689.7 ps
+     - 21.9 / 32.1 ps
+   * - ``eme_top``, ``clk_core``, lane clock pins
+     - 8
+     - 314.9 / 328.1 / 336.4 ps
+     - 407.7 / 423.9 / 433.6 ps
+     - 21.5 / 25.9 ps
+   * - ``eme_top``, ``clk_core``, lane registers through the view
+     - 8
+     - 510.2 / 523.4 / 531.7 ps
+     - 665.6 / 681.8 / 691.5 ps
+     - 21.5 / 25.9 ps
+   * - ``eme_top``, ``clk_state``, registers
+     - 2,373
+     - 120.3 / 123.0 / 126.6 ps
+     - 167.6 / 173.6 / 177.3 ps
+     - 6.3 / 9.7 ps
+
+At the slow corner the check holds each tree to 30 ps of skew, the insertion inside a lane and of ``clk_state`` to 300 ps, and the arrival at a lane register to 800 ps. The lane passes it. The top meets its insertion limits but misses the skew, with 32.1 ps over its ``clk_core`` registers at the slow corner (see Open items). The timing views include the clock trees in their arcs.
 
 Timing budgets
 --------------
@@ -189,27 +239,32 @@ The scan shift check holds both resets high, and shift with a reset low has not 
 Power
 -----
 
-The block's supply pins are its M7 straps, which run north to south over the whole die. ``VDD`` and ``VSS`` have 120 straps each, 0.544 um wide, in pairs at a pitch of 10.481 um, which is a twelfth of the lanes' pitch, so that one pair lies on the middle of every lane. One more pair lies beside it on each side. The M7 straps land on the lanes' M6 straps and on the top's own M5 and M6 straps.
+The block's supply pins are its M7 straps, which run north to south over the whole die, from y = 0.53 to 177.67 um. ``VDD`` and ``VSS`` have 120 straps each, 0.544 um wide, in pairs of one ``VSS`` and one ``VDD`` strap 0.192 um apart. Of these pairs, 102 lie at a pitch of 10.414 um, a twelfth of the lanes' mean pitch of 124.97 um, and one of them lies within 0.04 um of the middle of every lane. The middle pair of each lane, and the pair at x = 8.95 um in the west block, have one more pair 1.472 um to each side. Each net also has one strap of 0.16 um at the east end of the core (x = 1,067.41 um for ``VDD`` and 1,067.66 um for ``VSS``, up to y = 171.63 um), where the grid is clipped at the core's edge. It is part of the supply pin, but it is not counted as a feed point. The M7 straps land on the lanes' M6 straps, 31 of each net in a lane, 0.288 um wide at a pitch of 5.4 um, and on the top's own M5 and M6 straps.
 
-The chip's M8 straps are assumed to run east to west over the block at a pitch of 24 um for each net, ``VDD`` at y = 6 + 24k um and ``VSS`` at y = 18 + 24k um from the block's south edge. The block's feed points are the crossings of M8 and M7 straps of the same net. Over the 178.3 um height that gives 8 ``VDD`` and 7 ``VSS`` straps, and 960 ``VDD`` and 840 ``VSS`` feed points on the current layout. The IR analysis rests on this assumption, and a grid with fewer M8 straps over the block needs the analysis to be run again.
+The chip's M8 straps are assumed to run east to west over the block at a pitch of 24 um for each net, ``VDD`` at y = 6 + 24k um and ``VSS`` at y = 18 + 24k um from the block's south edge. The block's feed points are the crossings of M8 and M7 straps of the same net. Over the 178.3 um height that gives 8 ``VDD`` and 7 ``VSS`` straps, and 960 ``VDD`` and 840 ``VSS`` feed points, which the flow writes from the current final layout. The IR analysis rests on this assumption, and a grid with fewer M8 straps over the block needs the analysis to be run again.
 
-The static drop is budgeted at 1.5% of the supply in the top and 1.0% inside each lane, 2.5% per rail in all, because the drops of the two levels add. The analysis counts 1.8 mW for each ``fakeram_256x64`` and 1.2 mW for each ``fakeregfile_64x64``, 115.2 mW for the block's 80 macros, and the logic at the workload's activity.
+The static drop is budgeted at 1.5% of the supply in the top and 1.0% inside each lane, 2.5% per rail in all, because the drops of the two levels add. The Design plan, section Power, counts 1.8 mW for each ``fakeram_256x64`` and 1.2 mW for each ``fakeregfile_64x64``, 115.2 mW for the block's 80 macros. The lane's sign-off (run 010) takes the memories' power from these figures and from their Liberty models at the workload's activity, which gave 2.2 mW for each ``fakeram_256x64`` and 4.3 mW for each ``fakeregfile_64x64``. Because the memories' power rests on nothing more, the drops and the power below are estimates. The logic is taken at the activity of the testbench's workload run at the typical corner, without glitch power. The top's analysis counts each lane at the 64.2 mW of run 010.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Share
-     - Measured (``VDD``, ``VSS``)
+     - Static drop (``VDD``, ``VSS``)
+     - Power
      - Run
    * - ``eme_lane``
      - 1.0%
-     - 0.58%, 0.62%
-     - 005, and passed in run 007
+     - 0.74%, 0.66% (5.18 mV, 4.60 mV)
+     - 64.2 mW
+     - 010, passed
    * - ``eme_top``
      - 1.5%
-     - 2.41%, 2.50%
-     - 004, not met
+     - 0.78%, 0.80% (5.43 mV, 5.60 mV)
+     - 524.2 mW, whole block
+     - 011, passed
+
+The two levels' worst drops add up to at most 1.52% on ``VDD`` and 1.46% on ``VSS``, within the 2.5% per rail.
 
 Neighbours
 ----------
@@ -268,12 +323,16 @@ Each timing model is written in a session of its own with only its corner loaded
 
 The kit's extraction rules hold a single process corner, so the three SPEF files of a level contain the same nominal extraction under each corner's name. The corners differ only in the cell and memory libraries that are read with them. The sign-off's own extraction writes one file for each corner in the same way.
 
-The flow writes the lane's timing models and abstract for the top's own build as well, and the hand-off's lane views of run 007 are identical to them.
+The flow writes the lane's timing models and abstract with the same script for the top's own build as well, and the current top was placed, routed and timed with those of the current lane.
 
 Revisions A and B
 -----------------
 
-Revision B is a timing ECO on revision A's routed databases that raises ``clk_core`` to 800 MHz. Its views are written from the ECO's own databases, and ``make handoff-b`` fails while these do not exist.
+Revision B is a timing ECO on revision A's routed databases that raises ``clk_core`` to 800 MHz. One lane round serves all eight lanes, and the top has its own round, which is timed with the lane's revision B views. Revision B's views are written from the rounds' own databases, and ``make handoff-b`` fails while these do not exist.
+
+Both rounds have been run on the current layouts and changed nothing, because both levels meet 1.25 ns as built. No cell was resized, swapped to another Vt, inserted or moved, no net was routed again, and the clock trees (510 cells in the lane, 1,200 in the top) are unchanged. Revision B's layouts are therefore those of revision A. Their DEF, netlist and parasitics are identical, and the streamed layouts differ only in their date records. The equivalence checker proved each round's netlist equal to the frozen RTL, with ``scan_en`` held at 0.
+
+What differs is the functional constraints and the views written from them. Revision B's functional constraints read revision A's at 1,250 ps and tighten the two bounds in the table below. Its scan shift constraints are revision A's. The lane's revision B abstract and its slow and fast models, which the top's round reads, are identical to revision A's, and its typical model differs only in the rounding of two values.
 
 .. list-table::
    :header-rows: 1
@@ -298,15 +357,69 @@ Revision B is a timing ECO on revision A's routed databases that raises ``clk_co
      - unchanged
    * - Layout
      - the flow's routed databases
-     - revision A's, with cells resized, swapped to another Vt or inserted, and at most 3% of a partition's instances moved (1,430 in a lane, 1,522 in the top)
+     - revision A's, unchanged
 
-One lane ECO serves all eight lanes, and the top has its own. Each ECO round is proven equivalent to the frozen RTL. Revision B has functional constraints of its own, which read revision A's at the shorter period and tighten the two bounds above. Its scan shift constraints are revision A's.
+A round may resize cells, swap them to another Vt and insert cells, and may move at most 3% of the placed standard cells that it counts, which is 1,300 of 43,364 in the lane and 1,217 of 40,587 in the top.
 
-Revision B's figures have not been measured yet. Revision A's routed lane meets 1.25 ns by 48.3 ps at the slow corner (run 007), and revision A's routed top misses it by 23.8 ps (run 004), in the final stage's report of each.
+The table gives the worst slack at each corner. Revision A's figures come from the flow's final report and from the sign-off runs, and revision B's from the rounds' own reports, on the same layouts. The top's sign-off times the lanes through their timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Revision, period
+     - Source
+     - Setup, slow
+     - Setup, fast
+     - Hold, slow
+     - Hold, fast
+   * - ``eme_lane``
+     - A, 1,298.7 ps
+     - flow's final report
+     - +119.6 ps
+     - +365.5 ps
+     - +14.1 ps
+     - +5.7 ps
+   * - ``eme_lane``
+     - A, 1,298.7 ps
+     - sign-off, run 010
+     - +128.6 ps
+     - +366.7 ps
+     - +9.9 ps
+     - +2.2 ps
+   * - ``eme_lane``
+     - B, 1,250 ps
+     - ECO round
+     - +70.9 ps
+     - +316.8 ps
+     - +14.1 ps
+     - +5.7 ps
+   * - ``eme_top``
+     - A, 1,298.7 ps
+     - flow's final report
+     - +47.8 ps
+     - +396.9 ps
+     - +39.4 ps
+     - +8.8 ps
+   * - ``eme_top``
+     - A, 1,298.7 ps
+     - sign-off, run 011
+     - +59.9 ps
+     - +381.6 ps
+     - +34.1 ps
+     - +7.9 ps
+   * - ``eme_top``
+     - B, 1,250 ps
+     - ECO round
+     - +47.8 ps
+     - +348.2 ps
+     - +39.4 ps
+     - +8.8 ps
+
+The top's worst setup path in both revisions runs from the ``st_out_tready`` input to the ``st_out_tdata`` registers on ``clk_state``, so it does not change with the core period. At 1.25 ns the top's worst ``clk_core`` paths keep 104.5 ps inside the top and 147.6 ps to and from the lanes. The lane's worst path at 1.25 ns is internal, and its port paths keep 137.5 ps.
 
 Open items
 ----------
 
-- The top of run 004 was built on the lane of run 003, and the lane was signed off later in run 007 with straps of its own over the register files. Until the top is rebuilt on the signed-off lane, the top's layout view holds the older lane while the lane's views are those of run 007. ``make handoff`` rebuilds the top on the current lane before it writes the top's views.
-- The top's static drop misses its share (see Power), so the feed assumed here may still change.
-- Revision B's views have not been written, and none of its figures is measured.
+- The project's clock check of the top gives 32.1 ps of skew over the top's ``clk_core`` registers at the slow corner, against 30 ps. The flow's final report gives 29.3 ps over the top's registers, and positive setup and hold slack at both corners.
+- Revision B's sign-off has not been run, and the hand-off views of neither revision have been written from the current layouts.

@@ -441,7 +441,7 @@ Lanes route signals on M2 to M6 and clocks on M4 to M6. The top routes up to M7.
 Power
 -----
 
-Lanes carry M1 and M2 rails on every row and M5 and M6 straps at a pitch of 5.4 um (20 rows). The M6 straps are the lane's supply pins. The sample memories' M4 supply pins connect to the core's M5 straps that cross them. A register file draws about 5.5 mW in the workload, and one core strap crosses it, so each register file carries three VDD and VSS pairs of its own on M5. They are 0.216 um wide, the width of the kit's wide M4 to M5 via, and land on the M6 straps. The top adds M7 straps over the whole die, which land on the lanes' M6 pins, and its own rails and M5 and M6 straps over the west block, the spine and the channels. The M7 straps go in VDD and VSS pairs at a twelfth of the lanes' pitch (10.481 um), with one pair on the middle of every lane and one beside it on each side. The IR analysis joins each lane's current to its M6 pins at the lane's middle, and with the first pitch of 10.8 um the nearest straps fell up to 4.9 um from it, so the current ran along the 0.288 um pins and the drop reached 2.5%.
+Lanes carry M1 and M2 rails on every row and M5 and M6 straps at a pitch of 5.4 um (20 rows). The M6 straps are the lane's supply pins. The sample memories' M4 supply pins connect to the core's M5 straps that cross them. A register file draws about 5.5 mW in the workload, and one core strap crosses it, so each register file carries three VDD and VSS pairs of its own on M5. They are 0.12 um wide and land on the M6 straps. At 0.216 um they took the kit's wide M4 to M5 via, whose M4 plate grew to the pins' 0.096 um height, an even multiple of the least width, which the DRC deck forbids. The top adds M7 straps over the whole die, which land on the lanes' M6 pins, and its own rails and M5 and M6 straps over the west block, the spine and the channels. The M7 straps go in VDD and VSS pairs at a twelfth of the lanes' pitch (10.414 um with 9.2 um channels), with one pair on the middle of every lane and one beside it on each side. The IR analysis joins each lane's current to its M6 pins at the lane's middle, and with the first pitch of 10.8 um the nearest straps fell up to 4.9 um from it, so the current ran along the 0.288 um pins and the drop reached 2.5%.
 
 The chip's M8 straps cross the top's M7 straps, and each crossing is a feed point of the block. The integration notes state the pitch that the IR analysis assumes.
 
@@ -628,7 +628,7 @@ The macro read path from edge 1 to edge 2 leaves about 1,000 ps for the wire fro
 Vt and revision B
 ~~~~~~~~~~~~~~~~~
 
-SLVT cells are at most 25% of each level's cells, and LVT is free. Revision A aims at under 5% SLVT, so that revision B has about 20 points to swap. ASAP7's Vt flavours share footprints, so a Vt swap moves no instance. Revision B's period is 48.7 ps (3.75%) shorter. To leave room, placed worst slack against 1.25 ns at the slow corner must be no worse than about -62 ps (5% of 1.25 ns), and the lanes keep their starting utilization. An ECO round may move at most 3% of a partition's instances. The budget is taken on the instances that carry logic in the routed database (cells, macros and lanes), because fill and tap cells carry no logic, and counting them would raise it to 7,488 in a lane and 26,987 in the top. It is 1,430 instances in a lane (3% of 47,672 in run 007) and 1,522 in the top (3% of 50,745 in run 004), and it is counted again on each rebuilt database. One lane ECO serves all eight instances and the top has its own. RTL, floorplan, pins, macros and clock tree structure stay as frozen, and each ECO round is proven equivalent to the frozen RTL.
+SLVT cells are at most 25% of each level's cells, and LVT is free. Revision A aims at under 5% SLVT, so that revision B has about 20 points to swap. ASAP7's Vt flavours share footprints, so a Vt swap moves no instance. Revision B's period is 48.7 ps (3.75%) shorter. To leave room, placed worst slack against 1.25 ns at the slow corner must be no worse than about -62 ps (5% of 1.25 ns), and the lanes keep their starting utilization. An ECO round may move at most 3% of a partition's instances. The budget is taken on the instances that carry logic in the routed database (cells, macros and lanes), because fill and tap cells carry no logic, and counting them would raise it to 7,488 in a lane and 26,987 in the top. It was 1,430 instances in a lane (3% of 47,672 in run 007) and 1,522 in the top (3% of 50,745 in run 004), and it is counted again on each rebuilt database. On the layouts of runs 010 and 011 the ECO rounds count the placed standard cells other than taps, 43,364 in the lane and 40,587 in the top, so the budget is 1,300 and 1,217. One lane ECO serves all eight instances and the top has its own. RTL, floorplan, pins, macros and clock tree structure stay as frozen, and each ECO round is proven equivalent to the frozen RTL.
 
 Estimates and open figures
 --------------------------

@@ -13,3 +13,18 @@ eme_lane,setup_slack_ns,0.128643
 eme_lane,synth_cells,37478
 eme_lane,timed_endpoints,48168
 eme_lane,wire_length_um,461589
+eme_top,bench_swap_rounds_per_us,45.29
+eme_top,bench_well_frames_per_us,5797.7
+eme_top,cell_area_um2,7373.05
+eme_top,core_area_um2,189080
+eme_top,die_area_um2,190554
+eme_top,excepted_endpoints,3380
+eme_top,exceptions,14
+eme_top,hold_slack_ns,0.007904
+eme_top,max_delays_ns,3.8961
+eme_top,period_ns,1.2987
+eme_top,power_mw,524.164
+eme_top,setup_slack_ns,0.059904
+eme_top,synth_cells,24782
+eme_top,timed_endpoints,65038
+eme_top,wire_length_um,482710
