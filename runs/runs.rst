@@ -105,3 +105,58 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 47,665
      - 7,625
+   * - 008
+     - 056f246
+     - eme_lane at W = 48, 64, 96
+     - synthesis only
+     - not placed
+     - not placed
+     - not built
+     - not routed
+     - not routed
+     - 35,398 / 37,478 / 41,573 (synthesized)
+     - 5,685 / 5,950 / 6,497
+   * - 009
+     - c442206
+     - eme_lane
+     - final stage, the flow's report
+     - +119.4 / +70.7
+     - 0 / 0
+     - +4.9
+     - 4 edges
+     - 0
+     - 43,344
+     - 7,327
+   * - 009
+     - c442206
+     - eme_top
+     - final stage, the flow's report; physical checks of the sign-off on an earlier layout
+     - +123.4 / +75.4
+     - 0 / 0
+     - +4.3
+     - 57 edges
+     - 0 (router); 1,215 M4.W.3 in the deck before the lane's strap change
+     - 34,550
+     - 6,981
+   * - 010
+     - 0e63efd
+     - eme_lane
+     - whole sign-off, SIGNOFF PASS
+     - +128.6 / +70.9 (round's report)
+     - 0 / 0
+     - +2.2
+     - 4 edges
+     - 0
+     - 43,364
+     - 7,329
+   * - 011
+     - d84a14f
+     - eme_top
+     - whole sign-off, SIGNOFF PASS
+     - +59.9 / +47.8 (round's report)
+     - 0 / 0
+     - +7.9
+     - 57 edges
+     - 0
+     - 40,587
+     - 7,373
