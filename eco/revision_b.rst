@@ -119,6 +119,22 @@ moved share (``moved_pct``, moved and removed cells over revision A's placed cel
 A round that finds nothing to change writes a layout equal to its start. The frozen check refuses such a start as the
 final layout itself, and ``moved_pct`` then has no figures.
 
+Rounds on the signed-off layouts
+--------------------------------
+
+On revision A's layouts of runs 010 and 011 neither round found anything to change. Both levels meet 1.25 ns as built, and hold at every endpoint is above the level's margin, so the change lists hold only their header lines and each round's database, DEF, netlist and SPEF equal revision A's byte for byte.
+
+::
+
+   eme_lane  revision B, slow corner: setup wns 70.9 ps, hold wns 14.1 ps
+             revision B, fast corner: hold wns 5.7 ps
+             moved or removed: 0 against 43364 placed cells, 0.00%; SLVT 0.00%; clock tree unchanged, 510 cells
+   eme_top   revision B, slow corner: setup wns 47.8 ps, hold wns 39.4 ps
+             revision B, fast corner: hold wns 8.8 ps
+             moved or removed: 0 against 40587 placed cells, 0.00%; SLVT 0.00%; clock tree unchanged, 1200 cells
+
+Both netlists were proved equal to the RTL (``make lec-revb-eme_lane lec-revb-eme_top``). The sign-off's frozen check stops on a layout equal to its start, so ``signoff/pending`` lists it, and the moved share that depends on it, under ``tool:`` rows, with the rounds' own counts standing in. Revision B therefore differs from revision A in its constraints and in the views written from them, and not in its layout.
+
 Development runs
 ----------------
 
