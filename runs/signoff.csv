@@ -13,6 +13,20 @@ eme_lane,setup_slack_ns,0.128643
 eme_lane,synth_cells,37478
 eme_lane,timed_endpoints,48168
 eme_lane,wire_length_um,461589
+eme_lane_revb,bench_swap_rounds_per_us,45.29
+eme_lane_revb,bench_well_frames_per_us,5797.7
+eme_lane_revb,cell_area_um2,7328.56
+eme_lane_revb,core_area_um2,18651.2
+eme_lane_revb,die_area_um2,19255.9
+eme_lane_revb,excepted_endpoints,0
+eme_lane_revb,exceptions,2
+eme_lane_revb,hold_slack_ns,0.002202
+eme_lane_revb,period_ns,1.25
+eme_lane_revb,power_mw,66.0851
+eme_lane_revb,setup_slack_ns,0.079943
+eme_lane_revb,synth_cells,37478
+eme_lane_revb,timed_endpoints,48168
+eme_lane_revb,wire_length_um,461589
 eme_top,bench_swap_rounds_per_us,45.29
 eme_top,bench_well_frames_per_us,5797.7
 eme_top,cell_area_um2,7373.05

@@ -81,6 +81,10 @@ what = "unread_input"
 names = ["smp_tdata[31]"]
 reason = "the last mark of the slice is read by the top's sample control, which takes the swap boundary from it; the lane learns of the boundary from smp_bound"
 
+# the workload's activity at revision B's period, for power and the static drop
+[power]
+workload = "test=workload +period_ns=1.25"
+
 [frozen]
 start = "$reva/final.def"
 keep = ["logic", "pins", "outline", "clock_tree"]

@@ -69,6 +69,10 @@ reason = "scan flops are swapped in and stitched by location after the floorplan
 committed = "signoff/eme_top.power.toml"
 built = "build/eme_top/power_sources.toml"
 
+# the workload's activity at revision B's period, for power and the static drop
+[power]
+workload = "test=workload +period_ns=1.25"
+
 [frozen]
 start = "$reva/final.def"
 keep = ["logic", "pins", "outline", "clock_tree"]
