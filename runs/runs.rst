@@ -160,3 +160,25 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 40,587
      - 7,373
+   * - 012
+     - fc8869a
+     - eme_lane, revision B
+     - whole sign-off, SIGNOFF OPEN (frozen, goals: tool rows)
+     - +128.6 (A) / +79.9
+     - 0 / 0
+     - +2.2
+     - 4 edges
+     - 0
+     - 43,364
+     - 7,329
+   * - 013
+     - fc8869a
+     - eme_top, revision B
+     - whole sign-off, SIGNOFF OPEN (frozen, levels, goals: tool rows)
+     - +59.9 (A) / +40.9
+     - 0 / 0
+     - +7.9
+     - 57 edges
+     - 0
+     - 40,587
+     - 7,373

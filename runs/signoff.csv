@@ -42,3 +42,18 @@ eme_top,setup_slack_ns,0.059904
 eme_top,synth_cells,24782
 eme_top,timed_endpoints,65038
 eme_top,wire_length_um,482710
+eme_top_revb,bench_swap_rounds_per_us,45.29
+eme_top_revb,bench_well_frames_per_us,5797.7
+eme_top_revb,cell_area_um2,7373.05
+eme_top_revb,core_area_um2,189080
+eme_top_revb,die_area_um2,190554
+eme_top_revb,excepted_endpoints,4225
+eme_top_revb,exceptions,17
+eme_top_revb,hold_slack_ns,0.007904
+eme_top_revb,max_delays_ns,7.6461
+eme_top_revb,period_ns,1.25
+eme_top_revb,power_mw,539.401
+eme_top_revb,setup_slack_ns,0.04091
+eme_top_revb,synth_cells,24782
+eme_top_revb,timed_endpoints,65038
+eme_top_revb,wire_length_um,482710
