@@ -54,7 +54,7 @@ The wrap of the recovery counters at 65,536 is not exercised. Each committed rou
 
 With seed 1 the recovery run passes in both simulators (``make test-bench`` and the sign-off's bench check). The round was committed at every offset from 4 core cycles after its last beat on and at none before. Of 189 procedures, 127 ended committed, 59 not committed and 3 after a core reset, 4 second resets made the host start again at step 1, and 718 lost records (706 in the simulator that the sign-off uses) were found and matched to the host's copies.
 
-The sign-off's coverage check measured 99.0% of the RTL's lines and 97.6% of its branches over the eleven runs before the recovery run (commit 1a29fe7).
+The sign-off's coverage check measured 99.1% of the RTL's lines and 97.7% of its branches over all twelve runs (run 011), and the mutant check caught 27 of 30 mutants and 18 of 20 in control logic at the top and 28 of 30 and 17 of 20 in the lane (runs 011 and 010).
 
 Other checks
 ------------
