@@ -182,3 +182,25 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 40,587
      - 7,373
+   * - 014
+     - the release commit
+     - eme_lane
+     - whole sign-off with --release, SIGNOFF PASS
+     - +128.6 / not timed
+     - 0 / not timed
+     - +2.2
+     - 4 edges
+     - 0
+     - 43,364
+     - 7,329
+   * - 015
+     - the release commit
+     - eme_top
+     - whole sign-off with --release, SIGNOFF PASS
+     - +59.9 / not timed
+     - 0 / not timed
+     - +7.9
+     - 57 edges
+     - 0
+     - 40,587
+     - 7,373
