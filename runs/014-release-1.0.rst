@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is revision A of both levels, signed off, and revision B as the timing ECO of it, whose sign-off is open only on rows of the command's own limits. It comes from the commit that adds this record. The layouts are those of commit d84a14f, which every later commit left unchanged.
+Release 1.0 is revision A of both levels, signed off, and revision B as the timing ECO of it, whose sign-off is open only on rows of the command's own limits. It comes from commit 4e54edf. The layouts are those of commit d84a14f, which every later commit left unchanged.
 
 What was run
 ------------

@@ -183,7 +183,7 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 40,587
      - 7,373
    * - 014
-     - the release commit
+     - 4e54edf
      - eme_lane
      - whole sign-off with --release, SIGNOFF PASS
      - +128.6 / not timed
@@ -194,7 +194,7 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 43,364
      - 7,329
    * - 015
-     - the release commit
+     - 4e54edf
      - eme_top
      - whole sign-off with --release, SIGNOFF PASS
      - +59.9 / not timed
