@@ -96,4 +96,6 @@ Before and after
      - +97.0 / +100.3 ps
      - +119.4 / +123.4 ps
 
+The clock and flat figures after are those of commit c442206 with the flow's own extraction. On the final layouts, with the sign-off's parasitics of runs 010 and 011, the project's checks read a top skew of 41.0 ps, a top insertion of 730.3 ps, a lane insertion of 268.9 ps, and flat slack of +60.5 ps (setup) and +7.4 ps (hold).
+
 Not checked here: the whole sign-off runs of both levels on these layouts, which are runs 010 and 011, and the layout rules outside the windows that the deck samples.

@@ -16,7 +16,7 @@ The top's revision B round (``make eco-eme_top``) ran on the signed-off top of r
 
 Every check that judges the design passed. The three open checks stand in ``signoff/pending`` under ``tool:`` rows: the frozen check refuses a layout equal to its start, the moved share has no figures without it, and the levels check reads the lane's revision B run, which is open on the same two rows (run 012).
 
-The project's own checks on revision B ran on these runs' netlists and parasitics: flat timing at 1.25 ns passes (setup +35.7 ps at the slow corner, hold +7.4 ps at the fast one, ``make check-flat-revb``), and the SLVT share is 0% at both levels (``make check-vt-revb``). The clock trees, scan chains and netlists are revision A's, so the checks of those were not repeated.
+The project's own checks on revision B ran on these runs' netlists and parasitics: flat timing at 1.25 ns passes (setup +35.7 ps at the slow corner, hold +7.4 ps at the fast one, ``make check-flat-revb``), and the SLVT share is 0% at both levels (``make check-vt-revb``). The clock trees, scan chains and netlists are revision A's, so the checks of those were not repeated. The testbench's workload run at revision B's period (the event-driven simulator, ``+test=workload +period_ns=1.25``, seed 1, on the RTL of commit 8e36c62) printed 6,023.5 well-frames/us at 47.06 rounds/us.
 
 .. list-table::
    :header-rows: 1

@@ -20,8 +20,8 @@ What was run
    * - ``make handoff``
      - 44 views in ``build/handoff/<level>/<a|b>/``: GDS, LEF, Liberty for the slow, fast and typical corners each from a session of its own, netlist, SPEF for each corner, SDC for each mode
    * - ``make THREADS=8 all`` in a clean clone of commit cd96032
-     - every DEF equal by sha256 to those that runs 010 to 013 signed off; the GDS files differ only in their date records
-   * - ``.ci/run`` in a clean clone of commit fc8869a, with an empty environment
+     - every DEF (both levels, both revisions) equal by sha256 to those that runs 010 to 013 signed off; the GDS files differ by checksum, and what differs in them was not examined
+   * - ``.ci/run`` in a clean clone of commit fc8869a, with only PATH, HOME and TERM set
      - exit 0
 
 ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, which rebuilds and signs off all four configurations in one go (about two and a half hours), was not run as one command. Its parts were run one by one on the same commit's layouts, as listed above, and the clean rebuild of the layouts was compared by checksum.
