@@ -177,7 +177,7 @@ The project's clock check measures the same layouts at the typical and slow corn
      - 167.6 / 173.6 / 177.3 ps
      - 6.3 / 9.7 ps
 
-At the slow corner the check holds each tree to 30 ps of skew, the insertion inside a lane and of ``clk_state`` to 300 ps, and the arrival at a lane register to 800 ps. The lane passes it. The top meets its insertion limits but misses the skew, with 32.1 ps over its ``clk_core`` registers at the slow corner (see Open items). The timing views include the clock trees in their arcs.
+At the slow corner the check holds each tree to 30 ps of skew, the insertion inside a lane and of ``clk_state`` to 300 ps, and the arrival at a lane register to 800 ps. The lane passes it. The table reads the layouts with the flow's own extraction. The same check on the sign-off parasitics of run 011, which ``make checks`` uses, gives the top 730.3 ps of insertion, 41.0 ps of skew over its ``clk_core`` registers and 42.8 ps between the lanes' clock pins at the slow corner, so the top meets its insertion limits but misses the skew (see Open items). The timing views include the clock trees in their arcs.
 
 Timing budgets
 --------------
@@ -421,5 +421,5 @@ The top's worst setup path in both revisions runs from the ``st_out_tready`` inp
 Open items
 ----------
 
-- The project's clock check of the top gives 32.1 ps of skew over the top's ``clk_core`` registers at the slow corner, against 30 ps. The flow's final report gives 29.3 ps over the top's registers, and positive setup and hold slack at both corners.
+- The project's clock check of the top gives 41.0 ps of skew over the top's ``clk_core`` registers at the slow corner on the sign-off parasitics of run 011 (32.1 ps on the flow's own extraction), against 30 ps. The flow's final report gives 29.3 ps over the top's registers, and positive setup and hold slack at both corners.
 - Revision B's sign-off has not been run, and the hand-off views of neither revision have been written from the current layouts.

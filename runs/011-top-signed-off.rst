@@ -48,4 +48,4 @@ A first start of this run failed ``rebuilt`` at once: the committed feed points 
      - not recorded
      - 524.2 mW
 
-The drops of the two levels add to at most 1.52% (VDD) and 1.46% (VSS) of the 2.5% per rail. The sign-off counts the top's clock skew over all its registers at 35.4 ps, and the project's clock check, which reads the same layout with its own parasitics and without the derates, at 32.1 ps against the plan's 30 ps. Signoff judges only the port registers' skew, which passes. The top's skew stays listed in ``signoff/pending``.
+The drops of the two levels add to at most 1.52% (VDD) and 1.46% (VSS) of the 2.5% per rail. The sign-off counts the top's clock skew over all its registers at 35.4 ps, and the project's clock check, which reads the layout without the derates, at 41.0 ps on this run's parasitics (``make checks``, with the lanes' clock pins 42.8 ps apart) and at 32.1 ps on the flow's own extraction, against the plan's 30 ps. Signoff judges only the port registers' skew, which passes. The top's skew stays listed in ``signoff/pending``.
