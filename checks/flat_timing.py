@@ -16,10 +16,11 @@ FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
 UNANNOTATED_SHARE = 0.01
 FIGURE = re.compile(r"^figure (\S+) (\S+) (-?[\d.]+|-?inf|nan)$")
 PATH = re.compile(r"^path (\S+) (setup|hold) (-?[\d.]+) (\S+) (\S+)$")
+DRIVER = re.compile(r"^driver (\S+) (\S+) (\S+) (\S+) (\S+) (\d+)$")
 
 
 def parse(corner, lines, copies):
-    figures, paths, problems = {}, [], []
+    figures, paths, drivers, problems = {}, [], [], []
     finished = False
     for line in lines:
         if line.startswith("figure "):
@@ -34,6 +35,13 @@ def parse(corner, lines, copies):
                 problems.append(f"unparsed line '{line[:80]}'")
                 continue
             paths.append(match.groups()[1:])
+        elif line.startswith("driver "):
+            match = DRIVER.match(line)
+            if not match or match.group(1) != corner:
+                problems.append(f"unparsed line '{line[:80]}'")
+                continue
+            pin, net, level, cell, loads = match.groups()[1:]
+            drivers.append((pin, net, level, cell, int(loads)))
         elif line == "done":
             finished = True
     for name in FIGURES + ("copies", "unannotated", "instances"):
@@ -42,11 +50,37 @@ def parse(corner, lines, copies):
     if "unannotated" in figures and "instances" in figures:
         if figures["unannotated"] > UNANNOTATED_SHARE * figures["instances"]:
             problems.append(f"{figures['unannotated']:.0f} drivers without parasitics among {figures['instances']:.0f} instances")
+    if "unannotated" in figures and len(drivers) != figures["unannotated"]:
+        problems.append(f"drivers without parasitics: {len(drivers)} listed, {figures['unannotated']:.0f} counted")
+
+    # a loaded net without parasitics is timed with no wire at all, so it fails however few there are
+    loaded = [driver for driver in drivers if driver[4] > 0]
+    if loaded:
+        problems.append(f"drivers with loads and no parasitics: {len(loaded)}, first {loaded[0][0]}")
     if "copies" in figures and figures["copies"] != copies:
         problems.append(f"parasitics read for {figures['copies']:.0f} block copies, {copies} expected")
     if not finished:
         problems.append("the report stops before its end")
-    return figures, paths, problems
+    return figures, paths, drivers, problems
+
+
+def list_drivers(arguments, corner, drivers):
+    os.makedirs(arguments.work, exist_ok=True)
+    path = os.path.join(arguments.work, f"unannotated.{corner}.txt")
+    kinds = {}
+    with open(path, "w") as handle:
+        handle.write("# driver net level copy cell loads\n")
+        for pin, net, level, cell, loads in drivers:
+            master = arguments.top if level == arguments.top else arguments.hard_block
+            copy = "-" if level == arguments.top else level
+            handle.write(f"{pin} {net} {master} {copy} {cell} {loads}\n")
+            port = re.sub(r"\[\d+\]$", "", pin.rsplit("/", 1)[-1])
+            kind = (master, f"{cell}/{port}", "with loads" if loads else "no load")
+            kinds[kind] = kinds.get(kind, 0) + 1
+    lines = []
+    for (master, driver, load), count in sorted(kinds.items(), key=lambda item: -item[1]):
+        lines.append(f"{corner:<8}{'unannotated':<12}{count:>10} {master} {driver}, {load}")
+    return path, lines
 
 
 def main():
@@ -80,11 +114,13 @@ def main():
             else:
                 report, notes = timing_session(arguments, corner)
                 lines += notes
-            figures, paths, problems = parse(corner, report, arguments.copies)
+            figures, paths, drivers, problems = parse(corner, report, arguments.copies)
             failures += [f"{corner}: {problem}" for problem in problems]
             if "unannotated" in figures:
+                listing, kinds = list_drivers(arguments, corner, drivers)
                 lines.append(f"{corner:<8}{'unannotated':<12}{figures['unannotated']:>10.0f} drivers of "
-                             f"{figures.get('instances', 0):.0f} instances")
+                             f"{figures.get('instances', 0):.0f} instances, listed in {listing}")
+                lines += kinds
             for name in FIGURES:
                 if name in figures:
                     lines.append(f"{corner:<8}{name:<12}{figures[name]:>10.1f} ps")

@@ -33,14 +33,57 @@ if {[llength $memories]} {
 }
 set_propagated_clock [all_clocks]
 
-# drivers without loads (unused adder carries, memory outputs, ties) stay unannotated, so only their count is reported
+# drivers without parasitics
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   set unannotated unknown
 }
 puts "figure $corner unannotated $unannotated"
+
+# each one with its level, cell and loads
+set listing 0
+foreach line [split $annotation "\n"] {
+  if {[string match "Found *" $line]} {
+    set listing [regexp {^Found \d+ unannotated drivers} $line]
+    continue
+  }
+  set name [string trim $line]
+  if {!$listing || $name eq ""} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver ne ""} {
+    set cell [get_property [get_cells -of_objects $driver] ref_name]
+  } else {
+    set driver [get_ports -quiet $name]
+    set cell port
+  }
+  if {$driver eq ""} {
+    puts "driver $corner $name not found"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} {
+    puts "driver $corner $name unconnected"
+    continue
+  }
+  set level $::env(TOP)
+  set path [split [get_full_name $driver] /]
+  if {[llength $path] > 1 && [lindex $path 0] in $::env(INSTANCES)} {
+    set level [lindex $path 0]
+  }
+  # report_net counts loads across a lane's ports, where the net's own pins stop
+  sta::redirect_string_begin
+  report_net $net
+  set connections [sta::redirect_string_end]
+  if {![regexp {Number of loads: (\d+)} $connections -> loads]} {
+    set loads unknown
+  }
+  puts "driver $corner [get_full_name $driver] [get_full_name $net] $level $cell $loads"
+}
+
 puts "figure $corner instances [llength [get_cells *]]"
 
 puts "figure $corner setup_wns [format %.1f [worst_slack -max]]"

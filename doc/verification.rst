@@ -70,6 +70,8 @@ Other checks
      - Both resets for 10 ns from an unknown state in the simulator, then no control output unknown for 200 cycles. Runs on the RTL and on the netlist.
    * - Scan shift
      - A pseudo-random pattern through every chain of the routed netlists in shift mode, with each chain's own inversions.
+   * - Flat timing
+     - Setup and hold at the slow and fast corners, with the top's and the lane's sign-off netlists linked and the lane's parasitics read into each of the eight copies. It fails on negative slack, on a lane copy without parasitics, on drivers without parasitics above 1% of the instances, and on any such driver whose net has loads. The drivers without parasitics are listed in ``unannotated.<corner>.txt`` in the check's folder.
    * - Floorplan and scan targets
      - Starting utilization, macro keep-outs and orientation, pin sides, chain count, length and clock, routing layers, on the placed lane.
    * - Equivalence

@@ -27,6 +27,22 @@ class FlatTiming(unittest.TestCase):
         self.assertNotIn("hold_wns 3.1", result.stdout.split("FAIL", 1)[1])
         self.assertTrue(result.stdout.rstrip().endswith("FLAT TIMING FAIL"))
 
+    def test_unlisted_and_loaded_drivers_fail(self):
+        result = run("flat_timing.py", "--top", "eme_top", "--hard-block", "eme_lane", "--copies", "8",
+                     "--sdc", os.path.join(ROOT, "constraints", "eme_top.func.sdc"), "--corner", "slow",
+                     "--log", "slow=" + os.path.join(CASES, "flat_timing_unlisted.txt"))
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        for expected in ("FAIL slow: unparsed line 'driver slow u_lane_6/_41177_/CON",
+                         "FAIL slow: drivers without parasitics: 3 listed, 4 counted",
+                         "FAIL slow: drivers with loads and no parasitics: 1, first u_lane_5/output4226/Y",
+                         "1 eme_lane BUFx2_ASAP7_75t_R/Y, with loads", "1 eme_lane fakeram_256x64/rd_out, no load"):
+            self.assertIn(expected, result.stdout)
+        with open(os.path.join(WORK, "unannotated.slow.txt")) as handle:
+            listed = handle.read().splitlines()
+        self.assertEqual(listed[1], "_40339_/CON _28159_ eme_top - FAx1_ASAP7_75t_R 0")
+        self.assertEqual(len(listed), 4)
+        self.assertTrue(result.stdout.rstrip().endswith("FLAT TIMING FAIL"))
+
     def test_tool_that_cannot_run_fails(self):
         result = run("flat_timing.py", "--top", "eme_top", "--hard-block", "eme_lane", "--copies", "8",
                      "--sdc", os.path.join(ROOT, "constraints", "eme_top.func.sdc"), "--corner", "slow")
