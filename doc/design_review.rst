@@ -60,7 +60,7 @@ Each row is a fault that was shown in the plan with a concrete case, and the fix
    * - R10
      - A 10 um spine, 126 um lanes and a 10 um south channel do not fit a 138 um die.
      - serious
-     - Lanes sit 2 um from the south edge. The die is about 825 × 138 um, with the 1.5 um halo stated.
+     - Lanes sit 2 um from the south edge, and the 1.5 um halo is stated. The die became about 825 × 138 um, and C2 later resized it.
      - floorplan run
    * - R11
      - Cell limits at twice the estimates (48,000 and 28,000) cannot catch an overrun of the planned size.
@@ -115,7 +115,7 @@ The first synthesis and placement of both levels changed the plan in the points 
    * - C2
      - A lane synthesizes to 37,073 cells against 24,000 planned, because the model ring (2,560 flops) and the record buffers (2,346) were not in the estimate. An outline of 825 × 138 um would put the lane far above 52%.
      - serious
-     - The lane outline is sized from the measured cell area at 52%, with its height set by the 6 : 1 strip: 115.5 × 165.8 um a lane and a die of 1071.6 × 177.8 um.
+     - The lane outline is sized from the measured cell area at 52%, with its height set by the 6 : 1 strip. As built, a lane is 115.8 × 166.3 um and the die 1,068.6 × 178.3 um, with the channels narrowed from 10 to 9.2 um to keep the die within its area goal.
      - floorplan run, floorplan check in CI
    * - C3
      - The top's 6,400 um² of cells do not fit a 40 um west block.

@@ -389,13 +389,13 @@ The die is a strip between the ingest front end on the north and the detector ar
      - along the north edge, 10 um high
      - the clock trunk to the lanes, ``smp_take``, ``smp_bound``, ``ret_hold``, ``lane_rst_n``, ``scan_en`` and the lane scan chains
    * - Lanes
-     - one row of eight, 115.5 × 166.1 um each, 2 um above the south edge, with 10 um channels
-     - lane i from x = 76 + 125.5·i um
+     - one row of eight, 115.8 × 166.3 um each, 2 um above the south edge, with 9.2 um channels
+     - lane i from x = 76 + 124.98·i um, on the placement grid
    * - Channels
-     - 10 um wide (the limit is 12 um)
+     - 9.2 um wide (the limit is 12 um)
      - forward and return chain wires between neighbouring lanes, the top's straps
 
-Stacked north to south the die is the 10 um spine, a 166 um lane and a 2 um margin, about 178 um in all. West to east it is the 76 um west block, eight lanes of 115.5 um with seven 10 um channels and a 2 um margin, about 1,072 um in all. The die is therefore about 1,072 × 178 um (0.19 mm²), 6.0 : 1. The planning estimate was 825 × 138 um. The first synthesis measured about twice the planned cell area, and the outline follows the measured figure, as derived under Budgets.
+Stacked north to south the die is the 10 um spine, a 166.3 um lane and a 2 um margin, 178.3 um in all. West to east it is the 76 um west block, eight lanes of 115.8 um with seven 9.2 um channels and a 2 um margin, 1,068.6 um in all. The die is therefore 1,068.6 × 178.3 um (190,554 um²), 6.0 : 1, within the area goal of 190,600 um². With 10 um channels it was 1,074.2 × 178.3 um (191,551 um²), and a west block narrowed to 70 um instead overflowed global routing there, so the channels were narrowed. The planning estimate was 825 × 138 um. The first synthesis measured about twice the planned cell area, and the outline follows the measured figure, as derived under Budgets.
 
 Pins
 ~~~~
@@ -426,8 +426,8 @@ Inside a lane
 
 Data flows north to south, and the macros are placed from that flow. Macros stay in R0 or MY, because their pins are on M4 along one vertical edge.
 
-- The four sample banks stand along the north edge in two mirrored pairs (MY, R0, MY, R0), 3 um apart. The pin edges of each pair face a shared channel of about 8.5 um, which holds the bank buffers and the write and read multiplexers.
-- The moment store stands below them, 8 um clear of their halos, in two groups of three. Channel 0's macros are at the west edge in MY and channel 1's at the east edge in R0, 6 um apart within a group and about 12.7 um apart between the groups, so every pin edge faces the lane's middle and its own datapath.
+- The four sample banks stand along the north edge in two mirrored pairs (MY, R0, MY, R0), 3 um apart. The pin edges of each pair face a shared channel of about 21.9 um, which holds the bank buffers and the write and read multiplexers.
+- The moment store stands below them, 8 um clear of their halos, in two groups of three. Channel 0's macros are at the west edge in MY and channel 1's at the east edge in R0, 6 um apart within a group and about 39.5 um apart between the groups, so every pin edge faces the lane's middle and its own datapath.
 - The record path, the two update datapaths (channel 0 west, channel 1 east), the model ring and the chain node lie in the band below the moment store. The model port registers lie along the south edge, under the datapaths whose fields they carry.
 - The chain registers sit at the west and east edges of that band, next to their pins.
 
@@ -518,7 +518,7 @@ Lane outline
      - sum
      - 11,201 um²
 
-The lane height h follows from the die's 6 : 1 ratio, (40 + 8·A/h + 70 + 2) / (10 + h + 2) = 6 with A = 11,201 um², which gives h = 126 um and a width of 89 um at the planned cell count. The floorplan script computes the same from the measured cell area with scan flops, with the west block and channels that the top needs (148 um in all across, 12 um of spine and margin). At the first synthesis (37,152 cells, 6,706 um² with scan flops) that gives a core of about 113.3 × 163.9 um inside a 1.08 um margin, a lane of 115.5 × 166.1 um, and a starting utilization of 51.9%.
+The lane height h follows from the die's 6 : 1 ratio, (40 + 8·A/h + 70 + 2) / (10 + h + 2) = 6 with A = 11,201 um², which gives h = 126 um and a width of 89 um at the planned cell count. The floorplan script solves the same equation from the measured cell area with scan flops. It takes 148 um across for the top (the 76 um west block, seven 10 um channels and a 2 um margin) and 12 um for the spine and south margin. The top's channels were narrowed to 9.2 um afterwards, which leaves 142.4 um across, but the script keeps 148 um so that the lane outline of revision A does not change. With the synthesized lane (37,478 cells, 6,754.9 um² with scan flops) it gives a core of 113.6 × 164.2 um inside a 1.08 um margin, a lane of 115.8 × 166.3 um and a starting utilization of 52.0%. The die built from it is 1,068.6 × 178.3 um, still 6.0 : 1.
 
 Register estimate
 ~~~~~~~~~~~~~~~~~

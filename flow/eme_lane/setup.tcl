@@ -9,11 +9,15 @@ set row_height 0.27
 set site_width 0.054
 
 # outline: the cells fill 52% of the area left by the memories and their halos, and the height makes a die of
-# 6:1 from eight lanes, the top's 148 um of west block, channels and margin, and its 12 um of spine and margin
+# 6:1 from eight lanes and the top's width and height outside them
 set core_margin 1.08
 set utilization 0.52
 set die_ratio 6.0
+# The outline was sized with the top's 76 um west block, seven 10 um channels and 2 um margin. The top's channels were
+# then narrowed to 9.2 um (142.4 um in all) to bring its die under the area goal, and 148 um is kept so that revision
+# A's lane outline does not change.
 set top_width 148.0
+# 10 um spine and 2 um south margin
 set top_height 12.0
 
 # memories
