@@ -1,6 +1,5 @@
 include tools/tools.mk
 -include checks/checks.mk
--include flow/eco.mk
 -include flow/handoff.mk
 
 # both revisions of both levels, to GDS
@@ -229,3 +228,6 @@ ci: ci-flow ci-floorplan ci-early
 	python3 -m unittest discover -s tests -p 'test_*.py'
 	signoff run signoff/eme_lane.toml --only lock,design,bench,coverage,mutants --out $(B)/signoff/ci-eme_lane
 	signoff run signoff/eme_top.toml --only lock,design,bench,coverage,mutants --out $(B)/signoff/ci-eme_top
+
+# timing ECO rounds on revision A's routed databases
+include flow/eco.mk

@@ -1,107 +1,132 @@
-# This file is read before the Makefile sets its own variables. Its targets therefore spell out the build folder, and
-# the prerequisites that need those variables are expanded a second time.
-.SECONDEXPANSION:
+ECO_BUILD := $(B)
 
-ECO_BUILD := $(or $(B),build)
+# Each revision is one ECO round a level on revision A's routed databases, with its own constraints, which set the
+# core period, and its own folder. Revision B keeps revision A's kit, and revision C also reads the SLVT cells.
+ECO_REVISIONS := revb revc
+ECO_LETTER_revb := B
+ECO_LETTER_revc := C
+ECO_PERIOD_revb := 1.25 ns
+ECO_PERIOD_revc := 1.1111 ns
 
 # start and folder of each round, which a development run points elsewhere
 REVA_eme_lane ?= $(ECO_BUILD)/eme_lane
 REVA_eme_top ?= $(ECO_BUILD)/eme_top
 REVB_eme_lane ?= $(ECO_BUILD)/eme_lane/revb
 REVB_eme_top ?= $(ECO_BUILD)/eme_top/revb
+REVC_eme_lane ?= $(ECO_BUILD)/eme_lane/revc
+REVC_eme_top ?= $(ECO_BUILD)/eme_top/revc
+eco_folder = $(REV$(ECO_LETTER_$1)_$2)
+
+# SLVT cells of the kit, for revision C
+slvt_libs = $(LIB_DIR)/asap7sc7p5t_AO_SLVT_$1_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_$1_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_SLVT_$1_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_$1_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_$1_nldm_220123.lib
+ECO_LEFS_revb :=
+ECO_LEFS_revc := $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+ECO_GDS_revb :=
+ECO_GDS_revc := $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+ECO_KIT_revb :=
+ECO_KIT_revc := SLOW_LIBS="$(SLOW_LIBS) $(call slvt_libs,SS)" FAST_LIBS="$(FAST_LIBS) $(call slvt_libs,FF)" \
+  TYPICAL_LIBS="$(TYPICAL_LIBS) $(call slvt_libs,TT)" ECO_LEFS="$(ECO_LEFS_revc)"
+ECO_CHECK_KIT_revb :=
+ECO_CHECK_KIT_revc := $(ECO_KIT_revc) CELL_LEFS="$(CELL_LEFS) $(ECO_LEFS_revc)"
+ECO_KIT_FILES_revb :=
+ECO_KIT_FILES_revc := $(call slvt_libs,SS) $(call slvt_libs,FF) $(call slvt_libs,TT) $(ECO_LEFS_revc)
 
 # The rounds' repairs are repeatable only at one thread count, so it is held here whatever THREADS says.
 ECO_THREADS := 4
 ECO_PNR = $(let THREADS,$(ECO_THREADS),$(PNR))
 
-REVB_LANE_VIEWS := $(REVB_eme_lane)/views/eme_lane.lef \
-  $(foreach corner,slow fast typical,$(REVB_eme_lane)/views/eme_lane.$(corner).lib)
+eco_lane_views = $(call eco_folder,$1,eme_lane)/views/eme_lane.lef \
+  $(foreach corner,slow fast typical,$(call eco_folder,$1,eme_lane)/views/eme_lane.$(corner).lib)
 
-eco_context = $$(FLOW_LIB) flow/lib/eco.tcl flow/$1/setup.tcl flow/$1/eco.tcl constraints/$1.func.sdc \
-  constraints/$1_revb.func.sdc
+eco_context = $(FLOW_LIB) flow/lib/eco.tcl flow/$2/setup.tcl flow/$2/eco.tcl constraints/$2.func.sdc \
+  constraints/$2_$1.func.sdc
 
-eco_env = BLOCK=$1 BUILD=$(REVB_$1) ECO_START=$(REVA_$1) THREADS=$(ECO_THREADS)
+eco_env = BLOCK=$2 BUILD=$(call eco_folder,$1,$2) ECO_START=$(REVA_$2) ECO_REVISION=$(ECO_LETTER_$1) \
+  ECO_SDC=constraints/$2_$1.func.sdc THREADS=$(ECO_THREADS) $(ECO_KIT_$1)
 
 # the top sees the lanes through the lane round's own views and stream
 eco_blocks_eme_lane :=
-eco_blocks_eme_top = BLOCK_LEFS=$(REVB_eme_lane)/views/eme_lane.lef \
-  SLOW_BLOCK_LIBS=$(REVB_eme_lane)/views/eme_lane.slow.lib FAST_BLOCK_LIBS=$(REVB_eme_lane)/views/eme_lane.fast.lib \
-  TYPICAL_BLOCK_LIBS=$(REVB_eme_lane)/views/eme_lane.typical.lib
+eco_blocks_eme_top = BLOCK_LEFS=$(call eco_folder,$1,eme_lane)/views/eme_lane.lef \
+  SLOW_BLOCK_LIBS=$(call eco_folder,$1,eme_lane)/views/eme_lane.slow.lib \
+  FAST_BLOCK_LIBS=$(call eco_folder,$1,eme_lane)/views/eme_lane.fast.lib \
+  TYPICAL_BLOCK_LIBS=$(call eco_folder,$1,eme_lane)/views/eme_lane.typical.lib
+eco_block_gds_eme_lane :=
+eco_block_gds_eme_top = $(call eco_folder,$1,eme_lane)/final.gds
+eco_block_lef_eme_lane :=
+eco_block_lef_eme_top = $(call eco_folder,$1,eme_lane)/views/eme_lane.lef
 
-define eco_round
-	@mkdir -p $(REVB_$1)/logs
-	@echo "$1 revision B round"
-	@BLOCK_LEFS= SLOW_BLOCK_LIBS= FAST_BLOCK_LIBS= TYPICAL_BLOCK_LIBS= $(eco_blocks_$1) $(call eco_env,$1) \
-	  $(ECO_PNR) flow/$1/eco.tcl > $(REVB_$1)/logs/eco.log 2>&1 || { tail -n 30 $(REVB_$1)/logs/eco.log; exit 1; }
-	@if grep -E '$(PNR_UNMATCHED_MESSAGES)' $(REVB_$1)/logs/eco.log; then \
-	  echo "$1 revision B round: a constraint matches nothing"; exit 1; fi
-	@grep -E '^(revision|hold|changes|moved|SLVT|clock tree|router|antenna)' $(REVB_$1)/reports/eco.summary
-endef
-
-define eco_stream
-	@echo "$1 revision B stream"
-	@$(STREAM) -rd def=$(REVB_$1)/final.def -rd out=$@ -rd blocks="$2" \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $3" -rd gds="$(CELL_GDS)" \
-	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd empty="$(MEMORIES)" -r flow/lib/stream.py \
-	  > $(REVB_$1)/logs/stream.log 2>&1 || { tail -n 30 $(REVB_$1)/logs/stream.log; exit 1; }
-endef
-
-# lane round
-$(REVB_eme_lane)/eco.key: FORCE $(REVA_eme_lane)/final.odb $(call eco_context,eme_lane)
-	$(call stage_key,$^,$(ECO_THREADS) $(DONT_USE))
-$(REVB_eme_lane)/final.odb: $(REVB_eme_lane)/eco.key
-	$(call eco_round,eme_lane)
-
-$(REVB_eme_lane)/final.gds: $(REVB_eme_lane)/final.odb flow/lib/stream.py
-	$(call eco_stream,eme_lane,,)
-
-# lane views at 1.25 ns for the top, one session for each corner
-$(REVB_eme_lane)/views.key: FORCE $(REVB_eme_lane)/final.odb flow/lib/views.tcl
-	$(call stage_key,$^ $(FLOW_LIB) flow/eme_lane/setup.tcl constraints/eme_lane.func.sdc \
-	  constraints/eme_lane_revb.func.sdc,$(ECO_THREADS))
-$(REVB_LANE_VIEWS) &: $(REVB_eme_lane)/views.key
-	@for corner in slow fast typical; do \
-	  echo "eme_lane revision B views, $$corner"; \
-	  BLOCK=eme_lane BUILD=$(REVB_eme_lane) CORNER=$$corner CONSTRAINTS=constraints/eme_lane_revb.func.sdc \
-	    BLOCK_LEFS= SLOW_BLOCK_LIBS= FAST_BLOCK_LIBS= TYPICAL_BLOCK_LIBS= \
-	    $(ECO_PNR) flow/lib/views.tcl > $(REVB_eme_lane)/logs/views.$$corner.log 2>&1 \
-	    || { tail -n 30 $(REVB_eme_lane)/logs/views.$$corner.log; exit 1; }; \
-	done
-
-# top round, on the lane round's views
-$(REVB_eme_top)/eco.key: FORCE $(REVA_eme_top)/final.odb $(REVB_LANE_VIEWS) $(call eco_context,eme_top)
-	$(call stage_key,$^,$(ECO_THREADS) $(DONT_USE))
-$(REVB_eme_top)/final.odb: $(REVB_eme_top)/eco.key
-	$(call eco_round,eme_top)
-
-$(REVB_eme_top)/final.gds: $(REVB_eme_top)/final.odb $(REVB_eme_lane)/final.gds flow/lib/stream.py
-	$(call eco_stream,eme_top,$(REVB_eme_lane)/final.gds,$(REVB_eme_lane)/views/eme_lane.lef)
+# the lanes are compared at their pins, by their Liberty view
+eco_lec_libs_eme_lane :=
+eco_lec_libs_eme_top = $(call eco_folder,$1,eme_lane)/views/eme_lane.slow.lib
 
 # equivalence of each round's netlist with the RTL, with the hints of revision A's synthesis
 ECO_CLOCKS_eme_lane := clk_core
 ECO_RESETS_eme_lane := lane_rst_n=0
 ECO_CLOCKS_eme_top := clk_core clk_state
 ECO_RESETS_eme_top := rst_core_n=0 rst_state_n=0
-# the lanes are compared at their pins, by their Liberty view
-eco_lec_libs_eme_lane :=
-eco_lec_libs_eme_top = $(REVB_eme_lane)/views/eme_lane.slow.lib
 
-define eco_lec
-	@echo "$1 equivalence of the revision B netlist"
-	@MACRO_LIBS="$(MACRO_LIBS) $(eco_lec_libs_$1)" THREADS=$(ECO_THREADS) $(LEC_RUN) $1 $(FILELIST_$1) \
-	  $(REVB_$1)/final.check.v $(REVA_$1)/stages "$(ECO_CLOCKS_$1)" "$(ECO_RESETS_$1)" $(REVB_$1)/lec \
-	  > $(REVB_$1)/logs/lec.log 2>&1 || { tail -n 30 $(REVB_$1)/logs/lec.log; exit 1; }
-	@tail -n 3 $(REVB_$1)/logs/lec.log
-	@touch $@
+# round, stream and equivalence of revision $1 at level $2
+define eco_level
+$(call eco_folder,$1,$2)/eco.key: FORCE $(REVA_$2)/final.odb $(if $(filter eme_top,$2),$(call eco_lane_views,$1)) \
+  $(call eco_context,$1,$2)
+	$$(call stage_key,$$^ $(ECO_KIT_FILES_$1),$(ECO_THREADS) $$(DONT_USE))
+
+$(call eco_folder,$1,$2)/final.odb: $(call eco_folder,$1,$2)/eco.key
+	@mkdir -p $$(@D)/logs
+	@echo "$2 revision $(ECO_LETTER_$1) round"
+	@BLOCK_LEFS= SLOW_BLOCK_LIBS= FAST_BLOCK_LIBS= TYPICAL_BLOCK_LIBS= $(call eco_blocks_$2,$1) $(call eco_env,$1,$2) \
+	  $$(ECO_PNR) flow/$2/eco.tcl > $$(@D)/logs/eco.log 2>&1 || { tail -n 30 $$(@D)/logs/eco.log; exit 1; }
+	@if grep -E '$$(PNR_UNMATCHED_MESSAGES)' $$(@D)/logs/eco.log; then \
+	  echo "$2 revision $(ECO_LETTER_$1) round: a constraint matches nothing"; exit 1; fi
+	@grep -E '^(revision|hold|changes|moved|SLVT|clock tree|router|antenna)' $$(@D)/reports/eco.summary
+
+$(call eco_folder,$1,$2)/final.gds: $(call eco_folder,$1,$2)/final.odb $(call eco_block_gds_$2,$1) flow/lib/stream.py
+	@echo "$2 revision $(ECO_LETTER_$1) stream"
+	@$$(STREAM) -rd def=$$(@D)/final.def -rd out=$$@ -rd blocks="$(call eco_block_gds_$2,$1)" \
+	  -rd lefs="$$(TECH_LEF) $$(CELL_LEFS) $(ECO_LEFS_$1) $$(MACRO_LEFS) $(call eco_block_lef_$2,$1)" \
+	  -rd gds="$$(CELL_GDS) $(ECO_GDS_$1)" -rd tech=$$(PLATFORM)/KLayout/asap7.lyt -rd empty="$$(MEMORIES)" \
+	  -r flow/lib/stream.py > $$(@D)/logs/stream.log 2>&1 || { tail -n 30 $$(@D)/logs/stream.log; exit 1; }
+
+$(call eco_folder,$1,$2)/lec.pass: $(call eco_folder,$1,$2)/final.odb $(FILELIST_$2) $(call rtl_files,$(FILELIST_$2)) \
+  $(LEC_RUN)
+	@echo "$2 equivalence of the revision $(ECO_LETTER_$1) netlist"
+	@$(ECO_KIT_$1) MACRO_LIBS="$$(MACRO_LIBS) $(call eco_lec_libs_$2,$1)" THREADS=$(ECO_THREADS) $$(LEC_RUN) $2 \
+	  $$(FILELIST_$2) $$(@D)/final.check.v $(REVA_$2)/stages "$(ECO_CLOCKS_$2)" "$(ECO_RESETS_$2)" $$(@D)/lec \
+	  > $$(@D)/logs/lec.log 2>&1 || { tail -n 30 $$(@D)/logs/lec.log; exit 1; }
+	@tail -n 3 $$(@D)/logs/lec.log
+	@touch $$@
 endef
 
-$(REVB_eme_lane)/lec.pass: $(REVB_eme_lane)/final.odb $$(FILELIST_eme_lane) $$(call rtl_files,$$(FILELIST_eme_lane)) $$(LEC_RUN)
-	$(call eco_lec,eme_lane)
-$(REVB_eme_top)/lec.pass: $(REVB_eme_top)/final.odb $$(FILELIST_eme_top) $$(call rtl_files,$$(FILELIST_eme_top)) $$(LEC_RUN)
-	$(call eco_lec,eme_top)
+# lane views at the revision's period for the top, one session for each corner
+define eco_views
+$(call eco_folder,$1,eme_lane)/views.key: FORCE $(call eco_folder,$1,eme_lane)/final.odb flow/lib/views.tcl
+	$$(call stage_key,$$^ $$(FLOW_LIB) flow/eme_lane/setup.tcl constraints/eme_lane.func.sdc \
+	  constraints/eme_lane_$1.func.sdc $(ECO_KIT_FILES_$1),$(ECO_THREADS))
 
+$(call eco_lane_views,$1) &: $(call eco_folder,$1,eme_lane)/views.key
+	@for corner in slow fast typical; do \
+	  echo "eme_lane revision $(ECO_LETTER_$1) views, $$$$corner"; \
+	  BLOCK=eme_lane BUILD=$(call eco_folder,$1,eme_lane) CORNER=$$$$corner CONSTRAINTS=constraints/eme_lane_$1.func.sdc \
+	    BLOCK_LEFS= SLOW_BLOCK_LIBS= FAST_BLOCK_LIBS= TYPICAL_BLOCK_LIBS= $(ECO_KIT_$1) \
+	    $$(ECO_PNR) flow/lib/views.tcl > $(call eco_folder,$1,eme_lane)/logs/views.$$$$corner.log 2>&1 \
+	    || { tail -n 30 $(call eco_folder,$1,eme_lane)/logs/views.$$$$corner.log; exit 1; }; \
+	done
+
+.PHONY: eco-$1-eme_lane eco-$1-eme_top lec-$1-eme_lane lec-$1-eme_top
+eco-$1-eme_lane: $(call eco_folder,$1,eme_lane)/final.odb $(call eco_folder,$1,eme_lane)/final.gds $(call eco_lane_views,$1) ;
+eco-$1-eme_top: $(call eco_folder,$1,eme_top)/final.odb $(call eco_folder,$1,eme_top)/final.gds ;
+lec-$1-eme_lane: $(call eco_folder,$1,eme_lane)/lec.pass ;
+lec-$1-eme_top: $(call eco_folder,$1,eme_top)/lec.pass ;
+endef
+
+$(foreach revision,$(ECO_REVISIONS),\
+  $(eval $(call eco_level,$(revision),eme_lane))\
+  $(eval $(call eco_level,$(revision),eme_top))\
+  $(eval $(call eco_views,$(revision))))
+
+# revision B's targets keep their names
 .PHONY: eco-eme_lane eco-eme_top lec-revb-eme_lane lec-revb-eme_top
-eco-eme_lane: $(REVB_eme_lane)/final.odb $(REVB_eme_lane)/final.gds $(REVB_LANE_VIEWS) ;
-eco-eme_top: $(REVB_eme_top)/final.odb $(REVB_eme_top)/final.gds ;
-lec-revb-eme_lane: $(REVB_eme_lane)/lec.pass ;
-lec-revb-eme_top: $(REVB_eme_top)/lec.pass ;
+eco-eme_lane: eco-revb-eme_lane ;
+eco-eme_top: eco-revb-eme_top ;

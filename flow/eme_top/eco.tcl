@@ -1,12 +1,14 @@
 source flow/eme_top/setup.tcl
 source flow/lib/eco.tcl
 
-# revision A's routed top, at 800 MHz, on the lane round's views
+# revision A's routed top, at the round's period, on the lane round's views
 set start $::env(ECO_START)
+set revision "revision $::env(ECO_REVISION)"
 read_kit
 read_db $start/final.odb
+read_round_cells
 set ::clock_tree_built 1
-read_revb_constraints
+read_round_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef $start/final.spef
 
@@ -22,12 +24,14 @@ set before [cell_snapshot]
 set tree [clock_tree_layout]
 foreach inst [clock_tree_cells] { $inst setDoNotTouch 1 }
 
-# Repairs in place, by sizes and thresholds first, with no cell removed. The hold cells are free in setup repair too,
-# so that it can shrink hold delay that a path no longer needs. The setup margin covers the repair's estimate of the
-# rerouted nets, which came out up to 1 ps short of extraction.
+# Repairs in place, by thresholds first, since a swap keeps every cell where it is, then by sizes, with no cell
+# removed. The hold cells are free in the second pass, so that it can shrink hold delay that a path no longer needs.
+# The setup margin covers the repair's estimate of the rerouted nets, which came out 11 ps short of extraction on the
+# long wires from the sample inputs to the west block.
 remove_fillers
 global_route -start_incremental
-set setup_margin 10
+set setup_margin 25
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -skip_last_gasp -skip_cell_moves
@@ -66,14 +70,14 @@ write_stage final
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
-report_slacks $summary "revision B"
-report_path_classes $summary after "revision B" $classes
+report_slacks $summary $revision
+report_path_classes $summary after $revision $classes
 report_arrivals $summary $clocks
 
 # the round's changes and its limits
 set changes [cell_changes $before]
 set served [write_change_list $build/changes.txt $changes $before [list \
-  "cell changes of the top's revision B round, written by flow/eme_top/eco.tcl" \
+  "cell changes of the top's $revision round, written by flow/eme_top/eco.tcl" \
   "start $start/final.odb, [dict size $before] instances other than fill, $::env(THREADS) threads" \
   "kind class instance master..., where class is the path that the change served"]]
 dict for {change count} $served { report_line $summary "changes: $change $count" }

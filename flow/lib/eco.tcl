@@ -1,9 +1,25 @@
-# revision B reads its own constraints, which set the core period and source revision A's
-proc read_revb_constraints {} {
-  read_sdc constraints/${::block}_revb.func.sdc
+# a revision reads its own constraints, which set the core period and source revision A's
+proc read_round_constraints {} {
+  read_sdc $::env(ECO_SDC)
   source $::env(PLATFORM)/setRC.tcl
   set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::env(DONT_USE)
+}
+
+# A round's cells that revision A's database lacks. Their Liberty cells were read before their masters, and were
+# therefore barred, so the bar is lifted here and the round's own list of barred cells is applied after.
+proc read_round_cells {} {
+  if {![info exists ::env(ECO_LEFS)]} return
+  foreach lef $::env(ECO_LEFS) {
+    set name [file rootname [file tail $lef]]
+    if {[[ord::get_db] findLib $name] ne "NULL"} continue
+    read_lef $lef
+    foreach master [[[ord::get_db] findLib $name] getMasters] {
+      set cells [get_lib_cells -quiet */[$master getName]]
+      if {[llength $cells]} { unset_dont_use $cells }
+      if {[is_fill $master]} { lappend ::fill_cells [$master getName] }
+    }
+  }
 }
 
 proc is_fill {master} {
