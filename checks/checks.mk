@@ -12,11 +12,12 @@ NETLIST_SIM = $(SIM_RUN) $(SIM_NETLIST)
 
 run_check = @mkdir -p $(CHECKS); set -o pipefail; $2 | tee $(CHECKS)/$1.log
 
-.PHONY: checks check-flat-revb check-vt-revb check-scan-eme_lane check-scan-eme_top check-reset check-reset-netlist check-flat \
+.PHONY: checks check-scan-eme_lane check-scan-eme_top check-reset check-reset-netlist check-flat \
   check-clocks-eme_lane check-clocks-eme_top check-vt-eme_lane check-vt-eme_top check-scan-case check-selftest
 
 checks: check-scan-eme_lane check-scan-eme_top check-reset check-reset-netlist check-flat \
-  check-clocks-eme_lane check-clocks-eme_top check-vt-eme_lane check-vt-eme_top check-flat-revb check-vt-revb
+  check-clocks-eme_lane check-clocks-eme_top check-vt-eme_lane check-vt-eme_top check-flat-revb check-vt-revb \
+  check-flat-revc check-vt-revc check-clocks-revc-eme_lane check-clocks-revc-eme_top
 
 # scan shift through every chain, the top with the lanes' netlists linked in
 scan_inputs = $(foreach model,$(MACRO_MODELS),--model $(model)) $(foreach model,$(CELL_MODELS),--cells $(model)) \
@@ -89,26 +90,44 @@ check-clocks-eme_top:
 	  --block-lib typical=$(TYPICAL_BLOCK_LIBS_eme_top) --block-lib slow=$(SLOW_BLOCK_LIBS_eme_top) \
 	  --view typical=$(TYPICAL_BLOCK_LIBS_eme_top) --view slow=$(SLOW_BLOCK_LIBS_eme_top) --work $(CHECKS)/clocks)
 
-# flat timing of revision B at 1,250 ps, from its own sign-off runs
-flat_signoff_revb = --netlist $(call SIGNOFF_OUT,eme_top_revb)/layout/final.v \
-  --netlist $(call SIGNOFF_OUT,eme_lane_revb)/layout/final.v \
-  $(foreach corner,slow=SS fast=FF,\
-    --top-spef $(subst =,=$(call SIGNOFF_OUT,eme_top_revb)/parasitics/,$(corner)).spef \
-    --block-spef $(subst =,=$(call SIGNOFF_OUT,eme_lane_revb)/parasitics/,$(corner)).spef)
+# flat timing, SLVT share and clock trees of the ECO revisions at their own periods, from their own sign-off runs
+define revision_checks
+check-flat-$1:
+	$$(call run_check,flat.$1,$$(ECO_CHECK_KIT_$1) python3 checks/flat_timing.py --tool "$$(PNR)" --threads $$(CHECK_THREADS) \
+	  --top eme_top --hard-block eme_lane --copies 8 --sdc constraints/eme_top_$1.func.sdc --corner slow --corner fast \
+	  --netlist $$(call SIGNOFF_OUT,eme_top_$1)/layout/final.v --netlist $$(call SIGNOFF_OUT,eme_lane_$1)/layout/final.v \
+	  $$(foreach corner,slow=SS fast=FF,\
+	    --top-spef $$(subst =,=$$(call SIGNOFF_OUT,eme_top_$1)/parasitics/,$$(corner)).spef \
+	    --block-spef $$(subst =,=$$(call SIGNOFF_OUT,eme_lane_$1)/parasitics/,$$(corner)).spef) --work $$(CHECKS)/flat-$1)
 
-check-flat-revb:
-	$(call run_check,flat.revb,python3 checks/flat_timing.py --tool "$(PNR)" --threads $(CHECK_THREADS) \
-	  --top eme_top --hard-block eme_lane --copies 8 --sdc constraints/eme_top_revb.func.sdc --corner slow --corner fast \
-	  $(flat_signoff_revb) --work $(CHECKS)/flat-revb)
+check-vt-$1:
+	$$(call run_check,vt.$1.eme_lane,$$(ECO_CHECK_KIT_$1) python3 checks/cells.py --level eme_lane --def $$(B)/eme_lane/$1/final.def \
+	  $$(foreach lef,$$(VT_LEFS),--lef $$(lef)) \
+	  --halo $$(shell sed -n 's/^set macro_halo //p' flow/eme_lane/setup.tcl) $$(shell sed -n 's/^set macro_halo //p' flow/eme_lane/setup.tcl))
+	$$(call run_check,vt.$1.eme_top,$$(ECO_CHECK_KIT_$1) python3 checks/cells.py --level eme_top --def $$(B)/eme_top/$1/final.def \
+	  $$(foreach lef,$$(VT_LEFS) $$(B)/eme_lane/$1/views/eme_lane.lef,--lef $$(lef)) \
+	  --halo $$(shell sed -n 's/^set lane_halo_x //p' flow/eme_top/setup.tcl) $$(shell sed -n 's/^set lane_halo_y //p' flow/eme_top/setup.tcl))
 
-# SLVT share of revision B's layouts
-check-vt-revb:
-	$(call run_check,vt.revb.eme_lane,python3 checks/cells.py --level eme_lane --def $(B)/eme_lane/revb/final.def \
-	  $(foreach lef,$(VT_LEFS),--lef $(lef)) \
-	  --halo $(shell sed -n 's/^set macro_halo //p' flow/eme_lane/setup.tcl) $(shell sed -n 's/^set macro_halo //p' flow/eme_lane/setup.tcl))
-	$(call run_check,vt.revb.eme_top,python3 checks/cells.py --level eme_top --def $(B)/eme_top/revb/final.def \
-	  $(foreach lef,$(VT_LEFS) $(REVB_eme_lane)/views/eme_lane.lef,--lef $(lef)) \
-	  --halo $(shell sed -n 's/^set lane_halo_x //p' flow/eme_top/setup.tcl) $(shell sed -n 's/^set lane_halo_y //p' flow/eme_top/setup.tcl))
+check-clocks-$1-eme_lane:
+	$$(call run_check,clocks.$1.eme_lane,$$(ECO_CHECK_KIT_$1) python3 checks/clock_tree.py --level eme_lane --corner typical --corner slow \
+	  --tool "$$(PNR)" --threads $$(CHECK_THREADS) --def $$(B)/eme_lane/$1/final.def --sdc constraints/eme_lane_$1.func.sdc \
+	  --spef typical=$$(call SIGNOFF_OUT,eme_lane_$1)/parasitics/TT.spef --spef slow=$$(call SIGNOFF_OUT,eme_lane_$1)/parasitics/SS.spef \
+	  --routing-layers "$$(shell sed -n 's/^set signal_layers //p;s/^set clock_layers //p' flow/eme_lane/setup.tcl)" \
+	  --work $$(CHECKS)/clocks-$1)
+
+check-clocks-$1-eme_top:
+	$$(call run_check,clocks.$1.eme_top,$$(ECO_CHECK_KIT_$1) python3 checks/clock_tree.py --level eme_top --corner typical --corner slow \
+	  --tool "$$(PNR)" --threads $$(CHECK_THREADS) --def $$(B)/eme_top/$1/final.def --sdc constraints/eme_top_$1.func.sdc \
+	  --spef typical=$$(call SIGNOFF_OUT,eme_top_$1)/parasitics/TT.spef --spef slow=$$(call SIGNOFF_OUT,eme_top_$1)/parasitics/SS.spef \
+	  --routing-layers "$$(shell sed -n 's/^set signal_layers //p;s/^set clock_layers //p' flow/eme_top/setup.tcl)" \
+	  --hard-block eme_lane --block-lef $$(B)/eme_lane/$1/views/eme_lane.lef \
+	  --block-lib typical=$$(B)/eme_lane/$1/views/eme_lane.typical.lib --block-lib slow=$$(B)/eme_lane/$1/views/eme_lane.slow.lib \
+	  --view typical=$$(B)/eme_lane/$1/views/eme_lane.typical.lib --view slow=$$(B)/eme_lane/$1/views/eme_lane.slow.lib \
+	  --work $$(CHECKS)/clocks-$1)
+
+.PHONY: check-flat-$1 check-vt-$1 check-clocks-$1-eme_lane check-clocks-$1-eme_top
+endef
+$(foreach revision,revb revc,$(eval $(call revision_checks,$(revision))))
 
 # threshold flavours and utilization of each level's layout
 VT_LEFS = $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
@@ -157,19 +176,23 @@ test-bench:
 	  case "$$result" in "BENCH PASS") ;; *) failed=1 ;; esac; \
 	done; exit $$failed
 
-# both revisions of every level from RTL to GDS, the sign-off of each, the project's own checks and the hand-off
-# views; SIGNOFF_FLAGS=--release makes it the release run
-.PHONY: signoff
+# every revision of every level from RTL to GDS, the sign-off of each, the project's own checks and the hand-off
+# views. Every step runs whatever the ones before gave, and the run fails at its end, naming the steps that failed.
+# SIGNOFF_FLAGS=--release makes it the release run.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS = eme_lane eme_top eme_lane_revb eme_top_revb eme_lane_revc eme_top_revc
+SIGNOFF_CHECKS = check-scan-eme_lane check-scan-eme_top check-reset check-reset-netlist check-flat \
+  check-clocks-eme_lane check-clocks-eme_top check-vt-eme_lane check-vt-eme_top \
+  check-flat-revb check-vt-revb check-flat-revc check-vt-revc check-clocks-revc-eme_lane check-clocks-revc-eme_top
+signoff_make = $(MAKE) --no-print-directory THREADS=$(THREADS)
+
+.PHONY: signoff
 signoff:
-	$(MAKE) final-eme_lane views-eme_lane
-	$(MAKE) final-eme_top
-	$(MAKE) eco-eme_lane
-	$(MAKE) eco-eme_top
-	$(MAKE) lec-revb-eme_lane lec-revb-eme_top
-	signoff run signoff/eme_lane.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/eme_top.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/eme_lane_revb.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/eme_top_revb.toml $(SIGNOFF_FLAGS)
-	$(MAKE) checks
-	$(MAKE) handoff
+	flow/steps.sh $(B)/steps \
+	  "build-reva=$(signoff_make) final-eme_lane views-eme_lane final-eme_top" \
+	  "build-revb=$(signoff_make) eco-revb-eme_lane eco-revb-eme_top" \
+	  "build-revc=$(signoff_make) eco-revc-eme_lane eco-revc-eme_top" \
+	  $(foreach rev,revb revc,$(foreach level,eme_lane eme_top,"lec-$(rev)-$(level)=$(signoff_make) lec-$(rev)-$(level)")) \
+	  $(foreach config,$(SIGNOFF_CONFIGS),"$(config)=signoff run signoff/$(config).toml $(SIGNOFF_FLAGS)") \
+	  $(foreach check,$(SIGNOFF_CHECKS),"$(check)=$(signoff_make) $(check)") \
+	  "handoff=$(signoff_make) handoff"

@@ -14,26 +14,31 @@ view_level = $(firstword $(subst /, ,$1))
 view_revision = $(word 2,$(subst /, ,$1))
 view_kind = $(subst .,,$(suffix $1))
 
-# revision A is the flow's routed database and revision B the ECO's, in the folders that the ECO names where it
-# sets them (REVA_<level>, REVB_<level>)
-view_source = $(strip $(if $(filter b,$(call view_revision,$1)),\
-  $(or $(REVB_$(call view_level,$1)),$(B)/$(call view_level,$1)/revb),\
+# revision A is the flow's routed database, and revisions B and C are the ECO rounds', in the folders that the ECO
+# names where it sets them (REVA_<level>, REVB_<level>, REVC_<level>)
+eco_revision = $(filter b c,$(call view_revision,$1))
+view_source = $(strip $(if $(call eco_revision,$1),\
+  $(or $(REV$(call upper,$(call view_revision,$1))_$(call view_level,$1)),$(B)/$(call view_level,$1)/rev$(call view_revision,$1)),\
   $(or $(REVA_$(call view_level,$1)),$(B)/$(call view_level,$1))))
+upper = $(subst b,B,$(subst c,C,$1))
 
-# Revision B's databases must exist before its hand-off. A missing one is replaced by the check below, which
+# An ECO revision's databases must exist before its hand-off. A missing one is replaced by the check below, which
 # fails, rather than built from here.
-view_input = $(strip $(if $(filter b,$(call view_revision,$1)),\
-  $(or $(wildcard $(call view_source,$1)/$2),handoff-inputs-b),$(call view_source,$1)/$2))
+view_input = $(strip $(if $(call eco_revision,$1),\
+  $(or $(wildcard $(call view_source,$1)/$2),handoff-inputs-$(call view_revision,$1)),$(call view_source,$1)/$2))
 
-# revision B has functional constraints of its own, and scan shift is the same in both
-view_constraints = constraints/$(call view_level,$1)$(if $(filter b.func,$(call view_revision,$1).$2),_revb).$2.sdc
+# the ECO revisions have functional constraints of their own, and scan shift is the same in all
+view_constraints = constraints/$(call view_level,$1)$(if $(filter b.func c.func,$(call view_revision,$1).$2),_rev$(call view_revision,$1)).$2.sdc
+
+# revision C's cells include the kit's SLVT flavour
+view_kit = $(if $(filter c,$(call view_revision,$1)),$(ECO_CHECK_KIT_revc))
 
 # the top is timed with the lane views of its own revision
 view_blocks = $(if $(filter eme_top,$(call view_level,$1)),$(addprefix $(HANDOFF)/eme_lane/$(call view_revision,$1)/eme_lane.,lef $(addsuffix .lib,$(HANDOFF_CORNERS))))
 
 view_inputs = $(call view_input,$1,final.odb) flow/lib/views.tcl flow/$(call view_level,$1)/setup.tcl $(call view_blocks,$1)
 
-view_env = BLOCK=$(call view_level,$1) BUILD=$(B)/$(call view_level,$1) VIEWS=$(HANDOFF)/$(call view_folder,$1) \
+view_env = $(call view_kit,$1) BLOCK=$(call view_level,$1) BUILD=$(B)/$(call view_level,$1) VIEWS=$(HANDOFF)/$(call view_folder,$1) \
   DATABASE=$(call view_source,$1)/final.odb PARASITICS=$(call view_source,$1)/final.spef \
   BLOCK_LEFS="$(filter %.lef,$(call view_blocks,$1))" \
   SLOW_BLOCK_LIBS="$(filter %.slow.lib,$(call view_blocks,$1))" \
@@ -71,15 +76,16 @@ $(HANDOFF)/%.lib: $$(call view_inputs,$$*) $$(call view_constraints,$$*,func)
 $(HANDOFF)/%.sdc: $$(call view_inputs,$$*) $$(call view_constraints,$$*,$$(call view_kind,$$*))
 	$(call view_session,$*,$(call view_kind,$*),MODE=$(call view_kind,$*),sdc.$(call view_kind,$*))
 
-# revision B's databases of both levels
-handoff-inputs-b:
+# an ECO revision's databases of both levels
+handoff-inputs-%:
 	@status=0; \
-	for file in $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(call view_source,$(level)/b)/final.,odb spef gds)); do \
-	  if [ ! -e $$file ]; then echo "revision B: $$file does not exist, so its views cannot be written; run the ECO first"; status=1; fi; \
+	for file in $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(call view_source,$(level)/$*)/final.,odb spef gds)); do \
+	  if [ ! -e $$file ]; then echo "revision $*: $$file does not exist, so its views cannot be written; run the ECO first"; status=1; fi; \
 	done; \
 	exit $$status
 
-.PHONY: handoff handoff-a handoff-b handoff-inputs-b
-handoff: handoff-a handoff-b
+.PHONY: handoff handoff-a handoff-b handoff-c handoff-inputs-b handoff-inputs-c
+handoff: handoff-a handoff-b handoff-c
 handoff-a: $(call handoff_views,a)
 handoff-b: handoff-inputs-b $(call handoff_views,b)
+handoff-c: handoff-inputs-c $(call handoff_views,c)
