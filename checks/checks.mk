@@ -151,6 +151,22 @@ hold-classes:
 	  --level eme_top --layout $(B)/eme_top --block-lef $(BLOCK_LEFS_eme_top) \
 	  --block-lib slow=$(SLOW_BLOCK_LIBS_eme_top) --block-lib fast=$(FAST_BLOCK_LIBS_eme_top) --work $(CHECKS)/hold)
 
+# outside time of every lane pin in the flat design at the slow corner against the lane's port budgets, from the
+# final layouts; a report, not a target
+lane_budgets = python3 checks/lane_budgets.py --tool "$(PNR)" --threads $(CHECK_THREADS) \
+  --top eme_top --hard-block eme_lane --copies 8 --corner slow \
+  --netlist $(B)/eme_top/$1final.v --netlist $(B)/eme_lane/$1final.v \
+  --top-spef $(B)/eme_top/$1final.spef --block-spef $(B)/eme_lane/$1final.spef
+
+.PHONY: lane-budgets lane-budgets-revb lane-budgets-revc
+lane-budgets:
+	$(call run_check,budgets,$(call lane_budgets,) \
+	  --sdc constraints/eme_top.func.sdc --lane-sdc constraints/eme_lane.func.sdc --work $(CHECKS)/budgets)
+
+lane-budgets-revb lane-budgets-revc: lane-budgets-%:
+	$(call run_check,budgets.$*,$(ECO_CHECK_KIT_$*) $(call lane_budgets,$*/) \
+	  --sdc constraints/eme_top_$*.func.sdc --lane-sdc constraints/eme_lane_$*.func.sdc --work $(CHECKS)/budgets-$*)
+
 # each check seen to fail on a bad input
 check-selftest:
 	python3 -m unittest discover -s tests -p 'test_checks_*.py'
