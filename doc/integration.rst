@@ -292,7 +292,7 @@ Neither the label port nor the model port has a ready. The model word for a labe
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels and both revisions into ``build/handoff/<level>/<revision>/``, revision ``a`` or ``b``. ``make handoff-a`` and ``make handoff-b`` write one revision, and ``HANDOFF`` names another folder. Each view is written from the level's final routed database and parasitics.
+``make handoff`` writes the views of both levels and all three revisions into ``build/handoff/<level>/<revision>/``, revision ``a``, ``b`` or ``c``. ``make handoff-a``, ``make handoff-b`` and ``make handoff-c`` write one revision, and ``HANDOFF`` names another folder. Each view is written from the level's final routed database and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -417,6 +417,43 @@ The table gives the worst slack at each corner. Revision A's figures come from t
      - +8.8 ps
 
 The top's worst setup path in both revisions runs from the ``st_out_tready`` input to the ``st_out_tdata`` registers on ``clk_state``, so it does not change with the core period. At 1.25 ns the top's worst ``clk_core`` paths keep 104.5 ps inside the top and 147.6 ps to and from the lanes. The lane's worst path at 1.25 ns is internal, and its port paths keep 137.5 ps.
+
+Revision C
+----------
+
+Revision C is a timing ECO on revision A's routed databases that raises ``clk_core`` to 900 MHz (1,111.1 ps). It is made by the same rounds as revision B with the kit's SLVT cells added (``eco/revision_c.rst``). The lane round swapped 253 cells to another Vt, 153 of them to SLVT, and resized, inserted and moved none. The top round swapped 408 cells to another Vt, resized 267 and moved 6 after legalizing them, and 186 of its cells are SLVT. No cell was removed, no delay cell was added, and the clock trees keep their cells, places and sinks. Outline, pins, macros and floorplan are revision A's, so the LEF abstracts of revision C equal those of revision A apart from the cell masters behind them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision C
+   * - ``clk_core``
+     - 770 MHz (1,298.7 ps)
+     - 900 MHz (1,111.1 ps)
+   * - ``clk_state``, scan shift, uncertainties, derates
+     - 667 MHz, 100 MHz, as in Clocks
+     - unchanged
+   * - Clock crossing bound, reset release bound
+     - 1,298.7 ps, 2,597.4 ps
+     - 1,111.1 ps, 2,222.2 ps
+   * - Port budgets
+     - as in Timing budgets
+     - unchanged, so the block leaves 187.6 ps less inside
+   * - SLVT share
+     - 0% at both levels
+     - lane 0.35%, top 0.46%
+   * - Clock latencies
+     - as in Clocks
+     - unchanged, because no tree cell, register or clock net was touched
+   * - Workload
+     - one swap round every 17 cycles
+     - one round every 19.0 cycles, because the state stream carries at most 47.4 rounds/us
+
+The chip that runs revision C must take the views from ``build/handoff/<level>/c/``, whose timing models are written at 1,111.1 ps with the SLVT cells, and must clock ``clk_core`` at 900 MHz. Revisions A and B keep their own views in ``a/`` and ``b/``. The views of revision C carry the SLVT flavour's masters, so the chip's LEF and GDS set must include the kit's SLVT library.
+
+At 900 MHz the state stream, which stays at 667 MHz, limits the swap rounds to about 47.4 per us, so the host sees rounds throttled at the highest round rate and the testbench's round-rate check fails (sign-off's power and drop checks, which run that workload, are open). The lanes still take 6,821.1 well-frames/us in that run, above the 5,500 required.
 
 Open items
 ----------

@@ -581,7 +581,7 @@ The forward chain is exactly full at the top's limit of one boundary every 17 cy
 Throughput
 ~~~~~~~~~~
 
-At the highest round rate the sample stream keeps 16 of every 17 beats, so the block takes 8 × 770 MHz × 16/17 = 5.80 G well-frames/s against the 5.5 G required, a margin of 5.4%. Without swaps it takes 6.16 G. A 50-million-well sensor at 100 frames/s needs 5.0 G. Swaps cost 1/17 = 5.9% of each lane's cycles, under the 10% allowed. Revision B gives 8 × 800 MHz × 16/17 = 6.02 G against the 5.2 G that the faster sensor needs. The workload prints ``well_frames_per_us`` and its goal is 5,500.
+At the highest round rate the sample stream keeps 16 of every 17 beats, so the block takes 8 × 770 MHz × 16/17 = 5.80 G well-frames/s against the 5.5 G required, a margin of 5.4%. Without swaps it takes 6.16 G. A 50-million-well sensor at 100 frames/s needs 5.0 G. Swaps cost 1/17 = 5.9% of each lane's cycles, under the 10% allowed. Revision B gives 8 × 800 MHz × 16/17 = 6.02 G against the 5.2 G that the faster sensor needs. The workload prints ``well_frames_per_us`` and its goal is 5,500. The state stream carries at most 47.4 rounds/us in the workload, set by its 667 MHz clock and the record packets, so one round every 17 core cycles holds up to about 805 MHz. Revision C at 900 MHz therefore cannot keep the highest round rate: its workload run gives 47.37 rounds/us, one round every 19.0 cycles, and 6,821.1 well-frames/us (6.82 G well-frames/s), and the testbench's round-rate check fails there (the lane's revision C sign-off run, 016).
 
 Latency
 ~~~~~~~
@@ -623,12 +623,64 @@ The top's port budgets are external delays counted from the mean clock arrival a
 
 Every input's minimum delay is 0 for hold. The lane's own constraints add 100 ps to the sample, label and model budgets for the top's wire and buffer between the die pin and the lane pin (600, 660 and 725 ps). The control inputs from the spine get 450 ps and the chain ports 700 ps each way. The longest of these paths is the spine broadcast to lane 7, about 790 um from the west block, which must fit in the 450 ps outside the lane. Flat timing across the hierarchy checks every boundary path in one piece.
 
+The lane's budgets are the same in every revision. For revision C they were derived again at 1,111.1 ps from the top's die budgets and the top's own delays, measured in the flat layout of both revision C rounds at the slow corner (both netlists linked, each lane copy with the lane's parasitics, constraints of revision C). A lane input's outside time is its arrival at the lane pin less the mean clock arrival at that lane copy's registers. An output's outside time is the period plus that mean, less the setup uncertainty and the required time at the lane pin. Every copy's mean arrival lies within 17 ps of the point that the top's die budgets count from, so that offset is not budgeted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ports
+     - Lane budget
+     - Worst outside time
+     - Where
+     - Worst flat slack
+   * - ``smp_tdata``
+     - 600 ps
+     - 708 ps
+     - lane 1, die budget 500 ps and 208 ps in the top
+     - +107 ps
+   * - ``lbl_valid``, ``lbl_data``
+     - 660 ps
+     - 781 ps
+     - lane 1, die budget 560 ps and 221 ps in the top
+     - +54 ps
+   * - ``mdl_*``
+     - 725 ps
+     - 809 ps
+     - lane 5, die budget 625 ps and 184 ps in the top
+     - +26 ps
+   * - ``lane_rst_n``, ``ret_hold``
+     - 450 ps
+     - 417 ps
+     - lane 7 and lane 0, from the west block's registers
+     - +29 ps
+   * - ``smp_take``, ``smp_bound``
+     - 450 ps
+     - 652 and 754 ps
+     - lanes 7 and 6, from the sample control in the west block
+     - +95 ps
+   * - ``chn_*``, ``ret_*``
+     - 700 ps
+     - 500 ps
+     - lane 0's return output to the top's collector
+     - +205 ps
+   * - ``scan_in``, ``scan_out`` (functional mode)
+     - 450 and 700 ps
+     - 785 and 754 ps
+     - lanes 3 and 5, along the strip
+     - +20 ps
+
+Most of the top's delay on the sample, label and model bits is hold delay cells. Both levels repair hold on these paths, and each sees the other side at its minimum delay of 0 ps, so up to four delay cells stand on each side of a lane pin. The bits without delay cells in the top reach at most 551, 625 and 679 ps, within the budgets. The control signals from the west block cross the strip to the far lanes. The scan ports carry no data in the functional mode, and their timing there only keeps the views complete. The chain ports keep at least 200 ps in hand.
+
+Six groups (samples, labels, model, ``smp_take`` and ``smp_bound``, and the scan ports) therefore need more time outside the lane than its budgets allow, at 1,111.1 ps as at 1,298.7 ps, where the same measurement gives the same outside times within 25 ps. The lane's own sign-off does not cover their paths, and budgets at the measured times would ask the lane for 23 ps more on the labels, 51 ps on the model port and 34 to 90 ps on the scan ports. These paths are covered by the top's sign-off, which times each bit through the lane's timing view, and by the flat timing check, which times them in one piece and passes with the slack in the table. The figures come from ``make lane-budgets-revc`` on the layouts of revision C's rounds, with the flow's own extraction, and ``make lane-budgets`` gives revision A's.
+
 The macro read path from edge 1 to edge 2 leaves about 1,000 ps for the wire from the macro pins to the registers after the derated 240 ps clock to output, the setup uncertainty and the register's setup (an estimate from the typical view).
 
-Vt and revision B
-~~~~~~~~~~~~~~~~~
+Vt and the ECO revisions
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 SLVT cells are at most 25% of each level's cells, and LVT is free. Revision A aims at under 5% SLVT, so that revision B has about 20 points to swap. ASAP7's Vt flavours share footprints, so a Vt swap moves no instance. Revision B's period is 48.7 ps (3.75%) shorter. To leave room, placed worst slack against 1.25 ns at the slow corner must be no worse than about -62 ps (5% of 1.25 ns), and the lanes keep their starting utilization. An ECO round may move at most 3% of a partition's instances. The budget is taken on the instances that carry logic in the routed database (cells, macros and lanes), because fill and tap cells carry no logic, and counting them would raise it to 7,488 in a lane and 26,987 in the top. It was 1,430 instances in a lane (3% of 47,672 in run 007) and 1,522 in the top (3% of 50,745 in run 004), and it is counted again on each rebuilt database. On the layouts of runs 010 and 011 the ECO rounds count the placed standard cells other than taps, 43,364 in the lane and 40,587 in the top, so the budget is 1,300 and 1,217. One lane ECO serves all eight instances and the top has its own. RTL, floorplan, pins, macros and clock tree structure stay as frozen, and each ECO round is proven equivalent to the frozen RTL.
+
+Revision C runs ``clk_core`` at 900 MHz (1,111.1 ps), 187.6 ps (14.4%) shorter than revision A, by the same kind of round. At 1,111.1 ps revision A's lane misses by 68.0 ps and its top by 86.2 ps (the rounds' own reports, flow's extraction), both within reach of threshold swaps, so revision C reads the kit's SLVT cells, which revisions A and B leave out. The state stream clock, the clock uncertainties, the derates and the die pins' budgets stay as in revision A. The clock crossing bound follows the core period (1,111.1 ps) and the reset release bound is two core periods (2,222.2 ps), as revision A derives them. The label to model latency of 11 cycles takes 12.2 ns. The state stream limits the round rate, as given under Throughput.
 
 Estimates and open figures
 --------------------------

@@ -2,7 +2,7 @@ Revision B rounds
 =================
 
 Revision B raises ``clk_core`` from 770 MHz (1.2987 ns) to 800 MHz (1.25 ns) by timing ECO on revision A's routed
-databases. The RTL, floorplan, pins, memories, clock tree and every other target stay as they are. The lane takes one
+databases. Revision C is the same round at 900 MHz (``eco/revision_c.rst``). The RTL, floorplan, pins, memories, clock tree and every other target stay as they are. The lane takes one
 round, which serves all eight of its instances, and the top takes its own round on the views of the lane round.
 
 Each round is a flow stage, ``flow/<level>/eco.tcl``, with shared procedures in ``flow/lib/eco.tcl``. It reads
@@ -25,8 +25,8 @@ Steps of a round
    reported for each class of path (see below), with the worst path of each class.
 2. Fill is removed, and every cell of the clock tree (buffers, inverters and clock gates from each clock port down to
    the registers and memories) is marked dont_touch.
-3. Setup is repaired in place to a margin of 10 ps, by sizing and by swaps between the RVT and LVT flavours, with
-   buffers only where these do not reach. No pin is swapped, no gate is cloned, no cell is removed and no unchanged
+3. Setup is repaired in place to a margin of 10 ps (25 ps at the top), first by threshold swaps alone and then by
+   sizing, with buffers only where these do not reach. No pin is swapped, no gate is cloned, no cell is removed and no unchanged
    cell moves. The hold cells may be sized too, so that hold delay that a path no longer needs can shrink.
 4. Hold is repaired where an endpoint misses it outright. Each endpoint that is still under the hold margin of the
    level's setup gets one delay cell in front of it, the smallest that reaches the margin without breaking setup.
@@ -99,9 +99,9 @@ Running the rounds
 
    * - Target
      - Result
-   * - ``make eco-eme_lane``
+   * - ``make eco-revb-eme_lane`` (or ``eco-eme_lane``)
      - lane round, its stream, and its views at 1.25 ns for the top (one session for each corner)
-   * - ``make eco-eme_top``
+   * - ``make eco-revb-eme_top`` (or ``eco-eme_top``)
      - top round on the lane round's views, and its stream with the lane round's stream
    * - ``make lec-revb-eme_lane``, ``make lec-revb-eme_top``
      - equivalence of the round's netlist with the RTL; the top compares its lanes at their pins
