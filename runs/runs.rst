@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that reached a stage worth recording. Slack is at the slow corner on the wires of the stage named, setup against the 770 MHz period (1.2987 ns) and against the 800 MHz period of revision B (1.25 ns). Hold is at the fast corner and is given once a clock tree exists. Overflow is the global router's, and DRC the detailed router's count.
+One row for each run that reached a stage worth recording. Slack is at the slow corner on the wires of the stage named, setup against the 770 MHz period (1.2987 ns) and against the 800 MHz period of revision B (1.25 ns). Revision C's rows give setup against its own 900 MHz period (1.1111 ns) in the first figure. Hold is at the fast corner and is given once a clock tree exists. Overflow is the global router's, and DRC the detailed router's count.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +204,25 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 40,587
      - 7,373
+   * - 016
+     - 9dd9575
+     - eme_lane, revision C
+     - whole sign-off, SIGNOFF FAIL (power, ir: the workload's round-rate check)
+     - +13.0 at 1.1111 ns
+     - 0
+     - +1.5
+     - 4 edges (revision A's)
+     - 0
+     - 43,364
+     - 7,329
+   * - 017
+     - 9dd9575
+     - eme_top, revision C
+     - whole sign-off, SIGNOFF OPEN (power, ir, levels)
+     - +4.8 at 1.1111 ns
+     - 0
+     - +7.6
+     - 57 edges (revision A's)
+     - 0
+     - 40,587
+     - 7,372
