@@ -446,7 +446,7 @@ Revision C is a timing ECO on revision A's routed databases that raises ``clk_co
      - lane 0.35%, top 0.46%
    * - Clock latencies
      - as in Clocks
-     - unchanged, because no tree cell, register or clock net was touched
+     - unchanged, because no tree cell, register or clock net was touched: the sign-off's mean ``clk_core`` arrival at the slow corner is 247.8 ps in the lane (247.7 ps in revision A) and 689.0 ps in the top (688.9 ps), runs 016 and 017 against 010 and 011
    * - Workload
      - one swap round every 17 cycles
      - one round every 19.0 cycles, because the state stream carries at most 47.4 rounds/us
