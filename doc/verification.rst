@@ -72,6 +72,8 @@ Other checks
      - A pseudo-random pattern through every chain of the routed netlists in shift mode, with each chain's own inversions.
    * - Flat timing
      - Setup and hold at the slow and fast corners, with the top's and the lane's sign-off netlists linked and the lane's parasitics read into each of the eight copies. It fails on negative slack, on a lane copy without parasitics, on drivers without parasitics above 1% of the instances, and on any such driver whose net has loads. The drivers without parasitics are listed in ``unannotated.<corner>.txt`` in the check's folder.
+   * - GDS comparison
+     - ``checks/gds_same.py`` compares two streams record by record with the date fields of the library and structure headers left out, and fails on the first record that differs, on a cut stream and on a missing end record. It shows that a rebuilt layout equals the one that was signed off.
    * - Lane port budgets
      - The outside time of every pin of the eight lane copies, at the slow corner in the flat design built from the final layouts and their own parasitics, against the budget that the lane's constraints give the pin's group. For an input it is the arrival at the lane pin less the copy's mean late clock arrival at its registers, and for an output the period plus the copy's mean early clock arrival, less the setup uncertainty and the required time at the pin. It is a report, and it fails only when it cannot run or its log is incomplete.
    * - Floorplan and scan targets
