@@ -94,7 +94,7 @@ Clocks
      - Setup uncertainty
      - Hold uncertainty
    * - ``clk_core``
-     - 770 MHz (1,298.7 ps) in revision A, 800 MHz (1,250 ps) in revision B
+     - 770 MHz (1,298.7 ps) in revision A, 800 MHz (1,250 ps) in revision B, 900 MHz (1,111.1 ps) in revision C
      - 100 MHz
      - 40 ps
      - 8 ps
@@ -455,8 +455,11 @@ The chip that runs revision C must take the views from ``build/handoff/<level>/c
 
 At 900 MHz the state stream, which stays at 667 MHz, limits the swap rounds to about 47.4 per us, so the host sees rounds throttled at the highest round rate and the testbench's round-rate check fails (sign-off's power and drop checks, which run that workload, are open). The lanes still take 6,821.1 well-frames/us in that run, above the 5,500 required.
 
+The project's flat timing check misses by 19.8 ps at the slow corner on the functional-mode path from lane 7's last scan flop through ``scan_out[0]`` and the top's wire along the strip to ``scan_out[56]``, against that port's functional-mode budget of 100 ps. The top's sign-off, which sees the lane through its timing view, gives the same path +48.3 ps. A chip that samples ``scan_out`` only in scan shift, as the scan protocol does, is not affected, but the path is constrained and stays open.
+
 Open items
 ----------
 
 - The project's clock check of the top gives 41.0 ps of skew over the top's ``clk_core`` registers at the slow corner on the sign-off parasitics of run 011 (32.1 ps on the flow's own extraction), against 30 ps. The flow's final report gives 29.3 ps over the top's registers, and positive setup and hold slack at both corners.
-- Revision B's sign-off has not been run, and the hand-off views of neither revision have been written from the current layouts.
+- Revision B's sign-off is open on ``tool:`` rows, because the frozen check refuses a layout equal to its start.
+- Revision C is not signed off: its workload fails the testbench's round-rate check at 900 MHz, so its power and static drop are not measured, and the project's flat timing check misses by 19.8 ps on a functional-mode scan path (see Revision C).

@@ -21,7 +21,7 @@ Clocks and resets
    * - Port
      - Function
    * - ``clk_core``
-     - Core clock, 770 MHz (1.2987 ns), 800 MHz in revision B. Times every port except the state stream.
+     - Core clock, 770 MHz (1.2987 ns), 800 MHz in revision B, 900 MHz in revision C. Times every port except the state stream.
    * - ``clk_state``
      - State stream clock, 667 MHz (1.4992 ns), asynchronous to ``clk_core``.
    * - ``rst_core_n``

@@ -1,7 +1,7 @@
 Design plan
 ===========
 
-The emission-model estimator keeps, for every resident well, the model that the pulse detector classifies with, and updates it from the detector's own labels. It is built in ASAP7 as eight copies of one hardened partition, ``eme_lane``, inside the top level ``eme_top``. Each lane holds 64 resident wells and takes one well-frame per cycle at 770 MHz. The top decodes the state stream, forwards swap and configuration records to the lanes, collects their outgoing records and paces the sample stream around swaps. Revision B runs the same database at 800 MHz after a timing ECO.
+The emission-model estimator keeps, for every resident well, the model that the pulse detector classifies with, and updates it from the detector's own labels. It is built in ASAP7 as eight copies of one hardened partition, ``eme_lane``, inside the top level ``eme_top``. Each lane holds 64 resident wells and takes one well-frame per cycle at 770 MHz. The top decodes the state stream, forwards swap and configuration records to the lanes, collects their outgoing records and paces the sample stream around swaps. Revision B runs the same database at 800 MHz after a timing ECO, and revision C at 900 MHz.
 
 What is seen at the ports and in the status registers is specified in the Interface specification.
 
@@ -117,7 +117,7 @@ Clocks and resets
      - Hold uncertainty
      - Registers
    * - ``clk_core``
-     - 1.2987 ns (770 MHz), 1.25 ns in revision B
+     - 1.2987 ns (770 MHz), 1.25 ns in revision B, 1.1111 ns in revision C
      - 40 ps
      - 8 ps
      - every lane register and the top's core side
