@@ -24,7 +24,7 @@ for step in "$@"; do
   status=$?
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -n 1)
   if [ -n "$verdict" ]; then
-    [ "$verdict" = "SIGNOFF PASS" ] || status=1
+    case "$verdict" in "SIGNOFF PASS"|"SIGNOFF PASS "*) ;; *) status=1 ;; esac
   else
     verdict=$([ $status -eq 0 ] && echo pass || echo "fail (exit $status)")
   fi

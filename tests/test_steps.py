@@ -29,6 +29,13 @@ class Steps(unittest.TestCase):
         self.assertEqual(code, 1)
         self.assertIn("failed: lane", out)
 
+    def test_verdict_lines_as_printed(self):
+        code, out = run("lane=echo 'SIGNOFF PASS eme_lane: 29 passed; not applicable: frozen'",
+                        "top=echo 'SIGNOFF OPEN eme_top_revc (not signed off): 28 passed; open: power'")
+        self.assertEqual(code, 1)
+        self.assertIn("failed: top", out)
+        self.assertNotIn("failed: lane", out)
+
     def test_bad_step(self):
         code, out = run("no command here")
         self.assertEqual(code, 2)
