@@ -226,3 +226,69 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 40,587
      - 7,372
+   * - 018
+     - 388a6c1
+     - eme_lane
+     - revision A, whole sign-off with --release (release run), SIGNOFF PASS
+     - +128.6 / not timed
+     - 0
+     - +2.2
+     - 4 edges
+     - 0
+     - 43,364
+     - 7,329
+   * - 019
+     - 388a6c1
+     - eme_top
+     - revision A, whole sign-off with --release (release run), SIGNOFF PASS
+     - +59.9 / not timed
+     - 0
+     - +7.9
+     - 57 edges
+     - 0
+     - 40,587
+     - 7,373
+   * - 020
+     - 388a6c1
+     - eme_lane, revision B
+     - whole sign-off with --release (release run), SIGNOFF FAIL (frozen, goals: tool rows)
+     - +128.6 (A) / +79.9
+     - 0
+     - +2.2
+     - 4 edges
+     - 0
+     - 43,364
+     - 7,329
+   * - 021
+     - 388a6c1
+     - eme_top, revision B
+     - whole sign-off with --release (release run), SIGNOFF FAIL (frozen, levels, goals: tool rows)
+     - +59.9 (A) / +40.9
+     - 0
+     - +7.9
+     - 57 edges
+     - 0
+     - 40,587
+     - 7,373
+   * - 022
+     - 388a6c1
+     - eme_lane, revision C
+     - whole sign-off with --release (release run), SIGNOFF FAIL (power, ir)
+     - +13.0 at 1.1111 ns
+     - 0
+     - +1.5
+     - 4 edges (revision A's)
+     - 0
+     - 43,364
+     - 7,329
+   * - 023
+     - 388a6c1
+     - eme_top, revision C
+     - whole sign-off with --release (release run), SIGNOFF FAIL (power, ir, levels)
+     - +4.8 at 1.1111 ns
+     - 0
+     - +7.6
+     - 57 edges (revision A's)
+     - 0
+     - 40,587
+     - 7,372
