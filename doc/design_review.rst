@@ -168,3 +168,33 @@ After RTL freeze, a state reset close to a round's last beat still left the host
      - The specification states the top's rule.
      - recovery run
 
+
+Revision C at 900 MHz
+---------------------
+
+Revision C's sign-off runs and the project's checks at 1,111.1 ps showed the cases below. None of them is fixed in revision C, because each needs a change outside a timing ECO or a decision on the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - At 900 MHz the workload's swap rounds are throttled to 47.37 rounds/us, one every 19.0 core cycles, because the state stream stays at 667 MHz and its record packets carry at most about 47.4 rounds/us. The highest round rate of one round every 17 cycles therefore holds only up to about 805 MHz.
+     - serious
+     - None in revision C: the state stream's clock and width are fixed by the requirements. Well-frame throughput stays at 6,821.1 per us.
+     - workload run at 1.1111 ns (runs 016, 017)
+   * - V2
+     - The functional-mode path from lane 7's last scan flop to ``scan_out[56]`` misses flat timing by 19.8 ps, while the top's sign-off, through the lane's timing view, gives it +48.3 ps.
+     - minor
+     - Open. A top round aiming 75 ps past zero closed it in a development run (+10.1 ps). The chip samples ``scan_out`` only in scan shift.
+     - flat timing check at 1,111.1 ps
+   * - V3
+     - Six groups of lane ports (samples, labels, model, ``smp_take`` and ``smp_bound``, scan ports) need 52 to 335 ps more time outside the lane than the lane's budgets give, in every revision, so the lane's own sign-off does not cover those boundary paths.
+     - minor
+     - Open. The top's sign-off times them through the lane's view and the flat check in one piece. Most of the overrun is hold delay cells that both levels put on the same sample, label and model paths.
+     - ``make lane-budgets``, ``make lane-budgets-revc``, flat timing check
