@@ -194,7 +194,7 @@ Revision C's sign-off runs and the project's checks at 1,111.1 ps showed the cas
      - Open. A top round aiming 75 ps past zero closed it in a development run (+10.1 ps). The chip samples ``scan_out`` only in scan shift.
      - flat timing check at 1,111.1 ps
    * - V3
-     - Six groups of lane ports (samples, labels, model, ``smp_take`` and ``smp_bound``, scan ports) need 52 to 335 ps more time outside the lane than the lane's budgets give, in every revision, so the lane's own sign-off does not cover those boundary paths.
+     - Six groups of lane ports (samples, labels, model, ``smp_take`` and ``smp_bound``, scan ports) need 54 to 335 ps more time outside the lane than the lane's budgets give, in every revision, so the lane's own sign-off does not cover those boundary paths.
      - minor
      - Open. The top's sign-off times them through the lane's view and the flat check in one piece. Most of the overrun is hold delay cells that both levels put on the same sample, label and model paths.
      - ``make lane-budgets``, ``make lane-budgets-revc``, flat timing check
