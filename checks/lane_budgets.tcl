@@ -1,36 +1,6 @@
-set corner $::env(CORNER)
-set_thread_count $::env(CHECK_THREADS)
-define_corners $corner
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty -corner $corner $lib
-}
-
-# both levels linked, the lane's parasitics read into every copy
-foreach netlist $::env(NETLISTS) {
-  read_verilog $netlist
-}
-link_design -hier $::env(TOP)
-
-read_spef $::env(TOP_SPEF)
+source [file join [file dirname [info script]] flat_design.tcl]
+puts "figure copies $copies"
 set lanes $::env(INSTANCES)
-foreach lane $lanes {
-  read_spef -path $lane $::env(BLOCK_SPEF)
-}
-puts "figure copies [llength $lanes]"
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-# the lanes' own derate of their typical-only memories, which the top's constraints do not set
-set memories [get_lib_cells -quiet {*/fakeram_256x64 */fakeregfile_64x64}]
-if {[llength $memories]} {
-  set_timing_derate -cell_delay -early 0.90 $memories
-  set_timing_derate -cell_delay -late 1.10 $memories
-}
-set_propagated_clock [all_clocks]
 
 sta::redirect_string_begin
 report_parasitic_annotation

@@ -48,7 +48,7 @@ The rounds' own reports read the paths at 1,111.1 ps by class before and after, 
      - over +150 ps
      - none
 
-The lane's internal misses were the carry chains of the update datapaths' 20-bit sums (17 ``FAx1`` in a row in ``u_update1``), and its chain misses the forward chain's output registers, whose ``QN`` drives an inverter and a buffer with eight loads besides the port. The top's port misses were the sample inputs, which cross about 300 um of the west block over four buffers to the sample control, whose registers are clocked 90 ps ahead of the mean arrival that the budgets count from.
+The lane's internal misses were the carry chains of the update datapaths' 20-bit sums (17 ``FAx1`` in a row in ``u_update1``), and its chain misses the forward chain's output registers, whose ``QN`` drives an inverter and a buffer with eight loads besides the port. The top's port misses were the sample inputs, which reach the sample control in the west block over four buffers (199 ps of revision A's worst path at 1,111.1 ps), whose registers are clocked 90 ps ahead of the mean arrival that the budgets count from.
 
 Three causes were found and fixed while the rounds were set up, each read from the log or the paths:
 
@@ -135,4 +135,4 @@ The flat miss is a path that the top's sign-off times through the lane's view at
 
 Not run on revision C: the scan shift and reset checks on its netlists (the rounds change cell masters and no connection) and the testbench on its gate netlist beyond the sign-off's own gate-level runs.
 
-A development round on a copy, not committed and not signed off, tested a fix for the flat miss: the top's round with a setup margin of 75 ps in place of 25, so that it takes up the paths that its view-based timing gives less than 75 ps. It changed 1,523 cells (568 threshold swaps, 955 resized) and moved 52 (0.13%), with 1.06% SLVT and the clock tree unchanged, and its report gave +18.2 ps at the slow corner. The flat check on that round's netlist and the lane round's, with the flow's own extraction, then passed with +10.1 ps of setup (lane-internal paths) and +7.9 ps of hold. That round is the candidate for closing the flat miss in a later revision C round.
+A development round, not committed and not signed off, tested a fix for the flat miss: ``flow/eme_top/eco.tcl`` of commit 388a6c1 with a setup margin of 75 ps in place of 25, run on the same start and lane views into a scratch folder, with the flat check's script run on its netlist by hand, so that it takes up the paths that its view-based timing gives less than 75 ps. It changed 1,523 cells (568 threshold swaps, 955 resized) and moved 52 (0.13%), with 1.06% SLVT and the clock tree unchanged, and its report gave +18.2 ps at the slow corner. The flat check on that round's netlist and the lane round's, with the flow's own extraction, then passed with +10.1 ps of setup (lane-internal paths) and +7.9 ps of hold. That round is the candidate for closing the flat miss in a later revision C round.
