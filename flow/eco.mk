@@ -44,7 +44,25 @@ eco_context = $(FLOW_LIB) flow/lib/eco.tcl flow/$2/setup.tcl flow/$2/eco.tcl con
   constraints/$2_$1.func.sdc
 
 eco_env = BLOCK=$2 BUILD=$(call eco_folder,$1,$2) ECO_START=$(REVA_$2) ECO_REVISION=$(ECO_LETTER_$1) \
-  ECO_SDC=constraints/$2_$1.func.sdc THREADS=$(ECO_THREADS) $(ECO_KIT_$1)
+  ECO_SDC=constraints/$2_$1.func.sdc THREADS=$(ECO_THREADS) $(ECO_KIT_$1) \
+  $(if $(ECO_START_SPEF_$1_$2),ECO_START_SPEF=$(ECO_START_SPEF_$1_$2))
+
+# The top's round of revision C times revision A's top on the sign-off's own extraction, one file a corner. The
+# flow's extraction differs from it by -65 to +54 ps of slack at the top's endpoints, and read the scan path from
+# lane 7 to scan_out[56] 48 ps better, so that the round left that path failing in flat timing. Revision B's round,
+# which changed nothing, keeps the flow's extraction, so that its layout stays revision A's.
+ECO_START_SPEF_revc_eme_top := $(ECO_BUILD)/signoff/eme_top.start/parasitics
+eco_start_digest = $(if $(ECO_START_SPEF_$1_$2),$(call eco_folder,$1,$2)/start_spef.sha256)
+
+$(ECO_BUILD)/signoff/eme_top.start/parasitics/SS.spef: $(REVA_eme_top)/final.gds $(REVA_eme_top)/final.odb \
+  signoff/eme_top.toml
+	@echo "eme_top revision A extraction by the sign-off"
+	@mkdir -p $(ECO_BUILD)/signoff
+	@signoff run signoff/eme_top.toml --only parasitics --out $(ECO_BUILD)/signoff/eme_top.start \
+	  > $(ECO_BUILD)/signoff/eme_top.start.log 2>&1 || { tail -n 20 $(ECO_BUILD)/signoff/eme_top.start.log; exit 1; }
+	@grep -q '^PASS  parasitics' $(ECO_BUILD)/signoff/eme_top.start.log \
+	  || { tail -n 20 $(ECO_BUILD)/signoff/eme_top.start.log; exit 1; }
+	@test -s $(@D)/FF.spef
 
 # the top sees the lanes through the lane round's own views and stream
 eco_blocks_eme_lane :=
@@ -70,8 +88,14 @@ ECO_RESETS_eme_top := rst_core_n=0 rst_state_n=0
 # round, stream and equivalence of revision $1 at level $2
 define eco_level
 $(call eco_folder,$1,$2)/eco.key: FORCE $(REVA_$2)/final.odb $(if $(filter eme_top,$2),$(call eco_lane_views,$1)) \
-  $(call eco_context,$1,$2)
+  $(call eco_context,$1,$2) $(call eco_start_digest,$1,$2)
 	$$(call stage_key,$$^ $(ECO_KIT_FILES_$1),$(ECO_THREADS) $$(DONT_USE))
+
+# the start's parasitics count by content, since each extraction writes its date into the file
+$(if $(ECO_START_SPEF_$1_$2),$(call eco_start_digest,$1,$2): $(ECO_START_SPEF_$1_$2)/SS.spef
+	@mkdir -p $$(@D)
+	@for corner in SS FF; do sed '/^\*DATE /d' $(ECO_START_SPEF_$1_$2)/$$$$corner.spef | sha256sum; done > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi)
 
 $(call eco_folder,$1,$2)/final.odb: $(call eco_folder,$1,$2)/eco.key
 	@mkdir -p $$(@D)/logs
@@ -130,3 +154,18 @@ $(foreach revision,$(ECO_REVISIONS),\
 .PHONY: eco-eme_lane eco-eme_top lec-revb-eme_lane lec-revb-eme_top
 eco-eme_lane: eco-revb-eme_lane ;
 eco-eme_top: eco-revb-eme_top ;
+
+# Revision C's testbench is a copy of tb/ with eco/revision_c_workload.patch, whose round-rate goal follows the
+# state stream where the stream is slower than one boundary per 17 core cycles. Revisions A and B keep tb/.
+REVC_BENCH := $(ECO_BUILD)/revc/tb
+REVC_BENCH_FILES := $(addprefix $(REVC_BENCH)/,eme_tb.f eme_tb.sv eme_tb_pkg.sv eme_tb_tests.svh)
+
+$(REVC_BENCH_FILES) &: tb/eme_tb.f tb/eme_tb.sv tb/eme_tb_pkg.sv tb/eme_tb_tests.svh eco/revision_c_workload.patch
+	@rm -rf $(REVC_BENCH)
+	@mkdir -p $(REVC_BENCH)
+	@cp tb/eme_tb.sv tb/eme_tb_pkg.sv tb/eme_tb_tests.svh $(REVC_BENCH)/
+	@sed 's|tb|$(REVC_BENCH)|' tb/eme_tb.f > $(REVC_BENCH)/eme_tb.f
+	@patch -s -p2 -d $(REVC_BENCH) < eco/revision_c_workload.patch
+
+.PHONY: bench-revc
+bench-revc: $(REVC_BENCH_FILES) ;

@@ -1,5 +1,5 @@
 include = "signoff/eme_lane.limits.toml"
-design = "designs/eme_lane.json"
+design = "designs/eme_lane_revc.json"
 
 # revision A's lane and the revision C round's own folder
 [vars]

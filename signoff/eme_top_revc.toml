@@ -1,5 +1,5 @@
 include = ["signoff/eme_top.limits.toml", "signoff/eme_top.power.toml"]
-design = "designs/eme_top.json"
+design = "designs/eme_top_revc.json"
 
 # revision A's top, the revision C round's own folder, and the lane round's folder and sign-off run
 [vars]

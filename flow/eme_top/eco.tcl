@@ -10,7 +10,12 @@ read_round_cells
 set ::clock_tree_built 1
 read_round_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_spef $start/final.spef
+if {[info exists ::env(ECO_START_SPEF)]} {
+  read_spef -corner slow $::env(ECO_START_SPEF)/SS.spef
+  read_spef -corner fast $::env(ECO_START_SPEF)/FF.spef
+} else {
+  read_spef $start/final.spef
+}
 
 file mkdir $build/reports
 set summary $build/reports/eco.summary
