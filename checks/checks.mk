@@ -17,7 +17,8 @@ run_check = @mkdir -p $(CHECKS); set -o pipefail; $2 | tee $(CHECKS)/$1.log
 
 checks: check-scan-eme_lane check-scan-eme_top check-reset check-reset-netlist check-flat \
   check-clocks-eme_lane check-clocks-eme_top check-vt-eme_lane check-vt-eme_top check-flat-revb check-vt-revb \
-  check-flat-revc check-vt-revc check-clocks-revc-eme_lane check-clocks-revc-eme_top
+  check-flat-revc check-vt-revc check-clocks-revc-eme_lane check-clocks-revc-eme_top \
+  check-scan-revc-eme_lane check-scan-revc-eme_top check-reset-netlist-revc
 
 # scan shift through every chain, the top with the lanes' netlists linked in
 scan_inputs = $(foreach model,$(MACRO_MODELS),--model $(model)) $(foreach model,$(CELL_MODELS),--cells $(model)) \
@@ -125,7 +126,23 @@ check-clocks-$1-eme_top:
 	  --view typical=$$(B)/eme_lane/$1/views/eme_lane.typical.lib --view slow=$$(B)/eme_lane/$1/views/eme_lane.slow.lib \
 	  --work $$(CHECKS)/clocks-$1)
 
-.PHONY: check-flat-$1 check-vt-$1 check-clocks-$1-eme_lane check-clocks-$1-eme_top
+check-scan-$1-eme_lane:
+	$$(call run_check,scan.$1.eme_lane,python3 checks/scan_shift.py --top eme_lane --chains 8 \
+	  --netlist $$(B)/eme_lane/$1/final.v $$(scan_inputs) --tie lane_rst_n=1 --work $$(CHECKS)/scan-$1/eme_lane)
+
+check-scan-$1-eme_top:
+	$$(call run_check,scan.$1.eme_top,python3 checks/scan_shift.py --top eme_top --chains 74 \
+	  --netlist $$(B)/eme_top/$1/final.v --netlist $$(B)/eme_lane/$1/final.v $$(scan_inputs) \
+	  --tie rst_core_n=1 --tie rst_state_n=1 --work $$(CHECKS)/scan-$1/eme_top)
+
+check-reset-netlist-$1:
+	$$(call run_check,reset.netlist.$1,python3 checks/reset_x.py --simulator "$$(NETLIST_SIM)" \
+	  --work $$(CHECKS)/reset-$1/netlist --netlist $$(B)/eme_top/$1/final.v --netlist $$(B)/eme_lane/$1/final.v \
+	  $$(foreach model,$$(CELL_MODELS),--cells $$(model)) -- $$(MACRO_MODELS) checks/reset_x_tb.sv --top reset_x_tb \
+	  $$(RESET_PLUSARGS))
+
+.PHONY: check-flat-$1 check-vt-$1 check-clocks-$1-eme_lane check-clocks-$1-eme_top check-scan-$1-eme_lane \
+  check-scan-$1-eme_top check-reset-netlist-$1
 endef
 $(foreach revision,revb revc,$(eval $(call revision_checks,$(revision))))
 
@@ -167,6 +184,20 @@ lane-budgets-revb lane-budgets-revc: lane-budgets-%:
 	$(call run_check,budgets.$*,$(ECO_CHECK_KIT_$*) $(call lane_budgets,$*/) \
 	  --sdc constraints/eme_top_$*.func.sdc --lane-sdc constraints/eme_lane_$*.func.sdc --work $(CHECKS)/budgets-$*)
 
+# setup slack through every lane pin at the slow corner, with the lanes as timing views and flat, from a revision's
+# sign-off netlists and parasitics; a report, not a target
+view_gap = python3 checks/view_gap.py --tool "$(PNR)" --threads $(CHECK_THREADS) --top eme_top --copies 8 --corner slow \
+  --netlist $(call SIGNOFF_OUT,eme_top$1)/layout/final.v --netlist $(call SIGNOFF_OUT,eme_lane$1)/layout/final.v \
+  --top-spef $(call SIGNOFF_OUT,eme_top$1)/parasitics/SS.spef --block-spef $(call SIGNOFF_OUT,eme_lane$1)/parasitics/SS.spef \
+  --block-lib $(B)/eme_lane/$2views/eme_lane.slow.lib --sdc constraints/eme_top$1.func.sdc
+
+.PHONY: view-gap view-gap-revb view-gap-revc
+view-gap:
+	$(call run_check,gap,$(call view_gap,,) --work $(CHECKS)/gap)
+
+view-gap-revb view-gap-revc: view-gap-%:
+	$(call run_check,gap.$*,$(ECO_CHECK_KIT_$*) $(call view_gap,_$*,$*/) --work $(CHECKS)/gap-$*)
+
 # each check seen to fail on a bad input
 check-selftest:
 	python3 -m unittest discover -s tests -p 'test_checks_*.py'
@@ -178,7 +209,7 @@ check-selftest:
 BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('designs/eme_top.json'))['bench']['plusargs']))")
 
 .PHONY: test test-bench
-test: test-bench check-reset
+test: test-bench test-bench-revc check-reset
 	python3 -m unittest discover -s tests -p 'test_*.py'
 
 test-bench:
@@ -192,6 +223,33 @@ test-bench:
 	  case "$$result" in "BENCH PASS") ;; *) failed=1 ;; esac; \
 	done; exit $$failed
 
+# Revision C's workload against the locked one: the same figures and verdict at revision A's and B's periods, a pass
+# at 1.1111 ns, and a failing round-rate check once the sender is held to one round every 21 core cycles.
+bench_run = $(SIM_RUN) -v $(CLOCK_GATE_MODEL) -f $(FILELIST_eme_top) $(MACRO_MODELS) -f $1 --top eme_tb --seed 1 \
+  +test=workload $2 > $(CHECKS)/bench-revc/$3.log 2>&1; grep -E '^(FIGURE|BENCH)' $(CHECKS)/bench-revc/$3.log \
+  > $(CHECKS)/bench-revc/$3.result
+
+.PHONY: test-bench-revc
+test-bench-revc: bench-revc
+	@mkdir -p $(CHECKS)/bench-revc
+	@failed=0; \
+	for period in 1.2987 1.25; do \
+	  $(call bench_run,tb/eme_tb.f,+period_ns=$$period,locked.$$period); \
+	  $(call bench_run,$(REVC_BENCH)/eme_tb.f,+period_ns=$$period,patched.$$period); \
+	  if [ -s $(CHECKS)/bench-revc/locked.$$period.result ] && \
+	    cmp -s $(CHECKS)/bench-revc/locked.$$period.result $(CHECKS)/bench-revc/patched.$$period.result; then \
+	    echo "workload at $$period ns: patched as locked, $$(tr '\n' ' ' < $(CHECKS)/bench-revc/patched.$$period.result)"; \
+	  else echo "workload at $$period ns: patched differs from locked"; failed=1; fi; \
+	done; \
+	$(call bench_run,$(REVC_BENCH)/eme_tb.f,+period_ns=1.1111,patched.1.1111); \
+	echo "workload at 1.1111 ns: $$(tr '\n' ' ' < $(CHECKS)/bench-revc/patched.1.1111.result)"; \
+	grep -qx 'BENCH PASS' $(CHECKS)/bench-revc/patched.1.1111.result || failed=1; \
+	$(call bench_run,$(REVC_BENCH)/eme_tb.f,+period_ns=1.1111 +sender_every=21,throttled.1.1111); \
+	if grep -q '^BENCH FAIL.*swap rounds throttled' $(CHECKS)/bench-revc/throttled.1.1111.result; then \
+	  echo "throttled sender at 1.1111 ns: $$(grep '^BENCH' $(CHECKS)/bench-revc/throttled.1.1111.result)"; \
+	else echo "throttled sender at 1.1111 ns: the round-rate check did not fail"; failed=1; fi; \
+	exit $$failed
+
 # every revision of every level from RTL to GDS, the sign-off of each, the project's own checks and the hand-off
 # views. Every step runs whatever the ones before gave, and the run fails at its end, naming the steps that failed.
 # SIGNOFF_FLAGS=--release makes it the release run.
@@ -199,7 +257,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS = eme_lane eme_top eme_lane_revb eme_top_revb eme_lane_revc eme_top_revc
 SIGNOFF_CHECKS = check-scan-eme_lane check-scan-eme_top check-reset check-reset-netlist check-flat \
   check-clocks-eme_lane check-clocks-eme_top check-vt-eme_lane check-vt-eme_top \
-  check-flat-revb check-vt-revb check-flat-revc check-vt-revc check-clocks-revc-eme_lane check-clocks-revc-eme_top
+  check-flat-revb check-vt-revb check-flat-revc check-vt-revc check-clocks-revc-eme_lane check-clocks-revc-eme_top \
+  check-scan-revc-eme_lane check-scan-revc-eme_top check-reset-netlist-revc
 signoff_make = $(MAKE) --no-print-directory THREADS=$(THREADS)
 
 .PHONY: signoff
@@ -207,7 +266,7 @@ signoff:
 	flow/steps.sh $(B)/steps \
 	  "build-reva=$(signoff_make) final-eme_lane views-eme_lane final-eme_top" \
 	  "build-revb=$(signoff_make) eco-revb-eme_lane eco-revb-eme_top" \
-	  "build-revc=$(signoff_make) eco-revc-eme_lane eco-revc-eme_top" \
+	  "build-revc=$(signoff_make) eco-revc-eme_lane eco-revc-eme_top bench-revc" \
 	  $(foreach rev,revb revc,$(foreach level,eme_lane eme_top,"lec-$(rev)-$(level)=$(signoff_make) lec-$(rev)-$(level)")) \
 	  $(foreach config,$(SIGNOFF_CONFIGS),"$(config)=signoff run signoff/$(config).toml $(SIGNOFF_FLAGS)") \
 	  $(foreach check,$(SIGNOFF_CHECKS),"$(check)=$(signoff_make) $(check)") \
