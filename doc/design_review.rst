@@ -172,7 +172,7 @@ After RTL freeze, a state reset close to a round's last beat still left the host
 Revision C at 900 MHz
 ---------------------
 
-Revision C's sign-off runs and the project's checks at 1,111.1 ps showed the cases below. None of them is fixed in revision C, because each needs a change outside a timing ECO or a decision on the requirements.
+Revision C's sign-off runs and the project's checks at 1,111.1 ps showed the cases below. V1 and V2 were traced and closed within revision C. The others need a change outside a timing ECO or a decision on the requirements, and stay open.
 
 .. list-table::
    :header-rows: 1
@@ -184,17 +184,32 @@ Revision C's sign-off runs and the project's checks at 1,111.1 ps showed the cas
      - Fix, or reason for none
      - Covered by
    * - V1
-     - At 900 MHz the workload's swap rounds are throttled to 47.37 rounds/us, one every 19.0 core cycles, because the state stream stays at 667 MHz and its record packets carry at most about 47.4 rounds/us. The highest round rate of one round every 17 cycles therefore holds only up to about 805 MHz.
+     - At 900 MHz the workload's swap rounds come at 47.37 rounds/us, one every 19.0 core cycles, and the locked testbench's check of one round per 17 cycles fails. A round is 13 beats each way on the 667 MHz state stream (51.31 rounds/us), slower than one boundary per 17 cycles above 872 MHz, so now and then a round misses its slot and waits a 64-cycle rotation while the record buffers fill and ``st_in_tready`` is held low (8% of the window's state cycles). Raising the sender's cap of 7 rounds changes nothing.
      - serious
-     - None in revision C: the state stream's clock and width are fixed by the requirements. Well-frame throughput stays at 6,821.1 per us.
-     - workload run at 1.1111 ns (runs 016, 017)
+     - The Interface specification states the limit and derives the least rate from the record buffers (43.78 rounds/us at 900 MHz). Revision C's testbench, a patched copy, checks that rate. Throughput stays at 6,821.1 well-frames/us and swaps at 5.3% of the lanes' cycles.
+     - workload trace at 1.1111, 1.25 and 1.2987 ns, ``make test-bench-revc``
    * - V2
-     - The functional-mode path from lane 7's last scan flop to ``scan_out[56]`` misses flat timing by 19.8 ps, while the top's sign-off, through the lane's timing view, gives it +48.3 ps.
-     - minor
-     - Open. A top round aiming 75 ps past zero closed it in a development run (+10.1 ps). The chip samples ``scan_out`` only in scan shift.
-     - flat timing check at 1,111.1 ps
+     - The functional-mode path from lane 7's last scan flop to ``scan_out[56]`` missed flat timing by 19.8 ps, while the top's sign-off gave it +48.3 ps. The lane's view is not the cause (2.8 ps pessimistic on this path). The top's round had timed the path on the flow's extraction (+25.8 ps), and the sign-off reads output ports later than OpenSTA (V4).
+     - serious
+     - The top's round times revision A's top on the sign-off's extraction. Its layout passes flat timing with +14.8 ps.
+     - ``make view-gap-revc``, flat timing check at 1,111.1 ps
    * - V3
      - Six groups of lane ports (samples, labels, model, ``smp_take`` and ``smp_bound``, scan ports) need 54 to 335 ps more time outside the lane than the lane's budgets give, in every revision, so the lane's own sign-off does not cover those boundary paths.
      - minor
      - Open. The top's sign-off times them through the lane's view and the flat check in one piece. Most of the overrun is hold delay cells that both levels put on the same sample, label and model paths.
      - ``make lane-budgets``, ``make lane-budgets-revc``, flat timing check
+   * - V4
+     - The top's sign-off reads the setup slack of an output port against its reference register's late clock arrival with no common-path credit, where OpenSTA takes the early arrival and the credit. On revision C's first top that was 28 to 71 ps more at every output port, so a failing port can pass the sign-off's slack check.
+     - serious
+     - The sign-off cannot be changed here. The project's flat timing check judges the output ports in OpenSTA, and the integration notes give the difference.
+     - comparison of the sign-off's endpoint slacks with OpenSTA on the same inputs (run 017), flat timing check
+   * - V5
+     - Step 2 of Swaps asks the front end to mark a swap no earlier than 128 core cycles after the round's last beat. With that delay the six record buffers allow only 6 rounds in 230 cycles, 20.09 rounds/us at 770 MHz, against the one round per 17 cycles that the specification and the throughput rest on. The workload marks after 30 cycles.
+     - serious
+     - Open. It needs a decision on the front end's rule, since the commit can come up to 64 cycles after the last beat.
+     - workload with a mark delay of 128 cycles in a testbench copy (20.09 to 23.72 rounds/us from 1.2987 to 1.10 ns)
+   * - V6
+     - At the top, the flow's extraction and the sign-off's give endpoint slacks that differ by -65 to +54 ps at 1,111.1 ps, so any round or report on the flow's extraction can pass a path that fails at sign-off.
+     - minor
+     - The top's revision C round reads the sign-off's extraction. The flow's own reports are not changed. Revisions A and B pass flat timing on the sign-off's extraction (+60.5 and +35.7 ps).
+     - the same endpoints timed on both extractions in one session

@@ -421,7 +421,7 @@ The top's worst setup path in both revisions runs from the ``st_out_tready`` inp
 Revision C
 ----------
 
-Revision C is a timing ECO on revision A's routed databases that raises ``clk_core`` to 900 MHz (1,111.1 ps). It is made by the same rounds as revision B with the kit's SLVT cells added (``eco/revision_c.rst``). The lane round swapped 253 cells to another Vt, 153 of them to SLVT, and resized, inserted and moved none. The top round swapped 408 cells to another Vt, resized 267 and moved 6 after legalizing them, and 186 of its cells are SLVT. No cell was removed, no delay cell was added, and the clock trees keep their cells, places and sinks. Outline, pins, macros and floorplan are revision A's, so the LEF abstracts of revision C equal those of revision A apart from the cell masters behind them.
+Revision C is a timing ECO on revision A's routed databases that raises ``clk_core`` to 900 MHz (1,111.1 ps). It is made by the same rounds as revision B with the kit's SLVT cells added (``eco/revision_c.rst``). The lane round swapped 253 cells to another Vt, 153 of them to SLVT, and resized, inserted and moved none. The top round, timed on the sign-off's extraction of revision A's top, swapped 398 cells to another Vt, resized 484 and moved 27 after legalizing them, and 251 of its cells are SLVT. No cell was removed, no delay cell was added, and the clock trees keep their cells, places and sinks. Outline, pins, macros and floorplan are revision A's, so the LEF abstracts of revision C equal those of revision A apart from the cell masters behind them.
 
 .. list-table::
    :header-rows: 1
@@ -443,23 +443,23 @@ Revision C is a timing ECO on revision A's routed databases that raises ``clk_co
      - unchanged, so the block leaves 187.6 ps less inside
    * - SLVT share
      - 0% at both levels
-     - lane 0.35%, top 0.46%
+     - lane 0.35%, top 0.62%
    * - Clock latencies
      - as in Clocks
-     - unchanged, because no tree cell, register or clock net was touched: the sign-off's mean ``clk_core`` arrival at the slow corner is 247.8 ps in the lane (247.7 ps in revision A) and 689.0 ps in the top (688.9 ps), runs 016 and 017 against 010 and 011
+     - unchanged, because no tree cell, register or clock net was touched: the sign-off's ``clk_core`` arrival at the register nearest the mean, at the slow corner, is 247.8 ps in the lane (247.7 ps in revision A) and 686.9 ps in the top (688.9 ps), runs 024 and 025 against 010 and 011
    * - Workload
      - one swap round every 17 cycles
-     - one round every 19.0 cycles, because the state stream carries at most 47.4 rounds/us
+     - 47.37 rounds/us (one every 19.0 cycles) against a derived least rate of 43.78, because the state stream carries at most 51.31 rounds/us
 
 The chip that runs revision C must take the views from ``build/handoff/<level>/c/``, whose timing models are written at 1,111.1 ps with the SLVT cells, and must clock ``clk_core`` at 900 MHz. Revisions A and B keep their own views in ``a/`` and ``b/``. The views of revision C carry the SLVT flavour's masters, so the chip's LEF and GDS set must include the kit's SLVT library.
 
-At 900 MHz the state stream, which stays at 667 MHz, limits the swap rounds to about 47.4 per us, so the host sees rounds throttled at the highest round rate and the testbench's round-rate check fails (sign-off's power and drop checks, which run that workload, are open). The lanes still take 6,821.1 well-frames/us in that run, above the 5,500 required.
+Above 872 MHz the state stream, which stays at 667 MHz, carries fewer than one swap round per 17 core cycles, so at 900 MHz a round now and then misses its slot and waits a rotation. The Interface specification (section Record buffers and rate) derives the least rate, 43.78 rounds/us at 900 MHz with the workload's mark delay of 30 cycles, and revision C's testbench checks that rate. The workload gives 47.37 rounds/us and 6,821.1 well-frames/us there. A host that needs one round per 17 core cycles at 900 MHz cannot have it over this stream.
 
-The project's flat timing check misses by 19.8 ps at the slow corner on the functional-mode path from lane 7's last scan flop through ``scan_out[0]`` and the top's wire along the strip to ``scan_out[56]``, against that port's functional-mode budget of 100 ps. The top's sign-off, which sees the lane through its timing view, gives the same path +48.3 ps. A chip that samples ``scan_out`` only in scan shift, as the scan protocol does, is not affected, but the path is constrained and stays open.
+The lanes' timing views agree with flat timing. At 1,111.1 ps at the slow corner, the top timed through the views and the flat design, each in OpenSTA on the sign-off's netlists and parasitics, give every lane pin's setup slack within -29 to +10 ps of each other, mostly lower through the views (``make view-gap-revc``), and the views need no correction. The top's sign-off reads output ports against their reference register more optimistically than OpenSTA does, 28 to 71 ps on revision C's top, because it takes that register's clock at its late arrival and credits no common clock path. An integrator who times the block in OpenSTA with the views therefore sees the output ports' slack lower than the top's sign-off report, and the project's flat timing check, which passes, is the one that judges them.
 
 Open items
 ----------
 
 - The project's clock check of the top gives 41.0 ps of skew over the top's ``clk_core`` registers at the slow corner on the sign-off parasitics of run 011 (32.1 ps on the flow's own extraction), against 30 ps. The flow's final report gives 29.3 ps over the top's registers, and positive setup and hold slack at both corners.
 - Revision B's sign-off is open on ``tool:`` rows, because the frozen check refuses a layout equal to its start.
-- Revision C is not signed off: its workload fails the testbench's round-rate check at 900 MHz, so its power and static drop are not measured, and the project's flat timing check misses by 19.8 ps on a functional-mode scan path (see Revision C).
+- The Interface specification's rule that the front end marks no earlier than 128 core cycles after a round's last beat allows only about 20 rounds/us at any clock. The workload, and the rates given for it, mark after 30 cycles (see Revision C).

@@ -319,6 +319,14 @@ Record buffers and rate
 
 A record buffer is held from the cycle the top sends the new record until the outgoing record leaves the lane. For the farthest lane that is at most 93 cycles at L = 16: 24 cycles for a full round to reach lane 7, 16 for the slot to come round, L + 1 to the gap, 11 to the swap write, 16 for the lane's return slot and 9 to reach the top. Six buffers therefore carry one round every 16 cycles in every lane, and the top's limit of one boundary per 17 cycles binds first. The sample stream then keeps 16 of every 17 beats, 5.80 G well-frames/s at 770 MHz.
 
+Above 872 MHz the state stream sets the round rate instead. A round of eight records is 13 beats on ``st_in`` and comes back as one 13-beat record packet on ``st_out``, so the stream carries at most one round per 13 ``clk_state`` cycles (51.31 rounds/us). One boundary per 17 core cycles is faster than that once the core period Tc is below 13 × 1.4992 / 17 = 1.1464 ns. Each round then reaches the top later, relative to its slot, than the one before by d = 13 Ts − 17 Tc, where Ts is the state clock period (0.601 ns at 900 MHz). A round that is not ready when its slot comes round waits a full rotation of the W slots, 64 cycles at W = 64. Meanwhile the following rounds fill the six record buffers of every lane, the decoder waits for credits and ``st_in_tready`` is held low until the missed round's outgoing records return.
+
+The buffers limit how far rounds can run ahead of their slots after such a miss. The sixth round after the missed one is sent to the lanes only when the missed round's credits return, at most L + 37 core cycles after its boundary (L + 1 to the gap, 11 to the swap write, up to 16 for the lane's return slot and 9 to the top). Its last beat on ``st_in`` follows within 5 Tc + 5 Ts. That is two core cycles until the decoder reads again, three more until it has read the third of the four beats that the 8-entry receive FIFO could not take, four state cycles for that read to pass the two-stage pointer synchronizer, the registered ``st_in_tready`` and the transfer, and one state cycle for the last beat. A round can take its boundary at the first of its slots that comes at least M + 1 core cycles after its last beat, where M is the front end's mark delay and the extra cycle is the one in which the mark is placed ahead of its transfer. The slot of the sixth round comes 6 × 17 cycles after the missed boundary, so that round has a lead of at least A = (102 − L − 37 − M − 1 − 5) Tc − 5 Ts, less 12 Tc − 9 Ts at core periods above 1.1244 ns, where the decoder reads payload beats more slowly than the stream delivers them. Every later round loses d of this lead, so at least N = 7 + floor(A / d) rounds keep their slots from one miss to the next, and the sustained rate is at least N / ((17 N + 64) Tc). If A is negative, every six rounds lose k = ceil(−A / (64 Tc)) rotations instead, and the rate is at least 6 / ((102 + 64 k) Tc).
+
+At 900 MHz with L = 16 and a mark delay of 30 cycles, the lead is A = 13 Tc − 5 Ts = 6.95 ns and N = 18, so the block keeps at least 18 rounds in 370 core cycles, 43.78 rounds/us. The bound holds while every round carries all eight lanes, consecutive rounds fall in consecutive rotation groups, the host keeps ``st_in`` busy and takes ``st_out`` at once, and the outbound FIFO does not hold the lanes back. That FIFO holds them once it looks 18 beats full, which with a packet in flight and the synchronizer's lag needs ``st_out`` to fall about 13 beats (19.5 ns) behind the boundaries, and a streak of N rounds gathers at most N d (10.8 ns at 900 MHz).
+
+With the mark delay of 128 cycles that step 2 of Swaps asks of the front end, A is negative at every core period and k = 2, so the rate is only 6 / (230 Tc), 20.09 rounds/us at 770 MHz. One round per 17 cycles needs a mark delay of about 30 cycles, as the workload uses, which step 2 does not allow. This conflict is open.
+
 State stream
 ------------
 

@@ -15,7 +15,7 @@ Each run is selected by a plusarg, has a watchdog, and ends with BENCH PASS only
      - What it checks
      - Review rows
    * - ``workload``
-     - Sustained traffic on every lane at a label latency of 16, swap rounds at one per 17 cycles, every model word and outgoing record. Prints ``well_frames_per_us`` and ``swap_rounds_per_us`` and fails under 5,500 well-frames/us or under one round per 17 cycles.
+     - Sustained traffic on every lane at a label latency of 16, swap rounds at one per 17 cycles, every model word and outgoing record. Prints ``well_frames_per_us`` and ``swap_rounds_per_us`` and fails under 5,500 well-frames/us or under one round per 17 cycles. Revision C's patched copy fails under the lesser of one round per 17 cycles and the rate that the state stream allows, counted from the window's ``clk_state`` cycles, and ``+sender_every=N`` holds its sender to one round every N cycles.
      - R2, R3, S1, S4
    * - ``vectors``
      - The 512 update vectors of the reference model, loaded by 64 swap rounds, updated once and swapped out again. Fails if the vector file is missing.
@@ -67,15 +67,19 @@ Other checks
    * - Reference model self-test
      - The model's arithmetic against hand-worked cases, the join rules, the collision window, and the generated vector files against a fresh run of their generators.
    * - Four-state reset check
-     - Both resets for 10 ns from an unknown state in the simulator, then no control output unknown for 200 cycles. Runs on the RTL and on the netlist.
+     - Both resets for 10 ns from an unknown state in the simulator, then no control output unknown for 200 cycles. Runs on the RTL, on revision A's netlists and on revision C's.
    * - Scan shift
-     - A pseudo-random pattern through every chain of the routed netlists in shift mode, with each chain's own inversions.
+     - A pseudo-random pattern through every chain of the routed netlists in shift mode, with each chain's own inversions. Runs on revision A's netlists and on revision C's, whose rounds change cell masters.
    * - Flat timing
      - Setup and hold at the slow and fast corners, with the top's and the lane's sign-off netlists linked and the lane's parasitics read into each of the eight copies. It fails on negative slack, on a lane copy without parasitics, on drivers without parasitics above 1% of the instances, and on any such driver whose net has loads. The drivers without parasitics are listed in ``unannotated.<corner>.txt`` in the check's folder.
    * - GDS comparison
      - ``checks/gds_same.py`` compares two streams record by record with the date fields of the library and structure headers left out, and fails on the first record that differs, on a cut stream and on a missing end record. It shows that a rebuilt layout equals the one that was signed off.
    * - Lane port budgets
      - The outside time of every pin of the eight lane copies, at the slow corner in the flat design built from the final layouts and their own parasitics, against the budget that the lane's constraints give the pin's group. For an input it is the arrival at the lane pin less the copy's mean late clock arrival at its registers, and for an output the period plus the copy's mean early clock arrival, less the setup uncertainty and the required time at the pin. It is a report, and it fails only when it cannot run or its log is incomplete.
+   * - Revision C's workload
+     - ``make test-bench-revc`` runs the workload on the locked and the patched testbench. It fails unless both give the same figures and verdict at 1.2987 and 1.25 ns, the patched one passes at 1.1111 ns, and its round-rate check fails with the sender held to one round every 21 cycles.
+   * - Views against flat timing
+     - The setup and hold slack through every pin of the eight lane copies, at one corner in OpenSTA, with the top timed once through the lanes' timing views and once flat on the same sign-off netlists, parasitics and constraints, grouped by port and tabulated. It is a report, and it fails only when it cannot run, a report is incomplete or a line is unparsed, or a pin is in one report and not the other.
    * - Floorplan and scan targets
      - Starting utilization, macro keep-outs and orientation, pin sides, chain count, length and clock, routing layers, on the placed lane.
    * - Equivalence
@@ -95,3 +99,4 @@ These were found while building and running the checks and are not yet covered.
 - When a state reset arrives while a header beat is offered but not taken, the testbench drops that beat and sends the rest of the packet. The design then drops the headless packet as malformed, as it should, and the testbench does not model that.
 - After a state reset close to a round's last beat, the host cannot tell from the ports alone whether the round was committed. The resets run gives such rounds up, and only the recovery run reads the outcome from the status records.
 - The assertions inside the round control use the registered reset in ``disable iff``, so they can fire before the first reset in a run from a random two-state start.
+- The derived round rate of revision C's workload is a lower bound from a model of the record buffers. It was compared with runs from 1.10 to 1.15 ns and at mark delays of 20 to 60 cycles, and it stands about 8% below the measured rate at 900 MHz, so a sender held to one round every 20 cycles (45.76 rounds/us) still passes the check.

@@ -136,3 +136,5 @@ The flat miss is a path that the top's sign-off times through the lane's view at
 Not run on revision C: the scan shift and reset checks on its netlists (the rounds change cell masters and no connection) and the testbench on its gate netlist beyond the sign-off's own gate-level runs.
 
 A development round, not committed and not signed off, tested a fix for the flat miss: ``flow/eme_top/eco.tcl`` of commit 388a6c1 with a setup margin of 75 ps in place of 25, run on the same start and lane views into a scratch folder, with the flat check's script run on its netlist by hand, so that it takes up the paths that its view-based timing gives less than 75 ps. It changed 1,523 cells (568 threshold swaps, 955 resized) and moved 52 (0.13%), with 1.06% SLVT and the clock tree unchanged, and its report gave +18.2 ps at the slow corner. The flat check on that round's netlist and the lane round's, with the flow's own extraction, then passed with +10.1 ps of setup (lane-internal paths) and +7.9 ps of hold. That round is the candidate for closing the flat miss in a later revision C round.
+
+Revision C was signed off later, on a new top round timed on the sign-off's extraction and with a testbench whose round-rate goal follows the state stream (``runs/024-revision-c-signed-off.rst``).

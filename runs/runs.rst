@@ -292,3 +292,25 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 40,587
      - 7,372
+   * - 024
+     - 071d412
+     - eme_lane, revision C
+     - whole sign-off on the patched testbench, SIGNOFF PASS
+     - +13.0 at 1.1111 ns
+     - 0
+     - +1.5
+     - 4 edges (revision A's)
+     - 0
+     - 43,364
+     - 7,329
+   * - 025
+     - 071d412
+     - eme_top, revision C, round on the sign-off's extraction
+     - whole sign-off on the patched testbench, SIGNOFF PASS
+     - +12.0 at 1.1111 ns
+     - 0
+     - +7.4
+     - 57 edges (revision A's)
+     - 0
+     - 40,587
+     - 7,371

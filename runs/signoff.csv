@@ -37,6 +37,7 @@ eme_lane_revc,exceptions,2
 eme_lane_revc,hold_slack_ns,0.001535
 eme_lane_revc,moved_pct,0
 eme_lane_revc,period_ns,1.1111
+eme_lane_revc,power_mw,72.1514
 eme_lane_revc,setup_slack_ns,0.012961
 eme_lane_revc,synth_cells,37478
 eme_lane_revc,timed_endpoints,48168
@@ -73,16 +74,17 @@ eme_top_revb,timed_endpoints,65038
 eme_top_revb,wire_length_um,482710
 eme_top_revc,bench_swap_rounds_per_us,45.29
 eme_top_revc,bench_well_frames_per_us,5797.7
-eme_top_revc,cell_area_um2,7372.25
+eme_top_revc,cell_area_um2,7370.99
 eme_top_revc,core_area_um2,189080
 eme_top_revc,die_area_um2,190554
 eme_top_revc,excepted_endpoints,4225
 eme_top_revc,exceptions,17
-eme_top_revc,hold_slack_ns,0.007602
+eme_top_revc,hold_slack_ns,0.007431
 eme_top_revc,max_delays_ns,7.2294
-eme_top_revc,moved_pct,0.0147831
+eme_top_revc,moved_pct,0.0665238
 eme_top_revc,period_ns,1.1111
-eme_top_revc,setup_slack_ns,0.004759
+eme_top_revc,power_mw,588.701
+eme_top_revc,setup_slack_ns,0.01201
 eme_top_revc,synth_cells,24782
 eme_top_revc,timed_endpoints,65038
-eme_top_revc,wire_length_um,482821
+eme_top_revc,wire_length_um,482846
