@@ -127,7 +127,7 @@ closed by threshold swaps alone. The top's failing port paths were the sample in
 control, whose registers are clocked 90 ps ahead of the mean clock arrival that the port budgets count from, and the
 functional-mode paths from the lanes' scan outputs along the strip to the die's ``scan_out`` pins. The round's own
 figure after routing is read on the flow's extraction, which misses by -1.8 ps on ``scan_out[16]``, while the
-sign-off's extraction of the same layout passes flat timing with +14.8 ps (see the sign-off run below).
+sign-off's extraction of the same layout passes flat timing with +14.8 ps (run 025).
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Revision C signed off
 =====================
 
-Revision C had met 900 MHz in timing at both levels (runs 016 and 017) but was not signed off: the workload failed the testbench's round-rate check at 1.1111 ns, and flat timing missed by 19.8 ps on a functional-mode scan path. Both were traced to their causes first, and then fixed where they arose. The lane was signed off with ``signoff run signoff/eme_lane_revc.toml --record`` (run 024) on its unchanged revision C layout, and the top, on a new round, with ``signoff/eme_top_revc.toml --record`` (run 025). Both runs are on the scripts of commit 071d412 with the checks of c37db14.
+Revision C had met 900 MHz in timing at both levels (runs 016 and 017) but was not signed off: the workload failed the testbench's round-rate check at 1.1111 ns, and flat timing missed by 19.8 ps on a functional-mode scan path. Both were traced to their causes first, and then fixed where they arose. The lane was signed off with ``signoff run signoff/eme_lane_revc.toml --record`` (run 024) on its unchanged revision C layout, and the top, on a new round, with ``signoff/eme_top_revc.toml --record`` (run 025). Both runs are on commit c37db14, with revision C's pending rows taken out.
 
 Round rate at 900 MHz
 ---------------------

@@ -314,3 +314,69 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 40,587
      - 7,371
+   * - 026
+     - 5d4c3a1
+     - eme_lane
+     - revision A, whole sign-off with --release (release run), SIGNOFF PASS
+     - +128.6 / not timed
+     - 0
+     - +2.2
+     - 4 edges
+     - 0
+     - 43,364
+     - 7,329
+   * - 027
+     - 5d4c3a1
+     - eme_top
+     - revision A, whole sign-off with --release (release run), SIGNOFF PASS
+     - +59.9 / not timed
+     - 0
+     - +7.9
+     - 57 edges
+     - 0
+     - 40,587
+     - 7,373
+   * - 028
+     - 5d4c3a1
+     - eme_lane, revision B
+     - whole sign-off with --release (release run), SIGNOFF FAIL (frozen, goals: tool rows)
+     - +79.9 at 1.25 ns
+     - 0
+     - +2.2
+     - 4 edges
+     - 0
+     - 43,364
+     - 7,329
+   * - 029
+     - 5d4c3a1
+     - eme_top, revision B
+     - whole sign-off with --release (release run), SIGNOFF FAIL (frozen, levels, goals: tool rows)
+     - +40.9 at 1.25 ns
+     - 0
+     - +7.9
+     - 57 edges
+     - 0
+     - 40,587
+     - 7,373
+   * - 030
+     - 5d4c3a1
+     - eme_lane, revision C
+     - whole sign-off with --release (release run), SIGNOFF PASS
+     - +13.0 at 1.1111 ns
+     - 0
+     - +1.5
+     - 4 edges (revision A's)
+     - 0
+     - 43,364
+     - 7,329
+   * - 031
+     - 5d4c3a1
+     - eme_top, revision C
+     - whole sign-off with --release (release run), SIGNOFF PASS
+     - +12.0 at 1.1111 ns
+     - 0
+     - +7.4
+     - 57 edges (revision A's)
+     - 0
+     - 40,587
+     - 7,371
