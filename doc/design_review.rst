@@ -202,14 +202,14 @@ Revision C's sign-off runs and the project's checks at 1,111.1 ps showed the cas
      - The top's sign-off reads the setup slack of an output port against its reference register's late clock arrival with no common-path credit, where OpenSTA takes the early arrival and the credit. On revision C's first top that was 28 to 71 ps more at every output port, so a failing port can pass the sign-off's slack check.
      - serious
      - The sign-off cannot be changed here. The project's flat timing check judges the output ports in OpenSTA, and the integration notes give the difference.
-     - comparison of the sign-off's endpoint slacks with OpenSTA on the same inputs (run 017), flat timing check
+     - a development comparison, not committed, of the sign-off's endpoint slacks with OpenSTA on the same inputs (run 017); flat timing check
    * - V5
      - Step 2 of Swaps asks the front end to mark a swap no earlier than 128 core cycles after the round's last beat. With that delay the six record buffers allow only 6 rounds in 230 cycles, 20.09 rounds/us at 770 MHz, against the one round per 17 cycles that the specification and the throughput rest on. The workload marks after 30 cycles.
      - serious
      - Open. It needs a decision on the front end's rule, since the commit can come up to 64 cycles after the last beat.
      - workload with a mark delay of 128 cycles in a testbench copy (20.09 to 23.72 rounds/us from 1.2987 to 1.10 ns)
    * - V6
-     - At the top, the flow's extraction and the sign-off's give endpoint slacks that differ by -65 to +54 ps at 1,111.1 ps, so any round or report on the flow's extraction can pass a path that fails at sign-off.
+     - At the top, the flow's extraction and the sign-off's give endpoint slacks that differ by -65 to +54 ps at 1,111.1 ps on the layout of run 017, so any round or report on the flow's extraction can pass a path that fails at sign-off.
      - minor
      - The top's revision C round reads the sign-off's extraction. The flow's own reports are not changed. Revisions A and B pass flat timing on the sign-off's extraction (+60.5 and +35.7 ps).
-     - the same endpoints timed on both extractions in one session
+     - the same endpoints timed on both extractions in one development session (not committed)

@@ -455,7 +455,7 @@ The chip that runs revision C must take the views from ``build/handoff/<level>/c
 
 Above 872 MHz the state stream, which stays at 667 MHz, carries fewer than one swap round per 17 core cycles, so at 900 MHz a round now and then misses its slot and waits a rotation. The Interface specification (section Record buffers and rate) derives the least rate, 43.78 rounds/us at 900 MHz with the workload's mark delay of 30 cycles, and revision C's testbench checks that rate. The workload gives 47.37 rounds/us and 6,821.1 well-frames/us there. A host that needs one round per 17 core cycles at 900 MHz cannot have it over this stream.
 
-The lanes' timing views agree with flat timing. At 1,111.1 ps at the slow corner, the top timed through the views and the flat design, each in OpenSTA on the sign-off's netlists and parasitics, give every lane pin's setup slack within -29 to +10 ps of each other, mostly lower through the views (``make view-gap-revc``), and the views need no correction. The top's sign-off reads output ports against their reference register more optimistically than OpenSTA does, 28 to 71 ps on revision C's top, because it takes that register's clock at its late arrival and credits no common clock path. An integrator who times the block in OpenSTA with the views therefore sees the output ports' slack lower than the top's sign-off report, and the project's flat timing check, which passes, is the one that judges them.
+The lanes' timing views agree with flat timing. At 1,111.1 ps at the slow corner, the top timed through the views and the flat design, each in OpenSTA on the sign-off's netlists and parasitics, give every lane pin's setup slack within -29 to +10 ps of each other on runs 016 and 017 (-22 to +10 ps on runs 024 and 025), mostly lower through the views (``make view-gap-revc``), and the views need no correction. The top's sign-off reads output ports against their reference register more optimistically than OpenSTA does, 28 to 71 ps on revision C's first top (run 017), because it takes that register's clock at its late arrival and credits no common clock path. An integrator who times the block in OpenSTA with the views therefore sees the output ports' slack lower than the top's sign-off report, and the project's flat timing check, which passes, is the one that judges them.
 
 Open items
 ----------

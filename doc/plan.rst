@@ -581,7 +581,7 @@ The forward chain is exactly full at the top's limit of one boundary every 17 cy
 Throughput
 ~~~~~~~~~~
 
-At the highest round rate the sample stream keeps 16 of every 17 beats, so the block takes 8 × 770 MHz × 16/17 = 5.80 G well-frames/s against the 5.5 G required, a margin of 5.4%. Without swaps it takes 6.16 G. A 50-million-well sensor at 100 frames/s needs 5.0 G. Swaps cost 1/17 = 5.9% of each lane's cycles, under the 10% allowed. Revision B gives 8 × 800 MHz × 16/17 = 6.02 G against the 5.2 G that the faster sensor needs. The workload prints ``well_frames_per_us`` and its goal is 5,500. A round is 13 beats in each direction of the state stream, so the stream carries at most 51.31 rounds/us, and one round every 17 core cycles holds up to 872 MHz (1.1464 ns). Above that, rounds fall behind their slots by 13 Ts − 17 Tc a round, and a round that misses its slot waits a rotation of 64 cycles while the six record buffers of each lane fill and ``st_in_tready`` is held low. The least sustained rate then follows from the six record buffers, as the Interface specification derives it (section Record buffers and rate). At revision C's 900 MHz it is 43.78 rounds/us (18 rounds in 370 cycles). The workload measures 47.37 rounds/us there (96 rounds in 1,824 cycles, three rotations lost) and 6,821.1 well-frames/us (6.82 G well-frames/s), and swaps take 47.37/900 = 5.3% of each lane's cycles. Revision C's testbench checks the lesser of the derived rate and one round per 17 core cycles, and the locked testbench, which asks one round per 17 cycles at every period, fails there.
+At the highest round rate the sample stream keeps 16 of every 17 beats, so the block takes 8 × 770 MHz × 16/17 = 5.80 G well-frames/s against the 5.5 G required, a margin of 5.4%. Without swaps it takes 6.16 G. A 50-million-well sensor at 100 frames/s needs 5.0 G. Swaps cost 1/17 = 5.9% of each lane's cycles, under the 10% allowed. Revision B gives 8 × 800 MHz × 16/17 = 6.02 G against the 5.2 G that the faster sensor needs. The workload prints ``well_frames_per_us`` and its goal is 5,500. A round is 13 beats in each direction of the state stream, so the stream carries at most 51.31 rounds/us, and one round every 17 core cycles holds up to 872 MHz (1.1464 ns). Above that, rounds fall behind their slots by 13 Ts − 17 Tc a round, and a round that misses its slot waits a rotation of 64 cycles while the six record buffers of each lane fill and ``st_in_tready`` is held low. The least sustained rate then follows from the six record buffers, as the Interface specification derives it (section Record buffers and rate). At revision C's 900 MHz it is 43.78 rounds/us (18 rounds in 370 cycles). The workload measures 47.37 rounds/us there (96 rounds in 1,824 cycles, three rotations lost, ``make test-bench-revc``) and 6,821.1 well-frames/us (6.82 G well-frames/s), and swaps take 47.37/900 = 5.3% of each lane's cycles. Revision C's testbench checks the lesser of the derived rate and one round per 17 core cycles, and the locked testbench, which asks one round per 17 cycles at every period, fails there.
 
 Latency
 ~~~~~~~
@@ -671,7 +671,7 @@ The lane's budgets are the same in every revision. For revision C they were deri
 
 Most of the top's delay on the sample, label and model bits is hold delay cells. Both levels repair hold on these paths, and each sees the other side at its minimum delay of 0 ps, so up to four delay cells stand on each side of a lane pin. The bits without delay cells in the top reach at most 551, 625 and 679 ps, within the budgets. The control signals from the west block cross the strip to the far lanes. The scan ports carry no data in the functional mode, and their timing there only keeps the views complete. The chain ports keep at least 200 ps in hand.
 
-Six groups (samples, labels, model, ``smp_take`` and ``smp_bound``, and the scan ports) therefore need more time outside the lane than its budgets allow, at 1,111.1 ps as at 1,298.7 ps, where the same measurement gives the same outside times within 25 ps. The lane's own sign-off does not cover their paths, and budgets at the measured times would ask the lane for 23 ps more on the labels, 51 ps on the model port and 34 to 90 ps on the scan ports. These paths are covered by the top's sign-off, which times each bit through the lane's timing view, and by the flat timing check, which times them in one piece and passes with the slack in the table. The figures come from ``make lane-budgets-revc`` on the layouts of revision C's first rounds, with the flow's own extraction, and ``make lane-budgets`` gives revision A's. On the top's second round, which was signed off (run 025), the same report gives every group's worst outside time within 14 ps of the table (``smp_take`` 666 ps, model 803 ps, scan 785 and 747 ps), and the same six groups over their budgets.
+Six groups (samples, labels, model, ``smp_take`` and ``smp_bound``, and the scan ports) therefore need more time outside the lane than its budgets allow, at 1,111.1 ps as at 1,298.7 ps, where the same measurement gives the same outside times within 25 ps. The lane's own sign-off does not cover their paths, and budgets at the measured times would ask the lane for 23 ps more on the labels, 51 ps on the model port and 34 to 90 ps on the scan ports. These paths are covered by the top's sign-off, which times each bit through the lane's timing view except where it ends at a die output (review table, row V4), and by the flat timing check, which times them in one piece and passes with the slack in the table. The figures come from ``make lane-budgets-revc`` on the layouts of revision C's first rounds, with the flow's own extraction, and ``make lane-budgets`` gives revision A's. On the top's second round, which was signed off (run 025), the same report gives every group's worst outside time within 14 ps of the table (``smp_take`` 666 ps, model 803 ps, scan 785 and 747 ps), and the same six groups over their budgets.
 
 The macro read path from edge 1 to edge 2 leaves about 1,000 ps for the wire from the macro pins to the registers after the derated 240 ps clock to output, the setup uncertainty and the register's setup (an estimate from the typical view).
 

@@ -59,7 +59,8 @@ Parasitics of the top's round
 The top's round times revision A's top on the sign-off's own extraction of it, one SPEF for each corner, which
 ``signoff run signoff/eme_top.toml --only parasitics`` writes into ``build/signoff/eme_top.start``. The round's key
 counts those files without their date line. The flow's extraction, which the first revision C round read, differs
-from the sign-off's by -65 to +54 ps of slack at the top's endpoints at 1,111.1 ps (median -4 ps). On the path from
+from the sign-off's by -65 to +54 ps of slack at the top's endpoints at 1,111.1 ps (median -4 ps) on that round's
+layout (run 017), in a development session that is not committed. On the path from
 lane 7's last scan flop to ``scan_out[56]`` it gave +25.8 ps, with the clock reaching lane 7's pin 40.7 ps earlier
 and the top's wire along the strip 37.4 ps faster than the sign-off's extraction, which gives -22.6 ps, so that
 round left the path alone and flat timing failed on it. The lane's round keeps the flow's extraction, on which the
@@ -202,7 +203,7 @@ The design files ``designs/eme_lane_revc.json`` and ``designs/eme_top_revc.json`
      -
      - 42.86 rounds/us, BENCH FAIL (swap rounds throttled: 96 rounds in 2016 cycles)
 
-A sender held to one round every 20 cycles still gives 45.76 rounds/us, above the derived 43.78, so 21 cycles is the
+A sender held to one round every 20 cycles still gave 45.76 rounds/us in a development run, above the derived 43.78, so 21 cycles is the
 least throttle that the check must catch. The patch::
 
    --- a/tb/eme_tb_tests.svh

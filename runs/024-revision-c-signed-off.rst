@@ -129,7 +129,7 @@ The views give every lane pin's slack within -29 to +10 ps of the flat design, l
    * - total, sign-off less flat
      - +68.1
 
-Derates, the clock's arrival at lane 7 (495.9 ps late) and the top's wire load are the same in both timings. Flat timing and OpenSTA with the views agree within 3 ps, and both take the reference register's clock early for a setup check, as a capture clock is taken. Against that the sign-off's figure for output ports is optimistic: its slacks of run 017 lay 28 to 71 ps above OpenSTA's on the same netlist, views, parasitics and constraints at every one of the 2,683 output ports, while at the 2,164 register and lane-pin endpoints compared they agreed within -3 to +11 ps. That reading cannot be changed in the project, so the flat timing check judges the output ports.
+Derates, the clock's arrival at lane 7 (495.9 ps late) and the top's wire load are the same in both timings. Flat timing and OpenSTA with the views agree within 3 ps, and both take the reference register's clock early for a setup check, as a capture clock is taken. Against that the sign-off's figure for output ports is optimistic. In a development comparison (not committed), its slacks of run 017 lay 28 to 71 ps above OpenSTA's on the same netlist, views, parasitics and constraints at every one of the 2,683 output ports, while at the 2,164 register and lane-pin endpoints compared they agreed within -3 to +11 ps. That reading cannot be changed in the project, so the flat timing check judges the output ports.
 
 The top's round of run 017 had not taken the path up because it timed the top on the flow's own extraction, which gave the path +25.8 ps: the clock reached lane 7's pin 40.7 ps earlier and the top's wire along the strip was 37.4 ps faster than on the sign-off's extraction. Over the top's endpoints the two extractions differed by -65 to +54 ps of slack (median -4 ps). The fix is in the round: it now reads the sign-off's own extraction of revision A's top (``build/signoff/eme_top.start``, written by ``signoff run signoff/eme_top.toml --only parasitics``), with the margin of 25 ps unchanged. The development round's blanket margin of 75 ps was not used, because the traced error is the extraction, not a margin.
 

@@ -45,7 +45,7 @@ The release run
      handoff                      pass
    failed: eme_lane_revb eme_top_revb check-clocks-eme_top check-clocks-revc-eme_top
 
-It started at 15:50 and ended at 18:54, 3 hours 4 minutes, and exited with status 2, naming as failed exactly the four steps that the README gives. The runs took 18 (lane A), 32 (top A), 20 (lane B), 33 (top B), 24 (lane C) and 34 minutes (top C), and the builds, equivalence checks, project checks and hand-off 24 minutes together. The layout stages came back from the router's own result store within seconds each, with every database equal to the earlier builds, so the builds took 14 minutes, most of it revision C's rounds, the sign-off's extraction of revision A's top and the streams.
+It started at 15:50 and ended at 18:54, 3 hours 4 minutes, and exited with status 2, naming as failed exactly the four steps that the README gives. The runs took 18 (lane A), 32 (top A), 20 (lane B), 33 (top B), 24 (lane C) and 34 minutes (top C), and the builds, equivalence checks, project checks and hand-off 24 minutes together. The builds took 14 minutes, 8 of them for revision C's rounds, the sign-off's extraction of revision A's top and the streams.
 
 Against the README
 ------------------
