@@ -1,6 +1,43 @@
 --- a/tb/eme_tb_tests.svh
 +++ b/tb/eme_tb_tests.svh
-@@ -89,8 +89,18 @@
+@@ -80,6 +80,36 @@
+ 
+ // workload
+ 
++// round on the state stream and record buffers of a lane
++localparam int ROUND_BEATS = 13;
++localparam int RECORD_BUFFERS = 6;
++
++// credit return after a boundary, beyond the label latency
++localparam int GAP_AFTER_LABEL = 1;
++localparam int SWAP_WRITE_CYCLES = 11;
++localparam int RETURN_SLOT_CYCLES = 16;
++localparam int RETURN_CHAIN_CYCLES = 9;
++localparam int CREDIT_RETURN_CYCLES = GAP_AFTER_LABEL + SWAP_WRITE_CYCLES + RETURN_SLOT_CYCLES + RETURN_CHAIN_CYCLES;
++
++// last beat on st_in after the credits return
++localparam int DECODER_RESTART_CYCLES = 2;
++localparam int BACKLOG_READ_CYCLES = 3;
++localparam int READY_RETURN_STATE_CYCLES = 4;
++localparam int LAST_BEAT_STATE_CYCLES = 1;
++localparam int LAST_BEAT_CORE_CYCLES = DECODER_RESTART_CYCLES + BACKLOG_READ_CYCLES;
++localparam int LAST_BEAT_STATES = READY_RETURN_STATE_CYCLES + LAST_BEAT_STATE_CYCLES;
++
++// the cycle in which a mark is placed ahead of its transfer
++localparam int MARK_PLACE_CYCLES = 1;
++
++// The decoder sends two chain beats for each record, so it reads nine payload beats in twelve core cycles. Where
++// that is slower than nine state cycles, the lead loses the difference.
++localparam int DECODER_PAYLOAD_BEATS = 9;
++localparam int DECODER_PAYLOAD_CYCLES = 12;
++
++// the missed round and the six that the record buffers carry behind it
++localparam int STREAK_ROUNDS = RECORD_BUFFERS + 1;
++
+ task automatic test_workload(output int minimum);
+   int total;
+   int sent;
+@@ -89,8 +119,18 @@
    real frames;
    real rate;
    real rate_goal;
@@ -19,7 +56,7 @@
    run_settings = adapter_settings(16);
    configure_all(run_settings);
  
-@@ -99,6 +109,7 @@
+@@ -99,6 +139,7 @@
    measured = 96;
    total = warm + 8 + measured + 4;
    sent = 0;
@@ -27,7 +64,7 @@
    mark_delay = 30;
    rotation_group = 0;
    rotation_cycle_groups = 1'b1;
-@@ -106,11 +117,12 @@
+@@ -106,11 +147,12 @@
    fork
      begin
        while (sent < total) begin
@@ -41,7 +78,7 @@
          end
          @(posedge clk_core);
        end
-@@ -121,20 +133,35 @@
+@@ -121,20 +163,37 @@
        window_beats = 0;
        window_cycles = 0;
        window_rounds = 0;
@@ -62,11 +99,13 @@
 +  // this lead, in core cycles, so misses are at least a streak of rounds apart.
 +  round_cycles = real'(BOUNDARY_SPACING);
 +  state_ratio = (window_states > 0) ? real'(window_cycles) / real'(window_states) : 0.0;
-+  loss = 13.0 * state_ratio - real'(BOUNDARY_SPACING);
++  loss = real'(ROUND_BEATS) * state_ratio - real'(BOUNDARY_SPACING);
 +  if (loss > 0.0) begin
-+    lead = real'(6 * BOUNDARY_SPACING - (latency + 37) - (mark_delay + 1) - 5) - 5.0 * state_ratio;
-+    if (9.0 * state_ratio < 12.0) lead = lead - 12.0 + 9.0 * state_ratio;
-+    streak = 7 + int'($floor(lead / loss));
++    lead = real'(RECORD_BUFFERS * BOUNDARY_SPACING - (latency + CREDIT_RETURN_CYCLES) - (mark_delay + MARK_PLACE_CYCLES)
++                 - LAST_BEAT_CORE_CYCLES) - real'(LAST_BEAT_STATES) * state_ratio;
++    if (real'(DECODER_PAYLOAD_BEATS) * state_ratio < real'(DECODER_PAYLOAD_CYCLES))
++      lead = lead - real'(DECODER_PAYLOAD_CYCLES) + real'(DECODER_PAYLOAD_BEATS) * state_ratio;
++    streak = STREAK_ROUNDS + int'($floor(lead / loss));
 +    round_cycles = real'(streak * BOUNDARY_SPACING + WELLS) / real'(streak);
 +  end
 +  rate_goal = 1000.0 / (round_cycles * core_period);

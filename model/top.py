@@ -17,6 +17,11 @@ PACKET_TIMEOUT = 32
 HOLD_ROOM = 32
 STATUS_DELAY = 16
 
+# The spacing count saturates at 16. With the revision D setting a boundary needs it saturated, which keeps
+# boundaries at least 17 cycles apart.
+SPACING_COUNT = 16
+MARK_GUARD_COUNT = 15
+
 
 @dataclass
 class CoreInputs:
@@ -93,11 +98,16 @@ class Round:
     reached: int = None
 
 
+def marked(data):
+    return any(bits(data, 32 * lane + 31, 32 * lane + 31) for lane in range(LANES))
+
+
 class Top:
 
-    def __init__(self, wells=64, crossing=3, fifo_depth=64, release=2):
+    def __init__(self, wells=64, crossing=3, fifo_depth=64, release=2, revision_d=False):
         self.wells = wells
         self.release = release
+        self.revision_d = revision_d
         self.lanes = [Lane(i, wells) for i in range(LANES)]
         self.st_in = CrossingFifo(fifo_depth, crossing)
         self.st_out = CrossingFifo(fifo_depth, crossing)
@@ -121,6 +131,7 @@ class Top:
         self.commits = []
         self.hold_round = None
         self.hold_min = 0
+        self.since_boundary = SPACING_COUNT
         self.tready = 0
         self.take = 0
         self.bound_mask = 0
@@ -165,12 +176,15 @@ class Top:
         t = self.cycle
         in_reset = self.core_release > 0
         self.core_release = max(self.core_release - 1, 0)
+        guard = self.revision_d and self._mark_guard()
+        seen_unmarked = inputs.smp_tvalid and not self.tready and not marked(inputs.smp_tdata)
         if not self.state_release:
             self._decode()
         accepted = self._samples(t, inputs, in_reset)
         self._lanes(inputs, out, in_reset)
         self._collect()
         self.take, self.bound_mask = accepted
+        self.since_boundary = 0 if self.bound_mask else min(self.since_boundary + 1, SPACING_COUNT)
 
         ready = not self.core_release and t + 1 >= self.hold_min
         if self.hold_round is not None:
@@ -178,10 +192,18 @@ class Top:
             ready = ready and reached is not None and t + 1 >= reached
             if ready:
                 self.hold_round = None
+        if guard and not seen_unmarked:
+            ready = False
         self.tready = int(ready)
         out.smp_tready = self.tready
         self.cycle = t + 1
         return out
+
+    def _mark_guard(self):
+        # A round counts as committed once the decoder has queued its commit beat, so the cycle between the commit
+        # and the round showing as the oldest committed one, which the top also counts as pending, does not arise.
+        pending = self.st_in.peek() is not None or self.decoder in ("credits", "round")
+        return pending and not self.rounds and self.since_boundary >= MARK_GUARD_COUNT
 
     def _decode(self):
         if self.decoder == "credits":
@@ -272,10 +294,10 @@ class Top:
             return 0, 0
         data = inputs.smp_tdata
         slot = bits(data, 30, 24)
-        marked = any(bits(data, 32 * lane + 31, 32 * lane + 31) for lane in range(LANES))
-        if not marked:
+        if not marked(data):
             return 1, 0
-        if self.rounds and self.rounds[0].slot == slot:
+        spaced = not self.revision_d or self.since_boundary >= SPACING_COUNT
+        if self.rounds and self.rounds[0].slot == slot and spaced:
             round_ = self.rounds.pop(0)
             self.hold_min = t + 2
             self.hold_round = round_

@@ -1,3 +1,4 @@
+import hashlib
 import importlib.util
 import sys
 import unittest
@@ -11,6 +12,7 @@ from model.lane import ChainBeat, Counters, Lane, LaneInputs, record_beats  # no
 from model.record import Channel, Config, Record, model_word  # noqa: E402
 from model.stream import (parse_record_packet, record_packet, status_request, swap_round,  # noqa: E402
                           swap_round_length, tag)
+from model.top import Top  # noqa: E402
 from model.update import SEED, advance, drift, update_channel  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -474,6 +476,188 @@ class TopStatus(unittest.TestCase):
         counters.count("saturating")
         counters.count("wrapping")
         self.assertEqual((counters["saturating"], counters["wrapping"]), (65535, 0))
+
+
+def sample_beat(slot, mark=False):
+    return sum((slot << 24 | int(mark) << 31) << (32 * lane) for lane in range(8))
+
+
+class MarkWait(unittest.TestCase):
+    """Revision D: a last mark waits for its round while the round is pending in the top."""
+
+    SLOT = 3
+    # digest of the early-mark scenario's trace from the model before the revision D setting
+    EARLY_MARK_TRACE = "1e3cb987093ba073871ed27148f10d1a1df8e88466b28a6d506b1024c1337a6d"
+
+    def started(self, revision_d=True):
+        def label_for(beat):
+            return [(beat >> 24 & 0x7F) << 3] * 8
+
+        host = Host(top=Top(revision_d=revision_d), latency=5, label_for=label_for)
+        host.core_rst_n = host.state_rst_n = 0
+        host.run(8)
+        host.core_rst_n = host.state_rst_n = 1
+        host.run(8)
+        return host
+
+    def step(self, host, cycles):
+        """Runs core cycles one at a time, and returns (cycle, tready, offered beat, taken) for each."""
+        trace = []
+        for _ in range(cycles):
+            offered = host.samples[0] if host.samples else None
+            waiting = len(host.samples)
+            cycle, tready = host.core_cycle, host.tready
+            host.run(1)
+            trace.append((cycle, tready, offered, len(host.samples) < waiting))
+        return trace
+
+    def send_round(self, host, slot, beats=None):
+        """Sends a round of every lane and runs to the fourth core edge after its header's transfer."""
+        packet = swap_round(slot, {lane: slot + 1 for lane in range(8)})
+        host.send(packet[:beats] if beats else packet)
+        queued = len(host.stream_in)
+        while len(host.stream_in) == queued:
+            host.run(1)
+        host.run(3)
+
+    def taken(self, trace, beat):
+        return [cycle for cycle, _, offered, taken in trace if taken and offered == beat]
+
+    def waited(self, trace, beat):
+        return [cycle for cycle, tready, offered, taken in trace if offered == beat and not tready]
+
+    def early_mark(self, revision_d):
+        host = self.started(revision_d)
+        self.send_round(host, self.SLOT)
+        host.offer([sample_beat(slot, slot == self.SLOT) for slot in range(16)])
+        trace = self.step(host, 60)
+        host.offer([sample_beat(slot, slot == self.SLOT) for slot in range(16)])
+        trace += self.step(host, 200)
+        return host, trace
+
+    def test_revisions_a_to_c_unchanged(self):
+        traces = {}
+        for revision_d in (False, True):
+            host, trace = self.early_mark(revision_d)
+            counters = (host.top.counters.values, [lane.counters.values for lane in host.top.lanes])
+            observed = (trace, host.models, host.outcomes, host.packets, counters)
+            traces[revision_d] = hashlib.sha256(repr(observed).encode()).hexdigest()
+            if not revision_d:
+                self.assertEqual(host.top.counters["marks_unmatched"], 1)
+        self.assertEqual(traces[False], self.EARLY_MARK_TRACE)
+        self.assertNotEqual(traces[True], traces[False])
+
+    def test_mark_waits_for_commit(self):
+        host = self.started()
+        self.send_round(host, self.SLOT)
+        marked = sample_beat(self.SLOT, True)
+        host.offer([marked])
+        trace = []
+        while not host.top.rounds:
+            trace += self.step(host, 1)
+        committed = trace[-1][0]
+        trace += self.step(host, 3)
+        self.assertEqual(trace[0][2], marked)
+        self.assertEqual(self.taken(trace, marked), [committed + 2])
+        self.assertEqual(self.waited(trace, marked), list(range(trace[0][0], committed + 2)))
+        host.offer([sample_beat(slot) for slot in range(self.SLOT + 1, 16)] + [sample_beat(slot) for slot in range(16)])
+        host.run(200)
+        self.assertEqual(host.top.counters["marks_unmatched"], 0)
+        self.assertEqual(host.top.counters["rounds_done"], 1)
+        self.assertEqual([lane.counters["swaps_done"] for lane in host.top.lanes], [1] * 8)
+
+    def test_half_rate_while_pending(self):
+        host = self.started()
+        self.send_round(host, self.SLOT)
+        ahead = [sample_beat(slot) for slot in range(self.SLOT)]
+        host.offer(ahead + [sample_beat(slot, slot == self.SLOT) for slot in range(self.SLOT, 16)])
+        trace = self.step(host, 40)
+        offers = {cycle: (tready, offered) for cycle, tready, offered, _ in trace}
+        taken = [cycle for cycle, _, offered, taken in trace if taken and offered in ahead]
+        self.assertEqual(len(taken), len(ahead))
+        for cycle in taken:
+            self.assertEqual(offers[cycle - 1], (0, offers[cycle][1]))
+
+    def end_of_wait(self, host, trace):
+        """The waiting mark is taken once nothing is pending, matching no round."""
+        marked = sample_beat(self.SLOT, True)
+        self.assertTrue(self.waited(trace, marked))
+        trace += self.step(host, 40)
+        self.assertEqual(len(self.taken(trace, marked)), 1)
+        host.run(200)
+        self.assertEqual(host.top.counters["marks_unmatched"], 1)
+        self.assertEqual(host.top.counters["rounds_done"], 0)
+        self.assertFalse(host.top.rounds)
+        self.assertEqual([lane.counters["swaps_done"] for lane in host.top.lanes], [0] * 8)
+        self.assertEqual(host.top.credits, [6] * 8)
+
+    def test_wait_ends_on_dropped_round(self):
+        host = self.started()
+        self.send_round(host, self.SLOT, beats=6)
+        host.offer([sample_beat(self.SLOT, True)])
+        trace = self.step(host, 4)
+        self.end_of_wait(host, trace)
+        self.assertEqual(host.top.counters["rx_bad_packets"], 1)
+
+    def test_wait_ends_on_state_reset(self):
+        host = self.started()
+        self.send_round(host, self.SLOT)
+        host.offer([sample_beat(self.SLOT, True)])
+        trace = self.step(host, 4)
+        host.state_rst_n = 0
+        trace += self.step(host, 12)
+        host.state_rst_n = 1
+
+        # the host drops the cut round and ends any packet
+        host.stream_in.clear()
+        host.send([0])
+        self.end_of_wait(host, trace)
+        self.assertEqual(host.top.counters["rounds_aborted"], 1)
+
+    def test_wait_ends_on_core_reset(self):
+        host = self.started()
+        self.send_round(host, self.SLOT)
+        marked = sample_beat(self.SLOT, True)
+        host.offer([marked])
+        trace = self.step(host, 4)
+        host.core_rst_n = 0
+        trace += self.step(host, 12)
+        host.core_rst_n = 1
+        released = host.core_cycle
+        trace += self.step(host, 6)
+        self.assertIn(self.taken(trace, marked)[0] - released, range(1, 5))
+        self.end_of_wait(host, trace)
+        self.assertEqual(host.top.counters["rx_cut_packets"], 1)
+
+    def test_mark_for_another_slot(self):
+        outcomes = []
+        for revision_d in (False, True):
+            host = self.started(revision_d)
+            self.send_round(host, self.SLOT)
+            host.run_until(lambda: host.top.rounds)
+            host.run(4)
+            host.offer([sample_beat(self.SLOT + 2, True)])
+            trace = self.step(host, 40)
+            outcomes.append(trace)
+            self.assertEqual(self.waited(trace, sample_beat(self.SLOT + 2, True)), [])
+            self.assertEqual(host.top.counters["marks_unmatched"], 1)
+            self.assertEqual([round_.slot for round_ in host.top.rounds], [self.SLOT])
+        self.assertEqual(outcomes[0], outcomes[1])
+
+    def test_mark_inside_spacing(self):
+        host = self.started()
+        self.send_round(host, self.SLOT)
+        self.send_round(host, self.SLOT + 1)
+        host.run_until(lambda: len(host.top.rounds) == 2)
+        host.offer([sample_beat(slot, slot in (self.SLOT, self.SLOT + 1)) for slot in range(16)])
+        host.run(40)
+        self.assertEqual(host.top.counters["marks_unmatched"], 1)
+        self.assertEqual([round_.slot for round_ in host.top.rounds], [self.SLOT + 1])
+        host.offer([sample_beat(slot, slot == self.SLOT + 1) for slot in range(16)])
+        host.run(200)
+        self.assertEqual(host.top.counters["marks_unmatched"], 1)
+        self.assertEqual(host.top.counters["rounds_done"], 2)
+        self.assertEqual([lane.counters["swaps_done"] for lane in host.top.lanes], [2] * 8)
 
 
 if __name__ == "__main__":
