@@ -18,7 +18,8 @@ run_check = @mkdir -p $(CHECKS); set -o pipefail; $2 | tee $(CHECKS)/$1.log
 checks: check-scan-eme_lane check-scan-eme_top check-reset check-reset-netlist check-flat \
   check-clocks-eme_lane check-clocks-eme_top check-vt-eme_lane check-vt-eme_top check-flat-revb check-vt-revb \
   check-flat-revc check-vt-revc check-clocks-revc-eme_lane check-clocks-revc-eme_top \
-  check-scan-revc-eme_lane check-scan-revc-eme_top check-reset-netlist-revc
+  check-scan-revc-eme_lane check-scan-revc-eme_top check-reset-netlist-revc check-flat-revd check-vt-revd \
+  check-clocks-revd-eme_top check-scan-revd-eme_top check-reset-revd check-reset-netlist-revd
 
 # scan shift through every chain, the top with the lanes' netlists linked in
 scan_inputs = $(foreach model,$(MACRO_MODELS),--model $(model)) $(foreach model,$(CELL_MODELS),--cells $(model)) \
@@ -145,6 +146,50 @@ check-reset-netlist-$1:
   check-scan-$1-eme_top check-reset-netlist-$1
 endef
 $(foreach revision,revb revc,$(eval $(call revision_checks,$(revision))))
+
+# Revision D is revision A's lanes under a top with a functional change, at revision A's period, so its checks read
+# revision A's lane run and constraints.
+REVD_TOP = $(B)/eme_top/revd
+
+check-flat-revd:
+	$(call run_check,flat.revd,python3 checks/flat_timing.py --tool "$(PNR)" --threads $(CHECK_THREADS) \
+	  --top eme_top --hard-block eme_lane --copies 8 --sdc constraints/eme_top.func.sdc --corner slow --corner fast \
+	  --netlist $(call SIGNOFF_OUT,eme_top_revd)/layout/final.v --netlist $(call SIGNOFF_OUT,eme_lane)/layout/final.v \
+	  $(foreach corner,slow=SS fast=FF,\
+	    --top-spef $(subst =,=$(call SIGNOFF_OUT,eme_top_revd)/parasitics/,$(corner)).spef \
+	    --block-spef $(subst =,=$(call SIGNOFF_OUT,eme_lane)/parasitics/,$(corner)).spef) --work $(CHECKS)/flat-revd)
+
+check-vt-revd:
+	$(call run_check,vt.revd.eme_top,python3 checks/cells.py --level eme_top --def $(REVD_TOP)/final.def \
+	  $(foreach lef,$(VT_LEFS) $(BLOCK_LEFS_eme_top),--lef $(lef)) \
+	  --halo $(shell sed -n 's/^set lane_halo_x //p' flow/eme_top/setup.tcl) $(shell sed -n 's/^set lane_halo_y //p' flow/eme_top/setup.tcl))
+
+check-clocks-revd-eme_top:
+	$(call run_check,clocks.revd.eme_top,python3 checks/clock_tree.py --level eme_top --corner typical --corner slow \
+	  --tool "$(PNR)" --threads $(CHECK_THREADS) --def $(REVD_TOP)/final.def --sdc constraints/eme_top.func.sdc \
+	  --spef typical=$(call SIGNOFF_OUT,eme_top_revd)/parasitics/TT.spef --spef slow=$(call SIGNOFF_OUT,eme_top_revd)/parasitics/SS.spef \
+	  --routing-layers "$(shell sed -n 's/^set signal_layers //p;s/^set clock_layers //p' flow/eme_top/setup.tcl)" \
+	  --hard-block eme_lane --block-lef $(BLOCK_LEFS_eme_top) \
+	  --block-lib typical=$(TYPICAL_BLOCK_LIBS_eme_top) --block-lib slow=$(SLOW_BLOCK_LIBS_eme_top) \
+	  --view typical=$(TYPICAL_BLOCK_LIBS_eme_top) --view slow=$(SLOW_BLOCK_LIBS_eme_top) --work $(CHECKS)/clocks-revd)
+
+check-scan-revd-eme_top:
+	$(call run_check,scan.revd.eme_top,python3 checks/scan_shift.py --top eme_top --chains 74 \
+	  --netlist $(REVD_TOP)/final.v --netlist $(B)/eme_lane/final.v $(scan_inputs) \
+	  --tie rst_core_n=1 --tie rst_state_n=1 --work $(CHECKS)/scan-revd/eme_top)
+
+check-reset-revd: rtl-revd
+	$(call run_check,reset.rtl.revd,python3 checks/reset_x.py --simulator "$(SIM_RUN)" --work $(CHECKS)/reset-revd/rtl -- \
+	  -f $(REVD_RTL)/eme_top.f $(MACRO_MODELS) -v $(CLOCK_GATE_MODEL) checks/reset_x_tb.sv --top reset_x_tb $(RESET_PLUSARGS))
+
+check-reset-netlist-revd:
+	$(call run_check,reset.netlist.revd,python3 checks/reset_x.py --simulator "$(NETLIST_SIM)" \
+	  --work $(CHECKS)/reset-revd/netlist --netlist $(REVD_TOP)/final.v --netlist $(B)/eme_lane/final.v \
+	  $(foreach model,$(CELL_MODELS),--cells $(model)) -- $(MACRO_MODELS) checks/reset_x_tb.sv --top reset_x_tb \
+	  $(RESET_PLUSARGS))
+
+.PHONY: check-flat-revd check-vt-revd check-clocks-revd-eme_top check-scan-revd-eme_top check-reset-revd \
+  check-reset-netlist-revd
 
 # threshold flavours and utilization of each level's layout
 VT_LEFS = $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)

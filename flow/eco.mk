@@ -169,3 +169,108 @@ $(REVC_BENCH_FILES) &: tb/eme_tb.f tb/eme_tb.sv tb/eme_tb_pkg.sv tb/eme_tb_tests
 
 .PHONY: bench-revc
 bench-revc: $(REVC_BENCH_FILES) ;
+
+# Revision D's RTL is the locked RTL with eco/revision_d.patch, which changes three of the top's files, so that a
+# mark waits for its round. Its filelist takes those three from the patched copy and the rest from rtl/.
+REVD_RTL := $(ECO_BUILD)/revd/rtl
+REVD_CHANGED := eme_packet_decoder.sv eme_sample_control.sv eme_top.sv
+REVD_RTL_FILES := $(addprefix $(REVD_RTL)/,$(REVD_CHANGED)) $(REVD_RTL)/eme_top.f
+
+$(REVD_RTL_FILES) &: $(addprefix rtl/,$(REVD_CHANGED)) rtl/eme_top.f eco/revision_d.patch
+	@rm -rf $(REVD_RTL)
+	@mkdir -p $(REVD_RTL)
+	@cp $(addprefix rtl/,$(REVD_CHANGED)) $(REVD_RTL)/
+	@patch -s -p2 -d $(REVD_RTL) < eco/revision_d.patch
+	@sed $(foreach file,$(REVD_CHANGED),-e 's|^rtl/$(file)$$|$(REVD_RTL)/$(file)|') rtl/eme_top.f > $(REVD_RTL)/eme_top.f
+
+.PHONY: rtl-revd
+rtl-revd: $(REVD_RTL_FILES) ;
+
+# revision D's top is synthesized as revision A's, from the patched filelist
+REVD_eme_top ?= $(ECO_BUILD)/eme_top/revd
+REVD_SYNTH := $(REVD_eme_top)/synth
+
+$(REVD_SYNTH)/synth.key: FORCE $(REVD_RTL_FILES) $(call rtl_files,rtl/eme_top.f) $(SYNTH_SCRIPT) \
+  constraints/eme_top.func.sdc $(SLOW_BLOCK_LIBS_eme_top)
+	$(call stage_key,$(filter-out $(REVD_RTL)/%,$^) $(REVD_RTL_FILES),$(SLOW_LIBS) $(MACRO_LIBS) \
+	  $(SLOW_BLOCK_LIBS_eme_top) $(DONT_USE))
+
+$(REVD_SYNTH)/synth.v: $(REVD_SYNTH)/synth.key
+	@mkdir -p $(@D)/logs
+	@echo "eme_top revision D synthesis"
+	@$(call block_env,eme_top) SYNTH_OUT=$(@D) FILELIST=$(REVD_RTL)/eme_top.f SDC=constraints/eme_top.func.sdc \
+	  LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_eme_top)" \
+	  BLOCK_LIBS="$(SLOW_BLOCK_LIBS_eme_top)" $(SYNTH_RUN) > $(@D)/logs/synth.log 2>&1 \
+	  || { tail -n 30 $(@D)/logs/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.results
+
+.PHONY: synth-revd
+synth-revd: $(REVD_SYNTH)/synth.v ;
+
+# Revision D's round on revision A's routed top: the cones whose function the change alters come from revision D's
+# synthesis, the cells that fed them go, and only the new and touched nets are routed again. The lanes are revision
+# A's, and the round reads the sign-off's extraction of revision A's top, as revision C's top round does.
+REVD_CONE_LEFS = $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_eme_top)
+REVD_CONTEXT = $(FLOW_LIB) flow/lib/eco.tcl flow/lib/functional_eco.tcl flow/eme_top/setup.tcl \
+  flow/eme_top/functional_eco.tcl constraints/eme_top.func.sdc
+
+$(REVD_eme_top)/cones.tcl: $(REVA_eme_top)/synth.v $(REVD_SYNTH)/synth.v flow/lib/eco_cones.py $(BLOCK_LEFS_eme_top)
+	@mkdir -p $(@D)/reports
+	@echo "eme_top revision D cones"
+	@python3 flow/lib/eco_cones.py --start $(REVA_eme_top)/synth.v --change $(REVD_SYNTH)/synth.v \
+	  --lef $(REVD_CONE_LEFS) --liberty $(SLOW_LIBS) --out $@ --report $(@D)/reports/cones.txt
+	@grep -E '^(endpoints whose|cells in)' $(@D)/reports/cones.txt
+
+$(REVD_eme_top)/start_spef.sha256: $(ECO_START_SPEF_revc_eme_top)/SS.spef
+	@mkdir -p $(@D)
+	@for corner in SS FF; do sed '/^\*DATE /d' $(ECO_START_SPEF_revc_eme_top)/$$corner.spef | sha256sum; done > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REVD_eme_top)/eco.key: FORCE $(REVA_eme_top)/final.odb $(REVD_eme_top)/cones.tcl $(LANE_VIEWS) $(REVD_CONTEXT) \
+  $(REVD_eme_top)/start_spef.sha256
+	$(call stage_key,$^,$(ECO_THREADS) $(DONT_USE))
+
+$(REVD_eme_top)/final.odb: $(REVD_eme_top)/eco.key
+	@mkdir -p $(@D)/logs
+	@echo "eme_top revision D round"
+	@$(call block_env,eme_top) BUILD=$(REVD_eme_top) ECO_START=$(REVA_eme_top) ECO_REVISION=D \
+	  ECO_SDC=constraints/eme_top.func.sdc ECO_CONES=$(REVD_eme_top)/cones.tcl \
+	  ECO_START_SPEF=$(ECO_START_SPEF_revc_eme_top) THREADS=$(ECO_THREADS) \
+	  $(ECO_PNR) flow/eme_top/functional_eco.tcl > $(@D)/logs/eco.log 2>&1 || { tail -n 30 $(@D)/logs/eco.log; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED_MESSAGES)' $(@D)/logs/eco.log; then \
+	  echo "eme_top revision D round: a constraint matches nothing"; exit 1; fi
+	@grep -E '^(revision|graft|hold|changes|moved|SLVT|clock tree|router|antenna)' $(@D)/reports/eco.summary
+
+$(REVD_eme_top)/final.gds: $(REVD_eme_top)/final.odb $(BLOCK_GDS_eme_top) flow/lib/stream.py
+	@echo "eme_top revision D stream"
+	@$(STREAM) -rd def=$(@D)/final.def -rd out=$@ -rd blocks="$(BLOCK_GDS_eme_top)" \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_eme_top)" \
+	  -rd gds="$(CELL_GDS)" -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd empty="$(MEMORIES)" \
+	  -r flow/lib/stream.py > $(@D)/logs/stream.log 2>&1 || { tail -n 30 $(@D)/logs/stream.log; exit 1; }
+
+# equivalence with revision D's RTL, with the hints of revision A's synthesis, which gave all but the grafted cells
+$(REVD_eme_top)/lec.pass: $(REVD_eme_top)/final.odb $(REVD_RTL_FILES) $(call rtl_files,rtl/eme_top.f) $(LEC_RUN)
+	@echo "eme_top equivalence of the revision D netlist"
+	@MACRO_LIBS="$(MACRO_LIBS) $(SLOW_BLOCK_LIBS_eme_top)" THREADS=$(ECO_THREADS) $(LEC_RUN) eme_top \
+	  $(REVD_RTL)/eme_top.f $(@D)/final.check.v $(REVA_eme_top)/stages "$(ECO_CLOCKS_eme_top)" \
+	  "$(ECO_RESETS_eme_top)" $(@D)/lec > $(@D)/logs/lec.log 2>&1 || { tail -n 30 $(@D)/logs/lec.log; exit 1; }
+	@tail -n 3 $(@D)/logs/lec.log
+	@touch $@
+
+.PHONY: eco-revd-eme_top lec-revd-eme_top
+eco-revd-eme_top: $(REVD_eme_top)/final.odb $(REVD_eme_top)/final.gds ;
+lec-revd-eme_top: $(REVD_eme_top)/lec.pass ;
+
+# Revision D's testbench is a copy of tb/ with eco/revision_d_bench.patch, whose tests follow revision D's Swaps.
+REVD_BENCH := $(ECO_BUILD)/revd/tb
+REVD_BENCH_FILES := $(addprefix $(REVD_BENCH)/,eme_tb.f eme_tb.sv eme_tb_pkg.sv eme_tb_tests.svh)
+
+$(REVD_BENCH_FILES) &: tb/eme_tb.f tb/eme_tb.sv tb/eme_tb_pkg.sv tb/eme_tb_tests.svh eco/revision_d_bench.patch
+	@rm -rf $(REVD_BENCH)
+	@mkdir -p $(REVD_BENCH)
+	@cp tb/eme_tb.sv tb/eme_tb_pkg.sv tb/eme_tb_tests.svh $(REVD_BENCH)/
+	@sed 's|tb|$(REVD_BENCH)|' tb/eme_tb.f > $(REVD_BENCH)/eme_tb.f
+	@patch -s -p2 -d $(REVD_BENCH) < eco/revision_d_bench.patch
+
+.PHONY: bench-revd
+bench-revd: $(REVD_BENCH_FILES) $(REVD_RTL_FILES) ;

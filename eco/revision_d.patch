@@ -1,0 +1,127 @@
+--- a/rtl/eme_packet_decoder.sv
++++ b/rtl/eme_packet_decoder.sv
+@@ -18,12 +18,16 @@
+   output logic [255:0] beat_data,
+   output logic [6:0]   round_slot,
+ 
++  output logic         decoder_busy,
++
+   output logic         top_status_request,
+   output logic         core_reset_clear,
+   output logic         count_bad_packet,
+   output logic         count_cut_packet
+ );
+ 
++  localparam int RESIDENT_WELLS = eme_pkg::RESIDENT_WELLS;
++
+   localparam logic [3:0] PACKET_CONFIG = 4'd1;
+   localparam logic [3:0] PACKET_SWAP = 4'd2;
+   localparam logic [3:0] PACKET_STATUS = 4'd3;
+@@ -84,6 +88,7 @@
+   logic [3:0]   head_kind;
+   logic [7:0]   head_mask;
+   logic         head_round;
++  logic [6:0]   head_slot;
+   logic         header_room;
+   logic         round_start;
+ 
+@@ -91,7 +96,8 @@
+   assign {head_cut, head_last, head_data} = fifo_read_data;
+   assign head_kind = head_data[3:0];
+   assign head_mask = head_data[11:4];
+-  assign head_round = head_kind == PACKET_SWAP && !head_last && head_mask != 8'd0;
++  assign head_slot = head_data[22:16];
++  assign head_round = head_kind == PACKET_SWAP && !head_last && head_mask != 8'd0 && head_slot < RESIDENT_WELLS;
+ 
+   // a round being committed in this cycle needs its own place in the queue
+   assign header_room = state == COMMIT ? round_room_two : round_room_one;
+@@ -296,4 +302,8 @@
+ 
+   assign round_slot = slot;
+ 
++  // A packet waits in the FIFO, or a round is between its header and its commit. The FIFO's own flag is taken
++  // without the running gate, which the state reset drops between core edges.
++  assign decoder_busy = fifo_read_valid || state == WAIT || state == PAYLOAD || state == COMMIT;
++
+ endmodule
+--- a/rtl/eme_sample_control.sv
++++ b/rtl/eme_sample_control.sv
+@@ -16,6 +16,7 @@
+   input  logic [7:0] oldest_mask,
+   input  logic       oldest_delivered,
+   input  logic       commit_arrived,
++  input  logic       round_pending,
+   output logic       round_taken,
+ 
+   output logic       count_mark_unmatched
+@@ -31,12 +32,19 @@
+   logic       waiting;
+   logic [4:0] since_boundary;
+   logic       spacing_done;
++  logic       mark_guard;
++  logic       seen_unmarked;
+ 
+   assign smp_tready = ready && core_running;
+   assign transfer = smp_tvalid && smp_tready;
+   assign marked = smp_marks != 8'd0;
+   assign boundary = transfer && marked && oldest_valid && smp_slot == oldest_slot && spacing_done;
+ 
++  // While a round is on its way and none is committed, a beat is taken only after it was seen unmarked with
++  // tready low, so that a mark waits for its round. The guard starts one cycle before the spacing ends.
++  assign mark_guard = round_pending && !oldest_valid && since_boundary >= SPACING - 5'd1;
++  assign seen_unmarked = smp_tvalid && !smp_tready && !marked;
++
+   always_ff @(posedge clk_core) begin
+     if (!core_rst_n) begin
+       ready <= core_running;
+@@ -68,7 +76,7 @@
+       end else if (commit_arrived) begin
+         waiting <= 1'b0;
+       end
+-      ready <= !boundary && !(waiting && !commit_arrived);
++      ready <= !boundary && !(waiting && !commit_arrived) && (!mark_guard || seen_unmarked);
+     end
+   end
+ 
+--- a/rtl/eme_top.sv
++++ b/rtl/eme_top.sv
+@@ -108,6 +108,7 @@
+   logic [7:0]   credit_available;
+   logic         round_room_one;
+   logic         round_room_two;
++  logic         decoder_busy;
+   logic         top_status_request;
+   logic         core_reset_clear;
+   logic [5:0]   count_increment;
+@@ -128,6 +129,7 @@
+     .beat_last          (beat_last),
+     .beat_data          (beat_data),
+     .round_slot         (round_slot),
++    .decoder_busy       (decoder_busy),
+     .top_status_request (top_status_request),
+     .core_reset_clear   (core_reset_clear),
+     .count_bad_packet   (count_increment[0]),
+@@ -183,11 +185,15 @@
+   logic       smp_take;
+   logic [7:0] smp_bound;
+   logic [7:0] smp_marks;
++  logic       round_pending;
+ 
+   for (genvar i = 0; i < 8; i++) begin : g_mark
+     assign smp_marks[i] = smp_tdata[32*i+31];
+   end
+ 
++  // a round is pending until the cycle after its commit, when it shows as the oldest committed one
++  assign round_pending = decoder_busy || count_increment[2];
++
+   eme_sample_control u_samples (
+     .clk_core             (clk_core),
+     .core_rst_n           (core_rst_n),
+@@ -203,6 +209,7 @@
+     .oldest_mask          (oldest_mask),
+     .oldest_delivered     (oldest_delivered),
+     .commit_arrived       (commit_arrived),
++    .round_pending        (round_pending),
+     .round_taken          (round_taken),
+     .count_mark_unmatched (count_increment[4])
+   );

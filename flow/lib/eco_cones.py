@@ -1,0 +1,298 @@
+"""Logic cones of a functional change: the endpoints whose function differs between two synthesized netlists of one
+top, and the cells of the changed netlist that drive them, cut at registers, ports, memories and blocks."""
+import argparse
+import gzip
+import random
+import re
+import sys
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC)")
+INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\($")
+PIN = re.compile(r"^\s*\.(\w+)\((.*)\)\s*,?\s*$")
+
+
+def output_pins(lef_files):
+    """Output pins of every master in the LEFs."""
+    outputs = {}
+    for path in lef_files:
+        macro = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    outputs.setdefault(macro, set())
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
+                    outputs[macro].add(pin)
+    return outputs
+
+
+def cell_functions(liberty_files):
+    """Each cell's output functions from Liberty, as Python expressions over its input pins."""
+    functions = {}
+    for path in liberty_files:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as liberty:
+            for line in liberty:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"(.*)"\s*;', line)
+                if match and cell and pin:
+                    text = match.group(1).replace("*", "&").replace("+", "|").replace("!", "~")
+                    functions.setdefault(cell, {})[pin] = text
+    return functions
+
+
+def read_netlist(path):
+    """Instances as name -> (master, {pin: net}), and the input and output port bits."""
+    cells = {}
+    inputs, outputs = set(), set()
+    widths = {}
+    current = None
+    with open(path) as netlist:
+        for line in netlist:
+            port = re.match(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);", line)
+            if port:
+                direction, high, low, name = port.groups()
+                bits = [name] if high is None else [f"{name}[{i}]" for i in range(int(low), int(high) + 1)]
+                (inputs if direction == "input" else outputs).update(bits)
+                widths[name] = high is not None
+                continue
+            match = INSTANCE.match(line)
+            if match and not line.lstrip().startswith(("module", "input", "output", "wire")):
+                current = match.group(2)
+                cells[current] = (match.group(1), {})
+                continue
+            pin = PIN.match(line)
+            if pin and current:
+                cells[current][1][pin.group(1)] = pin.group(2).strip()
+                if line.rstrip().endswith(");"):
+                    current = None
+            elif line.strip() == ");":
+                current = None
+    return cells, inputs, outputs
+
+
+def bus_bits(text):
+    return [bit.strip() for bit in text.strip("{} ").split(",")]
+
+
+def register_name(name):
+    """A register's name without synthesis's cell suffix, so that both netlists agree."""
+    return name.split("$")[0]
+
+
+class Netlist:
+
+    def __init__(self, path, outputs_of):
+        self.cells, self.inputs, self.outputs = read_netlist(path)
+        self.outputs_of = outputs_of
+        self.driver = {}
+        for name, (master, pins) in self.cells.items():
+            for pin, net in pins.items():
+                if pin in outputs_of.get(master, ()):
+                    self.driver[net] = (name, pin)
+        self.values = {}
+
+    def is_leaf_cell(self, master):
+        return bool(SEQUENTIAL.match(master)) or master not in self.outputs_of or not self.outputs_of[master] or \
+            master.startswith(("fakeram", "fakeregfile", "eme_"))
+
+    def leaf(self, net):
+        """The name of what drives a net at a cut, or None for a combinational driver."""
+        if net in self.inputs or re.match(r"^1'b[01]$", net):
+            return net
+        if net not in self.driver:
+            return f"undriven {net}"
+        name, pin = self.driver[net]
+        master = self.cells[name][0]
+        if self.is_leaf_cell(master):
+            return f"{register_name(name)}/{pin}"
+        return None
+
+    def value(self, net, functions, width, seed):
+        """The net's values on random leaf values, one bit a pattern. A bus of a block's pin gives one value a bit."""
+        if net.startswith("{"):
+            return tuple(self.value(bit, functions, width, seed) for bit in bus_bits(net))
+        mask = (1 << width) - 1
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in self.values:
+                stack.pop()
+                continue
+            leaf = self.leaf(top)
+            if leaf is not None:
+                if leaf in ("1'b0", "1'b1"):
+                    self.values[top] = mask if leaf == "1'b1" else 0
+                else:
+                    self.values[top] = random.Random(f"{seed}:{leaf}").getrandbits(width)
+                stack.pop()
+                continue
+            name, pin = self.driver[top]
+            master, pins = self.cells[name]
+            inputs = {p: n for p, n in pins.items() if p not in self.outputs_of[master]}
+            missing = [n for n in inputs.values() if n not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            scope = {p: self.values[n] for p, n in inputs.items()}
+            function = functions[master][pin]
+            if function in ("0", "1"):
+                self.values[top] = mask if function == "1" else 0
+            else:
+                self.values[top] = eval(function, {}, scope) & mask
+            stack.pop()
+        return self.values[net]
+
+    def endpoints(self):
+        """Every cut input: register and block input pins and output ports, by a name both netlists share."""
+        found = {}
+        for name, (master, pins) in self.cells.items():
+            if not self.is_leaf_cell(master):
+                continue
+            for pin, net in pins.items():
+                if pin in self.outputs_of.get(master, ()) or pin in ("CLK", "clk_core", "clk_state"):
+                    continue
+                found[f"{register_name(name)}/{pin}"] = (name, pin, net)
+        for port in self.outputs:
+            found[port] = (None, port, port)
+        return found
+
+    def cone(self, net, shared):
+        """Combinational cells behind a net up to its leaves, and the leaf nets. A net inside the cone with the
+        function of a net of the start is taken from the start, through shared (net to the start's net)."""
+        cells, leaves = set(), set()
+        stack = bus_bits(net) if net.startswith("{") else [net]
+        root = set(stack)
+        while stack:
+            top = stack.pop()
+            if self.leaf(top) is not None or (top not in root and top in shared):
+                leaves.add(top)
+                continue
+            name, _ = self.driver[top]
+            if name in cells:
+                continue
+            cells.add(name)
+            master, pins = self.cells[name]
+            for p, n in pins.items():
+                if p not in self.outputs_of[master]:
+                    stack.extend(bus_bits(n) if n.startswith("{") else [n])
+        return cells, leaves
+
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--start", required=True, help="synthesized netlist of the routed layout")
+    parser.add_argument("--change", required=True, help="synthesized netlist of the changed RTL")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--patterns", type=int, default=65536)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", required=True, help="Tcl file of the cells to add")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--limit", type=int, default=64, help="most changed endpoints accepted")
+    args = parser.parse_args()
+
+    outputs_of = output_pins(args.lef)
+    functions = cell_functions(args.liberty)
+    start = Netlist(args.start, outputs_of)
+    change = Netlist(args.change, outputs_of)
+    start_ends = start.endpoints()
+    change_ends = change.endpoints()
+
+    lost = sorted(set(start_ends) - set(change_ends))
+    new = sorted(set(change_ends) - set(start_ends))
+    changed = []
+    for key in sorted(set(start_ends) & set(change_ends)):
+        # random patterns only find the endpoints to graft; the grafted netlist is proved equal to the changed RTL
+        if start.value(start_ends[key][2], functions, args.patterns, args.seed) != \
+                change.value(change_ends[key][2], functions, args.patterns, args.seed):
+            changed.append(key)
+
+    report = [f"endpoints: {len(change_ends)} in the change, {len(start_ends)} in the start",
+              f"endpoints only in the start: {len(lost)}", *[f"  {key}" for key in lost],
+              f"endpoints only in the change: {len(new)}", *[f"  {key}" for key in new],
+              f"endpoints whose cone changed: {len(changed)}", *[f"  {key}" for key in changed]]
+    if lost or new or len(changed) > args.limit:
+        open(args.report, "w").write("\n".join(report) + "\n")
+        sys.exit(f"eco_cones: {len(lost)} endpoints lost, {len(new)} new and {len(changed)} changed; "
+                 "this script grafts changed cones of existing endpoints only")
+
+    # nets of the change whose patterns equal those of a combinational net of the start are joined to that net, so
+    # that only logic the start lacks is added; constants are left to the change's own tie cells
+    mask = (1 << args.patterns) - 1
+    by_value = {}
+    for net, value in start.values.items():
+        if value in (0, mask) or start.leaf(net) is not None or net.startswith("{"):
+            continue
+        by_value.setdefault(value, net)
+    shared = {}
+    for net, value in change.values.items():
+        if not net.startswith("{") and change.leaf(net) is None and value in by_value:
+            shared[net] = by_value[value]
+
+    cells, leaves = set(), set()
+    for key in changed:
+        cone_cells, cone_leaves = change.cone(change_ends[key][2], shared)
+        cells |= cone_cells
+        leaves |= cone_leaves
+    report.append(f"cells in the changed cones: {len(cells)}")
+    report.append(f"leaves of the changed cones: {len(leaves)}")
+    def leaf_ref(net):
+        return change.leaf(net) or f"net:{shared[net]}"
+
+    for net in sorted(leaves):
+        report.append(f"  {leaf_ref(net)}")
+    undriven = [net for net in leaves if leaf_ref(net).startswith("undriven")]
+    if undriven:
+        open(args.report, "w").write("\n".join(report) + "\n")
+        sys.exit(f"eco_cones: {len(undriven)} leaves have no driver")
+
+    # Tcl lists: cells as name, master and pin-net pairs; nets inside the cones get the prefix, and leaf nets are
+    # named by their driver, which the layout shares
+    inner = {net for name in cells for pin, net in change.cells[name][1].items()
+             if pin in outputs_of[change.cells[name][0]]}
+    lines = ["set eco_cells {"]
+    for name in sorted(cells):
+        master, pins = change.cells[name]
+        pairs = []
+        for pin, net in sorted(pins.items()):
+            kind = "inner" if net in inner else "leaf"
+            ref = args.prefix + net.strip("\\ ").replace("$", "_") if kind == "inner" else leaf_ref(net)
+            pairs.append(f"{pin} {kind} {tcl_word(ref)}")
+        lines.append(f"  {{{tcl_word(args.prefix + name.strip(chr(92)).replace('$', '_'))} {master} {{{' '.join(pairs)}}}}}")
+    lines.append("}")
+    lines.append("set eco_roots {")
+    for key in changed:
+        name, pin, net = change_ends[key]
+        start_name = start_ends[key][0]
+        target = "port" if name is None else "pin"
+        driver = args.prefix + net.strip("\\ ").replace("$", "_") if net in inner else leaf_ref(net)
+        kind = "inner" if net in inner else "leaf"
+        lines.append(f"  {{{target} {tcl_word(start_name.strip(chr(92)) if start_name else pin)} {pin} {kind} "
+                     f"{tcl_word(driver)}}}")
+    lines.append("}")
+    open(args.out, "w").write("\n".join(lines) + "\n")
+    open(args.report, "w").write("\n".join(report) + "\n")
+    print("\n".join(report[:1] + [line for line in report if line.startswith(("endpoints whose", "cells in"))]))
+
+
+if __name__ == "__main__":
+    main()
