@@ -213,3 +213,59 @@ Revision C's sign-off runs and the project's checks at 1,111.1 ps showed the cas
      - minor
      - The top's revision C round reads the sign-off's extraction. The flow's own reports are not changed. Revisions A and B pass flat timing on the sign-off's extraction (+60.5 and +35.7 ps).
      - the same endpoints timed on both extractions in one development session (not committed)
+
+
+Revision D
+----------
+
+Revision D lets a last mark wait for its round (Interface specification, section Marks in revision D), which closes V5. The proposed change went through the same review before its RTL was written, with the requirements, the specification's Swaps and State stream sections, the proposal and the RTL of the modules involved. The rows below are the faults shown there, with the cases that the review worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - A state reset while a mark waits aborts the round and ends the wait, so the beat is taken and its mark ignored. The front end cannot withdraw an offered beat, so step 1 of the recovery could not be kept. The host then sends the round again, it commits with no mark left for it and stays the oldest committed round, every later mark is ignored, and the credits run out.
+     - serious
+     - The wait still ends, because the specification lets no stall outlast a reset. The specification gives the outcome, and in the recovery the front end marks every round that is sent again, so the resent round takes its boundary. Holding the mark across the state reset was not taken, because the stall would then last until the host sends the round again, or until a core reset.
+     - revision D testbench, state reset while a mark waits, then the round sent and marked again
+   * - D2
+     - The guard first read the decoder's ``head_valid``, which includes ``core_fifo_running``. That signal falls between core edges when ``rst_state_n`` is asserted, and reached the ``ready`` register, which the state reset does not clear and which drives ``smp_tready``.
+     - moderate
+     - The guard reads the receive FIFO's own flag, which changes only at core edges. The same gate reaches registers of the decoder and of the round control in every revision (D8).
+     - RTL change, and revision D testbench, state reset at many phases while the guard holds
+   * - D3
+     - The decoder does not check the slot of a swap round. At W = 64 a round for slot 70 is committed, no mark can match it, and every later mark is ignored.
+     - moderate
+     - Open in every revision. Revision D's first round carried the check, which changes the next state of 49 registers of the decoder, the receive FIFO's read pointer and the round control, some of them only in rare states, and its equivalence proof did not conclude. The round was kept to the guard, and the check is left to a later functional change. The specification tells the host not to send such a round. The locked testbench does not reach the case.
+     - none
+   * - D4
+     - Rule 1 counts from an edge at the host's port in the other clock domain, and "the fifth cycle after" had two readings.
+     - minor
+     - Rule 1 is stated by edges, with the form that a front end keeps when it learns of the header through a synchronizer of its own. The worst phase needs the fifth edge, so the rule has no spare cycle.
+     - revision D testbench, a mark at each core cycle after the header's transfer, at several clock phases
+   * - D5
+     - A configuration packet behind a short round that waits for record buffers is read long after the 64 core cycles that the specification gave. This holds in every revision.
+     - minor
+     - The specification counts the 64 cycles from that round's commit.
+     - specification only, no test
+   * - D6
+     - The Samples section, step 2 of Swaps, the rate derivation and the recovery became false under revision D, and no rule asked the host to finish a round once its header is sent.
+     - minor
+     - Rewritten for revision D, with rule 4 for the host. The old text stands for revisions A to C.
+     - revision D testbench checks of ``smp_tready``
+   * - D7
+     - A waiting mark stops the whole sample stream, not only its slot. With the mark at rule 1's limit for every round it stops for about 20 cycles a round, and the lane keeps well under 90% of its beats.
+     - moderate
+     - The specification states the stop. A host that sends rounds early enough for their commit to come first sees no stop, which is the case at the full round rate, as the revision D workload shows.
+     - revision D workload at the earliest marks, 30 and 128 cycles
+   * - D8
+     - ``core_fifo_running`` falls between core edges at a state reset and gates ``head_valid``, which feeds the decoder's state and the round control's registers in the cycle before the registered reset reaches them. A register there can go metastable at a state reset.
+     - moderate
+     - Open in every revision, since it lies outside revision D's change. The sign-off's crossing check passes it, and simulation cannot show it.
+     - none

@@ -457,9 +457,39 @@ Above 872 MHz the state stream, which stays at 667 MHz, carries fewer than one s
 
 The lanes' timing views agree with flat timing. At 1,111.1 ps at the slow corner, the top timed through the views and the flat design, each in OpenSTA on the sign-off's netlists and parasitics, give every lane pin's setup slack within -29 to +10 ps of each other on runs 016 and 017 (-22 to +10 ps on runs 024 and 025), mostly lower through the views (``make view-gap-revc``), and the views need no correction. The top's sign-off reads output ports against their reference register more optimistically than OpenSTA does, 28 to 71 ps on revision C's first top (run 017), because it takes that register's clock at its late arrival and credits no common clock path. An integrator who times the block in OpenSTA with the views therefore sees the output ports' slack lower than the top's sign-off report, and the project's flat timing check, which passes, is the one that judges them.
 
+Revision D
+----------
+
+Revision D is a functional ECO on revision A's routed top at revision A's 770 MHz, with revision A's lanes. It changes only how a last mark meets its swap round: a mark that comes before its round is committed waits with ``smp_tready`` low instead of being ignored (Interface specification, section Marks in revision D). Pins, outline, macros, lanes, power grid and clock tree are revision A's, so revision A's LEF abstracts, lane views and floorplan apply unchanged, and the top's netlist, timing views and GDS come from ``build/handoff/eme_top/d/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revisions A to C
+     - Revision D
+   * - Front end's mark
+     - no earlier than 128 core cycles after the round's last beat on ``st_in``
+     - from the fifth ``clk_core`` edge after the transfer of the round's header beat, in packet order, 15 unmarked beats between marks
+   * - Round rate with a front end that keeps the rule, 770 MHz
+     - 20.09 rounds/us
+     - 45.29 rounds/us
+   * - ``smp_tready`` low
+     - in reset and for one withheld beat a boundary
+     - also while a swap round is pending and none is committed, for one cycle a beat, and for the whole wait of a marked beat
+   * - A round that the host sends again in the recovery after a state reset
+     - marked as any round
+     - marked again, since a mark that waited for it was ignored when the reset ended the wait
+   * - Host
+     - unchanged
+     - also sends a swap round's beats without pausing once its header is sent
+
+The host and the front end must share one signal for rule 1, the transfer of each round's header, which the front end may bring through a two-stage synchronizer of its own and then mark from the second core cycle after it shows the transfer. A host that keeps its rounds ahead of their slots, as at the full round rate, never makes a mark wait. Revisions B and C keep the old rule, and carrying revision D's change to them is a later change.
+
 Open items
 ----------
 
 - The project's clock check of the top gives 41.0 ps of skew over the top's ``clk_core`` registers at the slow corner on the sign-off parasitics of run 011 (32.1 ps on the flow's own extraction), against 30 ps. The flow's final report gives 29.3 ps over the top's registers, and positive setup and hold slack at both corners.
 - Revision B's sign-off is open on ``tool:`` rows, because the frozen check refuses a layout equal to its start.
-- The Interface specification's rule that the front end marks no earlier than 128 core cycles after a round's last beat allows only about 20 rounds/us at any clock. The workload, and the rates given for it, mark after 30 cycles (see Revision C).
+- In revisions A to C, the Interface specification's rule that the front end marks no earlier than 128 core cycles after a round's last beat allows only about 20 rounds/us at any clock. The workload, and the rates given for it, mark after 30 cycles (see Revision C). Revision D removes the limit.
+- In every revision the decoder commits a swap round for a slot of W or more, which then blocks every later boundary (design review, D3). The host must not send one.

@@ -136,7 +136,7 @@ A sample beat carries one frame of one well slot for all eight lanes. Each lane'
 
 Every slice of a beat must carry the same slot, and wells must arrive in rotation groups of 16 slots aligned on a multiple of 16, in ascending slot order. The two slots of a pair (2k and 2k+1) therefore arrive one after the other, with only withheld or idle cycles between them. A sample whose slot is W or more is ignored and counted (``sample_range``).
 
-The top accepts a beat whenever ``smp_tready`` is high. It lowers ``smp_tready`` only while it is in reset and to mark a swap boundary (see Swaps). A beat held back by ``smp_tready`` low keeps its data until it is accepted, as AXI4-Stream requires.
+The top accepts a beat whenever ``smp_tready`` is high. It lowers ``smp_tready`` only while it is in reset, to mark a swap boundary and, in revision D, while a swap round is pending and none is committed (see Swaps). A beat held back by ``smp_tready`` low keeps its data until it is accepted, as AXI4-Stream requires.
 
 Labels
 ------
@@ -286,8 +286,8 @@ Swaps
 A swap replaces the well in slot s of a lane with a new one. The host sends a swap round packet on the state stream, which carries slot s and one 384-bit record for each lane in its lane mask. The top forwards the records to their lanes, and each lane swaps in its own time, in the label gap that marks the end of the old well.
 
 1. Before sending a round the top waits until every lane in the mask has a free record buffer. Each lane has six, and a buffer is free again once its outgoing record has reached the host, so the host can keep the count itself.
-2. The round is committed when the top sends its commit beat, right behind its last record to the lanes. A round cut short by a reset or a malformed packet, or still waiting in the top when either reset is asserted, changes nothing in any lane (see State stream), and the host sends it again. With a free buffer in every lane of its mask, a round is committed within 64 core cycles of its last beat on ``st_in``. The front end must not mark the old well's last sample earlier than 128 core cycles after that beat, because a mark that meets no committed round is ignored.
-3. The front end marks the old well's last sample with the last mark. The top takes the swap boundary at the first accepted beat whose slot equals the oldest committed round's slot and that has a last mark in any slice. It then holds ``smp_tready`` low for at least one cycle, and longer until the round's records have reached every lane. Boundaries are at least 17 cycles apart, because a slot returns only after a full rotation of 16 beats. A last mark on a beat that matches no committed round is ignored and counted (``marks_unmatched``, top).
+2. The round is committed when the top sends its commit beat, right behind its last record to the lanes. A round cut short by a reset or a malformed packet, or still waiting in the top when either reset is asserted, changes nothing in any lane (see State stream), and the host sends it again. With a free buffer in every lane of its mask, a round is committed within 64 core cycles of its last beat on ``st_in``. In revisions A to C the front end must not mark the old well's last sample earlier than 128 core cycles after that beat, because a mark that meets no committed round is ignored. Revision D replaces this rule (see Marks in revision D).
+3. The front end marks the old well's last sample with the last mark. The top takes the swap boundary at the first accepted beat whose slot equals the oldest committed round's slot and that has a last mark in any slice. It then holds ``smp_tready`` low for at least one cycle, and longer until the round's records have reached every lane. Boundaries are at least 17 cycles apart, because a slot returns only after a full rotation of 16 beats. A last mark on a beat that matches no committed round, or that comes within 16 cycles of the previous boundary, is ignored and counted (``marks_unmatched``, top).
 4. In each lane of the round the next sample of slot s is the new well's first (frame 0). Its base and residency bit are set then.
 5. The withheld beat returns as a label gap right after the label of the old well's last sample. In the first gap after that label the lane reads the old record, writes the new one 9 cycles later, and sends the new well's model word 11 cycles after the gap. The old well's last label is still in flight when the swap reads, so its masked write is merged into the outgoing record.
 6. The outgoing record returns to the host in an outbound packet. The record buffer is then free again.
@@ -313,6 +313,69 @@ Outcomes around a swap:
      - The swap writes the new record, and the outgoing record is all zeros
 
 The new well's first label comes 17 cycles after the old well's last one, after the swap write. The detector needs the new model 14 cycles after the old well's last label, and receives it 12 cycles after.
+
+Marks in revision D
+~~~~~~~~~~~~~~~~~~~
+
+In revision D a last mark waits for its round. While a swap round is pending and no committed round waits for its boundary, the top takes a sample beat only after it has seen that beat offered with ``smp_tready`` low and without a last mark, so a marked beat is not taken before its round is committed. A round is pending from the cycle in which its header shows at the head of the receive FIFO until the cycle after its commit beat. The top does not apply this guard in the first 15 cycles after a boundary, in which rule 3 allows no mark. Everything else in Swaps holds as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - The front end or host must
+   * - 1
+     - Offer a beat that carries the last mark for a round no earlier than the fifth rising edge of ``clk_core`` after the ``clk_state`` edge that transferred the round's header beat on ``st_in``. A front end that learns of that transfer from the host through a two-stage synchronizer of its own keeps the rule when it offers the beat from the second core cycle after its synchronizer shows the transfer.
+   * - 2
+     - Mark rounds in the order of their packets on ``st_in``, one mark for each round.
+   * - 3
+     - Leave at least 15 beats without a mark between two marked beats.
+   * - 4
+     - Send the rest of a swap round without pausing once its header is sent, and keep taking ``st_out``.
+
+The top takes a waiting marked beat in the third cycle after the cycle in which it sends the round's commit beat. A wait always ends, because the round is committed, dropped or aborted, or a reset comes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mark
+     - Outcome
+   * - Offered while its round is received, waits for record buffers or is sent to the lanes
+     - Waits with ``smp_tready`` low, then takes the boundary
+   * - Offered while a committed round for its slot waits
+     - Taken at once, and takes the boundary
+   * - Its round is dropped as malformed
+     - The wait ends once the decoder has dropped the packet and the receive FIFO is empty. The beat is taken, and the mark is ignored and counted
+   * - A state reset while it waits
+     - The reset aborts the round and clears the receive FIFO and the decoder, which ends the wait. The beat is taken, and the mark is ignored and counted, unless a round committed before the reset matches it. The slot keeps the old well
+   * - A core reset while it waits
+     - ``smp_tready`` is low during the reset and for up to four cycles after. The beat is then taken, and the mark is ignored and counted. Every slot is empty
+   * - Offered earlier than rule 1 allows
+     - May be ignored and counted
+   * - Its slot is not the oldest committed round's (rule 2 broken)
+     - Ignored and counted
+   * - Within 16 cycles of the previous boundary (rule 3 broken)
+     - Ignored and counted
+
+No sample beat passes while a marked beat waits. A round that has its record buffers is committed about 24 core cycles after its header's transfer at the full round rate, so a mark at the earliest point of rule 1 stops the stream for up to about 20 cycles. A round that waits for record buffers stops it until a buffer is free, at most L + 37 cycles after the boundary that frees it, and another 19 cycles to send the round. While the guard holds and no mark waits, the stream carries at most one beat in two cycles, and a configuration or status packet at the head of the receive FIFO with no committed round costs one cycle. A host that sends every round early enough for its commit to come before the front end marks it sees neither cost. This is the case at the full round rate, because each round then waits for its buffers and is committed before its slot comes round (see Record buffers and rate).
+
+A state reset that ends a wait loses that swap. In the recovery (step 3 below), every round that the host sends again is marked again by the front end, under the same rules, and the host restarts the old well, whose record has taken the front end's samples of the slot since the lost mark, from its own copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Front end
+     - Revisions
+     - Rounds per us at 770 MHz
+   * - Marks 128 core cycles after the round's last beat (step 2)
+     - A to C
+     - 20.09 (6 rounds in 230 cycles)
+   * - Marks 30 core cycles after the round's last beat, outside step 2
+     - A to C
+     - 45.29 (workload)
+   * - Marks at the earliest point of rules 1 to 3
+     - D
+     - 45.29 (revision D workload)
 
 Record buffers and rate
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -351,7 +414,7 @@ Packets in
      - Status request: every lane of the mask, and the top if bit 12 is set, returns its status record. Bit 13 set clears the top's ``core_reset`` flag
      - 1 beat
 
-A packet whose length does not match its kind, whose kind is unknown, or whose swap round has an empty mask or a slot of W or more is dropped up to its TLAST and counted (``rx_bad_packets``, top). A dropped swap round changes nothing in any lane. Beats that arrive after a packet was cut by a core reset are dropped up to the next TLAST and counted once per cut packet (``rx_cut_packets``, top). A state reset clears this framing, so after it the host first sends a beat that ends any packet (see Recovery after a state reset).
+A packet whose length does not match its kind, whose kind is unknown, or whose swap round has an empty mask or a slot of W or more is dropped up to its TLAST and counted (``rx_bad_packets``, top). A dropped swap round changes nothing in any lane. The decoder of every revision does not check the slot of a swap round, and commits a round for a slot of W or more, which no mark can then match, so every later mark is ignored. This fault is open (design review, D3), and the host must not send such a round. Beats that arrive after a packet was cut by a core reset are dropped up to the next TLAST and counted once per cut packet (``rx_cut_packets``, top). A state reset clears this framing, so after it the host first sends a beat that ends any packet (see Recovery after a state reset).
 
 Configuration fields in the header:
 
@@ -383,7 +446,7 @@ Configuration fields in the header:
      - ``low``
      - 8
 
-A configuration is applied whole in each lane. Labels taken before the configuration packet's beat is transferred on ``st_in`` use the old values, labels taken 64 core cycles or more after it use the new ones, and a label in between may use either.
+A configuration is applied whole in each lane. Labels taken before the configuration packet's beat is transferred on ``st_in`` use the old values, labels taken 64 core cycles or more after it use the new ones, and a label in between may use either. A configuration packet behind a swap round that waits for record buffers is read only once that round is sent, and the 64 cycles then count from the round's commit.
 
 Packets out
 ~~~~~~~~~~~
@@ -512,9 +575,9 @@ A state reset close to a round's last beat leaves the host unsure whether the ro
 
 Once ``st_in_tready`` is high again the host proceeds as follows, and it starts again at step 1 whenever ``st_in_tready`` falls before step 2 has its record.
 
-1. It drops the rest of any packet that it was sending on ``st_in`` when the reset began, including a beat that it was still offering, and sends one beat of kind 0 with TLAST, which the top drops either as the tail of a cut packet or as a bad packet. It discards the ``st_out`` beats received since the last TLAST before the reset, and their records count as not received. The front end sends no last mark for a round sent before the reset until step 3 has settled that round.
+1. It drops the rest of any packet that it was sending on ``st_in`` when the reset began, including a beat that it was still offering, and sends one beat of kind 0 with TLAST, which the top drops either as the tail of a cut packet or as a bad packet. It discards the ``st_out`` beats received since the last TLAST before the reset, and their records count as not received. The front end sends no last mark for a round sent before the reset until step 3 has settled that round. In revision D a marked beat that the front end offered before the reset cannot be withdrawn, and it ends as Marks in revision D gives.
 2. It sends a status request with bit 12 set and waits for the top status record. If another state reset comes first, it starts again at step 1.
-3. If ``core_reset`` is set, a core reset has emptied every slot. The host then sends a status request with bit 13 set, which clears the flag, and reloads every well. Otherwise the host numbers its rounds n in the order it first sent them since the core reset, starting at 1, and a round sent again keeps its number. Round n was committed, and completes in every lane of its mask, if (``rounds_committed`` - n) modulo 65536 is below 32768. The host sends the later rounds again, in order, and also the configuration packets sent since its last top status record, which is harmless because a configuration is applied whole.
+3. If ``core_reset`` is set, a core reset has emptied every slot. The host then sends a status request with bit 13 set, which clears the flag, and reloads every well. Otherwise the host numbers its rounds n in the order it first sent them since the core reset, starting at 1, and a round sent again keeps its number. Round n was committed, and completes in every lane of its mask, if (``rounds_committed`` - n) modulo 65536 is below 32768. The host sends the later rounds again, in order, and also the configuration packets sent since its last top status record, which is harmless because a configuration is applied whole. In revision D the front end marks each round that is sent again.
 4. For each lane, ``records_taken`` less the outgoing records received from that lane ahead of the top status record and those already counted as lost, all since the core reset and modulo 65536, is the number N of records newly lost. They are that lane's first N swaps, in swap order, whose records have neither been received nor counted as lost, because counted records reach the top in swap order. The host restarts each such well from its own latest copy of the well's record, normally the one it sent at the well's swap-in, and counts the record's buffer as free.
 
 A round committed before the reset may still wait for its mark, so its swap and outgoing record come later and are counted by a later top status record.

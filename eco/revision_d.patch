@@ -1,6 +1,6 @@
 --- a/rtl/eme_packet_decoder.sv
 +++ b/rtl/eme_packet_decoder.sv
-@@ -18,12 +18,16 @@
+@@ -18,6 +18,8 @@
    output logic [255:0] beat_data,
    output logic [6:0]   round_slot,
  
@@ -9,33 +9,7 @@
    output logic         top_status_request,
    output logic         core_reset_clear,
    output logic         count_bad_packet,
-   output logic         count_cut_packet
- );
- 
-+  localparam int RESIDENT_WELLS = eme_pkg::RESIDENT_WELLS;
-+
-   localparam logic [3:0] PACKET_CONFIG = 4'd1;
-   localparam logic [3:0] PACKET_SWAP = 4'd2;
-   localparam logic [3:0] PACKET_STATUS = 4'd3;
-@@ -84,6 +88,7 @@
-   logic [3:0]   head_kind;
-   logic [7:0]   head_mask;
-   logic         head_round;
-+  logic [6:0]   head_slot;
-   logic         header_room;
-   logic         round_start;
- 
-@@ -91,7 +96,8 @@
-   assign {head_cut, head_last, head_data} = fifo_read_data;
-   assign head_kind = head_data[3:0];
-   assign head_mask = head_data[11:4];
--  assign head_round = head_kind == PACKET_SWAP && !head_last && head_mask != 8'd0;
-+  assign head_slot = head_data[22:16];
-+  assign head_round = head_kind == PACKET_SWAP && !head_last && head_mask != 8'd0 && head_slot < RESIDENT_WELLS;
- 
-   // a round being committed in this cycle needs its own place in the queue
-   assign header_room = state == COMMIT ? round_room_two : round_room_one;
-@@ -296,4 +302,8 @@
+@@ -296,4 +298,8 @@
  
    assign round_slot = slot;
  

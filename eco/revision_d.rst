@@ -25,8 +25,7 @@ together with a filelist that takes the other files from ``rtl/``.
        a last mark with ``smp_tready`` low
    * - ``eme_packet_decoder.sv``
      - A new output ``decoder_busy`` (a FIFO entry waits, or a round is between its header and its commit), from the
-       FIFO's own flag, which changes only at core edges. A swap round with a slot of W or more is dropped as a bad
-       packet (design review, D3)
+       FIFO's own flag, which changes only at core edges
    * - ``eme_top.sv``
      - ``round_pending`` is ``decoder_busy`` or the commit count's pulse, so that the round stays pending until it shows
        as the oldest committed one
@@ -65,8 +64,7 @@ Round
    the cones start from. An endpoint whose values differ has a changed cone. The cells of revision D's cone behind
    each changed endpoint are taken, except where a net inside the cone has the patterns of a net of revision A's
    netlist, which is then joined instead. Random patterns only pick the cones: the round's netlist is proved
-   equivalent to revision D's RTL afterwards, so a cone that they missed fails that proof. 4,096 patterns missed the
-   cones that the slot check changes, whose condition holds for about one pattern in 4,000.
+   equivalent to revision D's RTL afterwards, so a cone that they missed fails that proof.
 3. The round reads revision A's routed top and the sign-off's extraction of it, as revision C's top round does, takes
    the fill out and starts incremental global routing.
 4. The new cells are created and joined to the layout's nets: a register's or block's output by its pin, an input

@@ -14,13 +14,13 @@ view_level = $(firstword $(subst /, ,$1))
 view_revision = $(word 2,$(subst /, ,$1))
 view_kind = $(subst .,,$(suffix $1))
 
-# revision A is the flow's routed database, and revisions B and C are the ECO rounds', in the folders that the ECO
-# names where it sets them (REVA_<level>, REVB_<level>, REVC_<level>)
-eco_revision = $(filter b c,$(call view_revision,$1))
+# revision A is the flow's routed database, and revisions B to D are the ECO rounds', in the folders that the ECO
+# names where it sets them (REVA_<level>, REVB_<level>, REVC_<level>, REVD_eme_top)
+eco_revision = $(filter b c d,$(call view_revision,$1))
 view_source = $(strip $(if $(call eco_revision,$1),\
   $(or $(REV$(call upper,$(call view_revision,$1))_$(call view_level,$1)),$(B)/$(call view_level,$1)/rev$(call view_revision,$1)),\
   $(or $(REVA_$(call view_level,$1)),$(B)/$(call view_level,$1))))
-upper = $(subst b,B,$(subst c,C,$1))
+upper = $(subst b,B,$(subst c,C,$(subst d,D,$1)))
 
 # An ECO revision's databases must exist before its hand-off. A missing one is replaced by the check below, which
 # fails, rather than built from here.
@@ -33,8 +33,9 @@ view_constraints = constraints/$(call view_level,$1)$(if $(filter b.func c.func,
 # revision C's cells include the kit's SLVT flavour
 view_kit = $(if $(filter c,$(call view_revision,$1)),$(ECO_CHECK_KIT_revc))
 
-# the top is timed with the lane views of its own revision
-view_blocks = $(if $(filter eme_top,$(call view_level,$1)),$(addprefix $(HANDOFF)/eme_lane/$(call view_revision,$1)/eme_lane.,lef $(addsuffix .lib,$(HANDOFF_CORNERS))))
+# the top is timed with the lane views of its own revision, and revision D's with revision A's lanes
+lane_revision = $(if $(filter d,$1),a,$1)
+view_blocks = $(if $(filter eme_top,$(call view_level,$1)),$(addprefix $(HANDOFF)/eme_lane/$(call lane_revision,$(call view_revision,$1))/eme_lane.,lef $(addsuffix .lib,$(HANDOFF_CORNERS))))
 
 view_inputs = $(call view_input,$1,final.odb) flow/lib/views.tcl flow/$(call view_level,$1)/setup.tcl $(call view_blocks,$1)
 
@@ -79,13 +80,15 @@ $(HANDOFF)/%.sdc: $$(call view_inputs,$$*) $$(call view_constraints,$$*,$$(call 
 # an ECO revision's databases of both levels
 handoff-inputs-%:
 	@status=0; \
-	for file in $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(call view_source,$(level)/$*)/final.,odb spef gds)); do \
+	for file in $(foreach level,$(if $(filter d,$*),eme_top,$(HANDOFF_LEVELS)),$(addprefix $(call view_source,$(level)/$*)/final.,odb spef gds)); do \
 	  if [ ! -e $$file ]; then echo "revision $*: $$file does not exist, so its views cannot be written; run the ECO first"; status=1; fi; \
 	done; \
 	exit $$status
 
-.PHONY: handoff handoff-a handoff-b handoff-c handoff-inputs-b handoff-inputs-c
-handoff: handoff-a handoff-b handoff-c
+.PHONY: handoff handoff-a handoff-b handoff-c handoff-d handoff-inputs-b handoff-inputs-c handoff-inputs-d
+handoff: handoff-a handoff-b handoff-c handoff-d
 handoff-a: $(call handoff_views,a)
 handoff-b: handoff-inputs-b $(call handoff_views,b)
 handoff-c: handoff-inputs-c $(call handoff_views,c)
+# revision D changes the top alone, whose views go beside revision A's lane views
+handoff-d: handoff-a handoff-inputs-d $(filter $(HANDOFF)/eme_top/%,$(call handoff_views,d))

@@ -7,8 +7,8 @@ import re
 import sys
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC)")
-INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\($")
-PIN = re.compile(r"^\s*\.(\w+)\((.*)\)\s*,?\s*$")
+INSTANCE = re.compile(r"^(\S+) (\\\S+|\S+) ?\((.*)\)$")
+PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 
 def output_pins(lef_files):
@@ -27,7 +27,8 @@ def output_pins(lef_files):
                 elif words[0] == "PIN" and macro:
                     pin = words[1]
                 elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
-                    outputs[macro].add(pin)
+                    # a bus is named by its bits in the LEF and as a whole in the netlist
+                    outputs[macro].update({pin, pin.split("[")[0]})
     return outputs
 
 
@@ -55,32 +56,23 @@ def cell_functions(liberty_files):
 
 
 def read_netlist(path):
-    """Instances as name -> (master, {pin: net}), and the input and output port bits."""
+    """Instances as name -> (master, {pin: net}), and the input and output port bits, one statement at a time."""
     cells = {}
     inputs, outputs = set(), set()
-    widths = {}
-    current = None
-    with open(path) as netlist:
-        for line in netlist:
-            port = re.match(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);", line)
-            if port:
-                direction, high, low, name = port.groups()
-                bits = [name] if high is None else [f"{name}[{i}]" for i in range(int(low), int(high) + 1)]
-                (inputs if direction == "input" else outputs).update(bits)
-                widths[name] = high is not None
-                continue
-            match = INSTANCE.match(line)
-            if match and not line.lstrip().startswith(("module", "input", "output", "wire")):
-                current = match.group(2)
-                cells[current] = (match.group(1), {})
-                continue
-            pin = PIN.match(line)
-            if pin and current:
-                cells[current][1][pin.group(1)] = pin.group(2).strip()
-                if line.rstrip().endswith(");"):
-                    current = None
-            elif line.strip() == ");":
-                current = None
+    text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S)
+    for statement in text.split(";"):
+        statement = " ".join(statement.split())
+        port = re.match(r"^(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)$", statement)
+        if port:
+            direction, high, low, name = port.groups()
+            bits = [name] if high is None else [f"{name}[{i}]" for i in range(int(low), int(high) + 1)]
+            (inputs if direction == "input" else outputs).update(bits)
+            continue
+        match = INSTANCE.match(statement)
+        if not match or match.group(1) in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
+        cells[match.group(2)] = (match.group(1), pins)
     return cells, inputs, outputs
 
 
@@ -101,7 +93,14 @@ class Netlist:
         self.driver = {}
         for name, (master, pins) in self.cells.items():
             for pin, net in pins.items():
-                if pin in outputs_of.get(master, ()):
+                if pin not in outputs_of.get(master, ()):
+                    continue
+                if net.startswith("{"):
+                    # a block's bus output, most significant bit first
+                    bits = bus_bits(net)
+                    for position, bit in enumerate(bits):
+                        self.driver[bit] = (name, f"{pin}[{len(bits) - 1 - position}]")
+                else:
                     self.driver[net] = (name, pin)
         self.values = {}
 
