@@ -295,6 +295,36 @@ test-bench-revc: bench-revc
 	else echo "throttled sender at 1.1111 ns: the round-rate check did not fail"; failed=1; fi; \
 	exit $$failed
 
+# Revision D's runs on its RTL and testbench, and its workload with the front end's mark at the earliest point that
+# its rules allow and at the old delays of 30 and 128 cycles after the round's last beat. The 128-cycle run misses the
+# round rate, which is what the table shows, so only the first two must pass.
+BENCH_RUNS_REVD = $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('designs/eme_top_revd.json'))['bench']['plusargs']))")
+bench_run_revd = $(SIM_RUN) -v $(CLOCK_GATE_MODEL) -f $(REVD_RTL)/eme_top.f $(MACRO_MODELS) -f $(REVD_BENCH)/eme_tb.f \
+  --top eme_tb --seed 1 $1 +period_ns=1.2987 > $(CHECKS)/bench-revd/$2.log 2>&1
+
+.PHONY: test-bench-revd
+test-bench-revd: bench-revd
+	@mkdir -p $(CHECKS)/bench-revd
+	@failed=0; for run in $(BENCH_RUNS_REVD); do \
+	  $(call bench_run_revd,$$(echo $$run | tr ',' ' '),$$run); \
+	  result=$$(grep -h 'BENCH' $(CHECKS)/bench-revd/$$run.log | tail -n 1); \
+	  echo "$$run: $${result:-no verdict}"; \
+	  case "$$result" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	done; \
+	for delay in 30 128; do \
+	  $(call bench_run_revd,+test=workload +mark_delay=$$delay,workload.delay$$delay); \
+	done; \
+	printf '%-22s %10s %10s %8s %10s %8s  %s\n' "front end" frames/us rounds/us swap% unmatched latency verdict; \
+	for run in test=workload workload.delay30 workload.delay128; do \
+	  log=$(CHECKS)/bench-revd/$$run.log; \
+	  figure() { sed -n "s/^FIGURE $$1 //p" $$log | tail -n 1; }; \
+	  printf '%-22s %10s %10s %8s %10s %8s  %s\n' $$run "$$(figure well_frames_per_us)" "$$(figure swap_rounds_per_us)" \
+	    "$$(figure swap_cycle_percent)" "$$(figure marks_unmatched)" "$$(figure label_to_model_cycles)" \
+	    "$$(grep -h '^BENCH' $$log | tail -n 1)"; \
+	done; \
+	grep -qx 'BENCH PASS' $(CHECKS)/bench-revd/workload.delay30.log || failed=1; \
+	exit $$failed
+
 # every revision of every level from RTL to GDS, the sign-off of each, the project's own checks and the hand-off
 # views. Every step runs whatever the ones before gave, and the run fails at its end, naming the steps that failed.
 # SIGNOFF_FLAGS=--release makes it the release run.

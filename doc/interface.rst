@@ -317,7 +317,7 @@ The new well's first label comes 17 cycles after the old well's last one, after 
 Marks in revision D
 ~~~~~~~~~~~~~~~~~~~
 
-In revision D a last mark waits for its round. While a swap round is pending and no committed round waits for its boundary, the top takes a sample beat only after it has seen that beat offered with ``smp_tready`` low and without a last mark, so a marked beat is not taken before its round is committed. A round is pending from the cycle in which its header shows at the head of the receive FIFO until the cycle after its commit beat. The top does not apply this guard in the first 15 cycles after a boundary, in which rule 3 allows no mark. Everything else in Swaps holds as above.
+In revision D a last mark waits for its round. While a swap round is pending, or the oldest committed round's commit beat has not yet passed lane 7, the top takes a sample beat only after it has seen that beat offered with ``smp_tready`` low and without a last mark. A marked beat is therefore taken only once every lane of its round holds the round's record, so that each lane swaps in the label gap that the boundary gives, as in Swaps. A round is pending from the cycle in which its header shows at the head of the receive FIFO until the cycle after its commit beat. The top does not apply this guard in the first 15 cycles after a boundary, in which rule 3 allows no mark. Everything else in Swaps holds as above.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +333,7 @@ In revision D a last mark waits for its round. While a swap round is pending and
    * - 4
      - Send the rest of a swap round without pausing once its header is sent, and keep taking ``st_out``.
 
-The top takes a waiting marked beat in the third cycle after the cycle in which it sends the round's commit beat. A wait always ends, because the round is committed, dropped or aborted, or a reset comes.
+The top takes a waiting marked beat in the tenth cycle after the cycle in which it sends the round's commit beat. A wait always ends, because the round is committed, dropped or aborted, or a reset comes. A state reset ends it within five core cycles of the assertion of ``rst_state_n``.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +357,7 @@ The top takes a waiting marked beat in the third cycle after the cycle in which 
    * - Within 16 cycles of the previous boundary (rule 3 broken)
      - Ignored and counted
 
-No sample beat passes while a marked beat waits. A round that has its record buffers is committed about 24 core cycles after its header's transfer at the full round rate, so a mark at the earliest point of rule 1 stops the stream for up to about 20 cycles. A round that waits for record buffers stops it until a buffer is free, at most L + 37 cycles after the boundary that frees it, and another 19 cycles to send the round. While the guard holds and no mark waits, the stream carries at most one beat in two cycles, and a configuration or status packet at the head of the receive FIFO with no committed round costs one cycle. A host that sends every round early enough for its commit to come before the front end marks it sees neither cost. This is the case at the full round rate, because each round then waits for its buffers and is committed before its slot comes round (see Record buffers and rate).
+No sample beat passes while a marked beat waits. A round that has its record buffers is committed about 24 core cycles after its header's transfer at the full round rate, so a mark at the earliest point of rule 1 stops the stream for up to about 30 cycles. A round that waits for record buffers stops it until a buffer is free, at most L + 37 cycles after the boundary that frees it, and another 29 cycles to send the round and deliver its commit. While the guard holds and no mark waits, the stream carries at most one beat in two cycles, and a configuration or status packet at the head of the receive FIFO with no committed round costs one cycle. A host that sends every round early enough for its commit to come before the front end marks it sees neither cost. This is the case at the full round rate, because each round then waits for its buffers and is committed before its slot comes round (see Record buffers and rate).
 
 A state reset that ends a wait loses that swap. In the recovery (step 3 below), every round that the host sends again is marked again by the front end, under the same rules, and the host restarts the old well, whose record has taken the front end's samples of the slot since the lost mark, from its own copy.
 

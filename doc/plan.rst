@@ -336,7 +336,7 @@ A record buffer is held from the cycle the top sends the new record until the ou
 
 Six buffers carry one round every 16 cycles (6 × 16 = 96 ≥ 93) with 3 cycles to spare, and 9 to spare at the top's limit of one boundary every 17 cycles (6 × 17 = 102). Two buffers, as first planned, would carry one round every 47 cycles at L = 16. The workload run checks the round rate.
 
-The loop holds only if the front end marks each round in the first rotation after its commit. In revisions A to C the front end cannot see the commit, and the Interface specification's rule of 128 core cycles after the round's last beat allows 6 rounds in 230 cycles. In revision D a mark that comes before the commit waits for it (Interface specification, Marks in revision D), so the front end marks at the first beat of the slot that its rules allow, and the loop sets the rate again. At one boundary every 17 cycles the host is held by the record buffers, so the sixth round after round n is sent when round n's buffer is free, at most L + 37 = 53 cycles after round n's boundary. It is committed 19 cycles later (the credit's register, 16 record beats and the commit beat, with the decoder's two-cycle start) and a mark can take it 3 cycles after that, 75 cycles after round n's boundary, while its slot comes at 6 × 17 = 102. The front end's mark therefore never waits at the full rate, with 27 cycles to spare at L = 16. The decoder sends 17 chain beats for each round of eight records, so one round every 17 cycles also fills the forward chain.
+The loop holds only if the front end marks each round in the first rotation after its commit. In revisions A to C the front end cannot see the commit, and the Interface specification's rule of 128 core cycles after the round's last beat allows 6 rounds in 230 cycles. In revision D a mark that comes before the commit waits for it (Interface specification, Marks in revision D), so the front end marks at the first beat of the slot that its rules allow, and the loop sets the rate again. At one boundary every 17 cycles the host is held by the record buffers, so the sixth round after round n is sent when round n's buffer is free, at most L + 37 = 53 cycles after round n's boundary. It is committed 19 cycles later (the credit's register, 16 record beats and the commit beat, with the decoder's two-cycle start), and a mark can take it 10 cycles after that, once the commit beat has passed lane 7, 82 cycles after round n's boundary, while its slot comes at 6 × 17 = 102. The front end's mark therefore never waits at the full rate, with 20 cycles to spare at L = 16. The decoder sends 17 chain beats for each round of eight records, so one round every 17 cycles also fills the forward chain.
 
 Top
 ---

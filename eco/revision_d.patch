@@ -28,7 +28,7 @@
    output logic       round_taken,
  
    output logic       count_mark_unmatched
-@@ -31,12 +32,19 @@
+@@ -31,12 +32,21 @@
    logic       waiting;
    logic [4:0] since_boundary;
    logic       spacing_done;
@@ -40,15 +40,17 @@
    assign marked = smp_marks != 8'd0;
    assign boundary = transfer && marked && oldest_valid && smp_slot == oldest_slot && spacing_done;
  
-+  // While a round is on its way and none is committed, a beat is taken only after it was seen unmarked with
-+  // tready low, so that a mark waits for its round. The guard starts one cycle before the spacing ends.
-+  assign mark_guard = round_pending && !oldest_valid && since_boundary >= SPACING - 5'd1;
++  // While a round is on its way, or committed but its commit has not yet passed lane 7, a beat is taken only after it
++  // was seen unmarked with tready low, so that a mark waits until every lane of its round holds the record. The guard
++  // starts one cycle before the spacing ends.
++  assign mark_guard = (round_pending || oldest_valid) && !(oldest_valid && oldest_delivered)
++    && since_boundary >= SPACING - 5'd1;
 +  assign seen_unmarked = smp_tvalid && !smp_tready && !marked;
 +
    always_ff @(posedge clk_core) begin
      if (!core_rst_n) begin
        ready <= core_running;
-@@ -68,7 +76,7 @@
+@@ -68,7 +78,7 @@
        end else if (commit_arrived) begin
          waiting <= 1'b0;
        end

@@ -78,12 +78,12 @@ workload = "test=workload"
 # the round adds the ten cells of the new cone and the buffers that repair put on its nets, and removes the cells that
 # fed only the old cone. No register is added, so the clock tree keeps its sinks. The cells listed under except are
 # the only start cells that leave their places, as the round's change list gives them: the eleven that fed only the old
-# cone are removed, and three inverters that repair resized were legalized one site or one row away.
+# cone are removed, and two inverters that repair resized were legalized one site or one row away.
 [frozen]
 start = "$reva/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["_40726_", "load_slew12653", "load_slew13111", "load_slew13197", "load_slew13198", "load_slew13273",
-  "load_slew14255", "load_slew14275", "rebuffer1973", "rebuffer1974", "rebuffer1977", "_29464_", "_40423_", "_40535_"]
+  "load_slew14255", "load_slew14275", "rebuffer1973", "rebuffer1974", "rebuffer1977", "_31441_", "_40535_"]
 reason = "revision D is a functional ECO on revision A's routed top, which grafts the changed cone of one register; the excepted cells are the ones it removed or moved"
 
 [[goal]]
