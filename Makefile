@@ -227,8 +227,10 @@ ci-early: $(B)/eme_lane/place.odb $(B)/eme_top/synth.v
 ci: ci-flow ci-floorplan ci-early
 	python3 -m unittest discover -s tests -p 'test_*.py'
 	$(MAKE) test-bench-revc
+	$(MAKE) test-bench-revd
 	signoff run signoff/eme_lane.toml --only lock,design,bench,coverage,mutants --out $(B)/signoff/ci-eme_lane
 	signoff run signoff/eme_top.toml --only lock,design,bench,coverage,mutants --out $(B)/signoff/ci-eme_top
+	signoff run signoff/eme_top_revd.toml --only lock,design,bench --out $(B)/signoff/ci-eme_top_revd
 
 # timing ECO rounds on revision A's routed databases
 include flow/eco.mk

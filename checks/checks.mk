@@ -254,7 +254,7 @@ check-selftest:
 BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('designs/eme_top.json'))['bench']['plusargs']))")
 
 .PHONY: test test-bench
-test: test-bench test-bench-revc check-reset
+test: test-bench test-bench-revc test-bench-revd check-reset
 	python3 -m unittest discover -s tests -p 'test_*.py'
 
 test-bench:
@@ -315,7 +315,7 @@ test-bench-revd: bench-revd
 	  $(call bench_run_revd,+test=workload +mark_delay=$$delay,workload.delay$$delay); \
 	done; \
 	printf '%-22s %10s %10s %8s %10s %8s  %s\n' "front end" frames/us rounds/us swap% unmatched latency verdict; \
-	for run in test=workload workload.delay30 workload.delay128; do \
+	for run in +test=workload workload.delay30 workload.delay128; do \
 	  log=$(CHECKS)/bench-revd/$$run.log; \
 	  figure() { sed -n "s/^FIGURE $$1 //p" $$log | tail -n 1; }; \
 	  printf '%-22s %10s %10s %8s %10s %8s  %s\n' $$run "$$(figure well_frames_per_us)" "$$(figure swap_rounds_per_us)" \
@@ -329,11 +329,12 @@ test-bench-revd: bench-revd
 # views. Every step runs whatever the ones before gave, and the run fails at its end, naming the steps that failed.
 # SIGNOFF_FLAGS=--release makes it the release run.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS = eme_lane eme_top eme_lane_revb eme_top_revb eme_lane_revc eme_top_revc
+SIGNOFF_CONFIGS = eme_lane eme_top eme_lane_revb eme_top_revb eme_lane_revc eme_top_revc eme_top_revd
 SIGNOFF_CHECKS = check-scan-eme_lane check-scan-eme_top check-reset check-reset-netlist check-flat \
   check-clocks-eme_lane check-clocks-eme_top check-vt-eme_lane check-vt-eme_top \
   check-flat-revb check-vt-revb check-flat-revc check-vt-revc check-clocks-revc-eme_lane check-clocks-revc-eme_top \
-  check-scan-revc-eme_lane check-scan-revc-eme_top check-reset-netlist-revc
+  check-scan-revc-eme_lane check-scan-revc-eme_top check-reset-netlist-revc check-flat-revd check-vt-revd \
+  check-clocks-revd-eme_top check-scan-revd-eme_top check-reset-revd check-reset-netlist-revd
 signoff_make = $(MAKE) --no-print-directory THREADS=$(THREADS)
 
 .PHONY: signoff
@@ -342,7 +343,9 @@ signoff:
 	  "build-reva=$(signoff_make) final-eme_lane views-eme_lane final-eme_top" \
 	  "build-revb=$(signoff_make) eco-revb-eme_lane eco-revb-eme_top" \
 	  "build-revc=$(signoff_make) eco-revc-eme_lane eco-revc-eme_top bench-revc" \
+	  "build-revd=$(signoff_make) eco-revd-eme_top bench-revd" \
 	  $(foreach rev,revb revc,$(foreach level,eme_lane eme_top,"lec-$(rev)-$(level)=$(signoff_make) lec-$(rev)-$(level)")) \
+	  "lec-revd-eme_top=$(signoff_make) lec-revd-eme_top" \
 	  $(foreach config,$(SIGNOFF_CONFIGS),"$(config)=signoff run signoff/$(config).toml $(SIGNOFF_FLAGS)") \
 	  $(foreach check,$(SIGNOFF_CHECKS),"$(check)=$(signoff_make) $(check)") \
 	  "handoff=$(signoff_make) handoff"

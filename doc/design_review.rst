@@ -218,7 +218,7 @@ Revision C's sign-off runs and the project's checks at 1,111.1 ps showed the cas
 Revision D
 ----------
 
-Revision D lets a last mark wait for its round (Interface specification, section Marks in revision D), which closes V5. The proposed change went through the same review before its RTL was written, with the requirements, the specification's Swaps and State stream sections, the proposal and the RTL of the modules involved. The rows below are the faults shown there, with the cases that the review worked.
+Revision D lets a last mark wait for its round (Interface specification, section Marks in revision D). The proposed change went through the same review before its RTL was written, with the requirements, the specification's Swaps and State stream sections, the proposal and the RTL of the modules involved. Rows D1 to D8 are the faults shown there, and D9 was found by revision D's testbench.
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +269,10 @@ Revision D lets a last mark wait for its round (Interface specification, section
      - moderate
      - Open in every revision, since it lies outside revision D's change. The sign-off's crossing check passes it, and simulation cannot show it.
      - none
+   * - D9
+     - Revision D's testbench, not the review, showed that a mark released as soon as its round was committed reached the far lanes before the commit did. At a label latency of 2, lanes 5 to 7 swapped 1 to 3 cycles late, and lanes 6 and 7 sent the new model after the detector's 14 cycles.
+     - serious
+     - A marked beat waits until the oldest committed round's commit has passed lane 7, ten cycles after the commit beat.
+     - revision D testbench, swaps, hazards, resets and stream runs at latency 2
+
+The review also worked these cases through the proposal and found no fault in them: the round pending with no gap from its header to its commit, the timing of rule 1 at both clock phases, the hand-off from one guarded beat to the next, the boundary spacing and rule 3, a boundary in the cycle of the next round's commit, back-to-back rounds at one boundary per 17 cycles, full record buffers, a mark while another round is in flight, a malformed round while a mark waits, configuration and status packets with no committed round, a commit in the cycle of a state reset, a core reset and both resets while a mark waits, the first cycle after the core reset, scan shift, W of 48 and 96, and a search for stalls without end. It did not see ``eme_top.sv``, so the source of the commit pulse and the release of ``core_fifo_running`` after a reset rest on the testbench.

@@ -136,7 +136,7 @@ A sample beat carries one frame of one well slot for all eight lanes. Each lane'
 
 Every slice of a beat must carry the same slot, and wells must arrive in rotation groups of 16 slots aligned on a multiple of 16, in ascending slot order. The two slots of a pair (2k and 2k+1) therefore arrive one after the other, with only withheld or idle cycles between them. A sample whose slot is W or more is ignored and counted (``sample_range``).
 
-The top accepts a beat whenever ``smp_tready`` is high. It lowers ``smp_tready`` only while it is in reset, to mark a swap boundary and, in revision D, while a swap round is pending and none is committed (see Swaps). A beat held back by ``smp_tready`` low keeps its data until it is accepted, as AXI4-Stream requires.
+The top accepts a beat whenever ``smp_tready`` is high. It lowers ``smp_tready`` only while it is in reset, to mark a swap boundary and, in revision D, while a last mark may have to wait for its round (see Marks in revision D). A beat held back by ``smp_tready`` low keeps its data until it is accepted, as AXI4-Stream requires.
 
 Labels
 ------
@@ -317,7 +317,7 @@ The new well's first label comes 17 cycles after the old well's last one, after 
 Marks in revision D
 ~~~~~~~~~~~~~~~~~~~
 
-In revision D a last mark waits for its round. While a swap round is pending, or the oldest committed round's commit beat has not yet passed lane 7, the top takes a sample beat only after it has seen that beat offered with ``smp_tready`` low and without a last mark. A marked beat is therefore taken only once every lane of its round holds the round's record, so that each lane swaps in the label gap that the boundary gives, as in Swaps. A round is pending from the cycle in which its header shows at the head of the receive FIFO until the cycle after its commit beat. The top does not apply this guard in the first 15 cycles after a boundary, in which rule 3 allows no mark. Everything else in Swaps holds as above.
+In revision D a last mark waits for its round. Unless a committed round whose commit beat has passed lane 7 waits for its boundary, the top takes a sample beat only after it has seen that beat offered with ``smp_tready`` low and without a last mark, as long as a swap round is pending or the oldest committed round's commit beat is still on its way to lane 7. A marked beat is therefore taken only once every lane of its round holds the round's record, so that each lane swaps in the label gap that the boundary gives, as in Swaps. A round is pending from the cycle in which its header shows at the head of the receive FIFO until the cycle after its commit beat. The top does not apply this guard in the first 15 cycles after a boundary, in which rule 3 allows no mark. Everything else in Swaps holds as above.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +333,7 @@ In revision D a last mark waits for its round. While a swap round is pending, or
    * - 4
      - Send the rest of a swap round without pausing once its header is sent, and keep taking ``st_out``.
 
-The top takes a waiting marked beat in the tenth cycle after the cycle in which it sends the round's commit beat. A wait always ends, because the round is committed, dropped or aborted, or a reset comes. A state reset ends it within five core cycles of the assertion of ``rst_state_n``.
+The top takes a waiting marked beat in the ninth cycle after the round's commit beat leaves the top on the forward chain. A wait always ends, because the round is committed, dropped or aborted, or a reset comes. After the assertion of ``rst_state_n`` the waiting beat is taken by the eighth rising edge of ``clk_core``, unless the round's commit beat went out at the first edge after the assertion (see Recovery after a state reset), in which case the beat takes the boundary once that commit has passed lane 7, by the eleventh edge. Otherwise the receive FIFO's write pointer is cleared at the second ``clk_state`` edge, which is at most 2.3 core cycles later, and reaches the core side through two or three edges of its synchronizer, and the guard and the ready register take one edge each.
 
 .. list-table::
    :header-rows: 1

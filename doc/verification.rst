@@ -56,6 +56,79 @@ With seed 1 the recovery run passes in both simulators (``make test-bench`` and 
 
 The sign-off's coverage check measured 99.1% of the RTL's lines and 97.7% of its branches over all twelve runs (run 011), and the mutant check caught 27 of 30 mutants and 18 of 20 in control logic at the top and 28 of 30 and 17 of 20 in the lane (runs 011 and 010).
 
+Revision D's testbench
+----------------------
+
+Revision D's testbench is the locked testbench with ``eco/revision_d_bench.patch``, which make applies to a copy in ``build/revd/tb``, and its twelve runs are those of ``designs/eme_top_revd.json``. The run ``swaps`` with latency 9 and seed 3 becomes ``marks`` with the same settings, which runs the whole swaps sequence first and then the new mark tests, so it keeps that run's coverage. The other new tests are folded into the ``resets`` and ``recovery`` runs.
+
+The checks of the locked testbench that revision D makes wrong are changed only in the copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - In revision D
+     - Reason
+   * - ``smp_tready`` low only in reset and at a boundary
+     - also low while the guard can hold: from 16 cycles after a boundary, while a packet may be pending, until a committed round has surely passed lane 7
+     - Marks in revision D
+   * - Boundary withheld for at least one cycle
+     - withheld exactly one cycle
+     - a marked beat is taken only once every lane holds the round's record
+   * - The front end marks 30 cycles after a round's last beat
+     - at the earliest point of rules 1 to 3, and every such mark must take its boundary; ``+mark_delay=N`` gives the old delay
+     - rules 1 to 3
+   * - A marked beat in the cycles after a core reset is not judged
+     - it must be ignored and counted
+     - a transfer in the first cycle after a reset is handled as usual
+   * - ``rx_cut_packets`` counts a packet cut by the core reset
+     - not when ``rst_state_n`` is low too
+     - the state reset clears the receive framing
+   * - ``configure_all`` takes the new configuration two cycles after its packet
+     - waits until no label is in flight
+     - a label in between may use either configuration, and revision D's slower stream moved one into that window
+
+New checks and tests, from the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Run
+     - What it checks
+   * - Unmarked beat under the guard
+     - every run
+     - an unmarked beat offered with ``smp_tready`` low is taken at the next edge
+   * - ``mark_window``
+     - ``marks``
+     - a mark at each core cycle from the fifth after the header to past the commit, for rounds of eight lanes and of lane 0 or lane 7 alone; every mark takes its boundary, and all waiting marks are released in the same cycle after the round's last beat
+   * - ``mark_earliest``
+     - ``marks``
+     - a mark in exactly the fifth core cycle after the header, with the header at 16 phases of the core period and rounds of eight lanes and one lane
+   * - ``mark_in_flight``
+     - ``marks``
+     - a mark for the oldest committed round while another round is in flight, then a mark for that round
+   * - ``mark_packet_cost``
+     - ``marks``
+     - a configuration or status packet with no committed round costs exactly one cycle of ``smp_tready``
+   * - Rule breaks
+     - ``marks``
+     - a mark earlier than rule 1, out of packet order, or within 16 cycles of a boundary is ignored and counted
+   * - Resets while a mark waits
+     - ``resets``
+     - a core reset, a state reset and a malformed round while a mark waits, each with its outcome, an access in the first cycle after each reset ends, resets at their minimum of 10 ns
+   * - ``state_reset_phases``
+     - ``resets``
+     - a state reset at 16 phases of the core period, on a stream under the guard and with a waiting mark; no beat is lost or taken twice, and the waiting beat is taken within the specification's bound
+   * - ``recovery_waiting_mark``
+     - ``recovery``
+     - a state reset while a mark waits, then the host's recovery procedure, in which the front end marks the round sent again; that round and three more take one boundary each, with model words from their own records
+   * - Workload
+     - ``workload``
+     - the front end marks at the earliest point of rules 1 to 3; fails under one round per 17 core cycles or 5,500 well-frames/us, and prints the swap share of each lane's cycles, unmatched marks and the label-to-model latency
+
+``checks/mutants_revd.py`` puts each of 16 one-line mutants of the changed logic into a copy of revision D's RTL and fails unless the ``marks`` run (and the workload for one of them) fails on every mutant and passes without one. The sign-off's own draw of mutants over the whole design rarely lands in a change of this size. Its no-op case (``tests/cases/mutants_revd_noop.txt``) shows the script failing on a survivor.
+
 Other checks
 ------------
 
@@ -67,9 +140,9 @@ Other checks
    * - Reference model self-test
      - The model's arithmetic against hand-worked cases, the join rules, the collision window, and the generated vector files against a fresh run of their generators.
    * - Four-state reset check
-     - Both resets for 10 ns from an unknown state in the simulator, then no control output unknown for 200 cycles. Runs on the RTL, on revision A's netlists and on revision C's.
+     - Both resets for 10 ns from an unknown state in the simulator, then no control output unknown for 200 cycles. Runs on the RTL, on revision A's netlists, on revision C's, and on revision D's RTL and top netlist.
    * - Scan shift
-     - A pseudo-random pattern through every chain of the routed netlists in shift mode, with each chain's own inversions. Runs on revision A's netlists and on revision C's, whose rounds change cell masters.
+     - A pseudo-random pattern through every chain of the routed netlists in shift mode, with each chain's own inversions. Runs on revision A's netlists, on revision C's, whose rounds change cell masters, and on revision D's top netlist.
    * - Flat timing
      - Setup and hold at the slow and fast corners, with the top's and the lane's sign-off netlists linked and the lane's parasitics read into each of the eight copies. It fails on negative slack, on a lane copy without parasitics, on drivers without parasitics above 1% of the instances, and on any such driver whose net has loads. The drivers without parasitics are listed in ``unannotated.<corner>.txt`` in the check's folder.
    * - GDS comparison

@@ -78,3 +78,67 @@ Round
 7. The nets of every new, resized, moved or removed cell lose their wires and are routed again, fill goes back, and
    the stage writes the change list (``build/eme_top/revd/changes.txt``) and the netlist for the equivalence check.
 8. ``make lec-revd-eme_top`` proves the round's netlist equal to revision D's RTL.
+
+Changes
+-------
+
+The figures are the round's own report (``build/eme_top/revd/reports/eco.summary``) and change list. Revision A's
+column is timed on the sign-off's extraction of revision A's top, and revision D's on the flow's extraction of the
+round's own routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision D round
+   * - Endpoints whose function changed
+     - 1 (``u_samples.ready``)
+   * - Cells added for the new cone
+     - 10, joined to 12 nets of revision A's netlist and to 11 register outputs and ports
+   * - Cells removed
+     - 11 (the cone's old gate and ten buffers that fed only it)
+   * - Buffers added by repair on the new and touched nets
+     - 89
+   * - Cells resized or swapped to another threshold
+     - 12, none to SLVT
+   * - Start cells moved
+     - 2 (resized inverters, one site and one row)
+   * - Moved or removed against the placed cells
+     - 13 of 40,587 (0.03%)
+   * - Nets routed again
+     - 142, 0 router violations
+   * - Registers added, scan chains, clock tree
+     - none, unchanged, unchanged (1,200 cells)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack
+     - Revision A
+     - Revision D
+   * - Setup, slow corner
+     - +58.6 ps
+     - +47.8 ps (a sample input to ``u_samples.ready``)
+   * - Hold, fast corner
+     - +8.3 ps
+     - +8.8 ps
+
+The first placement of the new cells, at the centre of everything they connect to, put the cone's cells midway along
+the strip between the east lanes' mark bits and the west block, and the repair's buffers on those wires left the path
+from ``smp_tdata[255]`` to ``u_samples.ready`` at -572.5 ps. Starting each cell at its sinks, where the layout's own
+buffered mark wires end, gave the figures above.
+
+The round ran again into another folder gave the same DEF (sha256 2db2a4fb...), and its netlist is proved equivalent
+to revision D's RTL (``make lec-revd-eme_top``, eqcheck, 2 minutes).
+
+A first version of the change also dropped a swap round with a slot of W or more (design review, D3). That check alters
+the next state of 49 registers of the decoder, the receive FIFO's read pointer and the round control, and 65,536
+random patterns found all but ``u_receive_fifo.read_gray[2]``, whose cone differs only in rare states. The round then
+lacked that cone, and its equivalence proof ended inconclusive after 1,235 s. The slot check was left out, so that the
+change is the guard alone.
+
+Tests of the old behaviour
+--------------------------
+
+The tests of the locked testbench that revision D makes wrong are changed only in revision D's copy, each with its
+reason, in the verification plan (section Revision D's testbench).
