@@ -188,8 +188,13 @@ check-reset-netlist-revd:
 	  $(foreach model,$(CELL_MODELS),--cells $(model)) -- $(MACRO_MODELS) checks/reset_x_tb.sv --top reset_x_tb \
 	  $(RESET_PLUSARGS))
 
+# own mutants of revision D's changed logic, which the sign-off's draw over the whole design seldom reaches
+check-mutants-revd: bench-revd
+	$(call run_check,mutants.revd,python3 checks/mutants_revd.py --simulator "$(SIM_RUN) -v $(CLOCK_GATE_MODEL)" \
+	  --rtl $(REVD_RTL) --bench $(REVD_BENCH)/eme_tb.f --work $(CHECKS)/mutants-revd -- $(MACRO_MODELS))
+
 .PHONY: check-flat-revd check-vt-revd check-clocks-revd-eme_top check-scan-revd-eme_top check-reset-revd \
-  check-reset-netlist-revd
+  check-reset-netlist-revd check-mutants-revd
 
 # threshold flavours and utilization of each level's layout
 VT_LEFS = $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
@@ -334,7 +339,7 @@ SIGNOFF_CHECKS = check-scan-eme_lane check-scan-eme_top check-reset check-reset-
   check-clocks-eme_lane check-clocks-eme_top check-vt-eme_lane check-vt-eme_top \
   check-flat-revb check-vt-revb check-flat-revc check-vt-revc check-clocks-revc-eme_lane check-clocks-revc-eme_top \
   check-scan-revc-eme_lane check-scan-revc-eme_top check-reset-netlist-revc check-flat-revd check-vt-revd \
-  check-clocks-revd-eme_top check-scan-revd-eme_top check-reset-revd check-reset-netlist-revd
+  check-clocks-revd-eme_top check-scan-revd-eme_top check-reset-revd check-reset-netlist-revd check-mutants-revd
 signoff_make = $(MAKE) --no-print-directory THREADS=$(THREADS)
 
 .PHONY: signoff
