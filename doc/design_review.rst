@@ -172,7 +172,7 @@ After RTL freeze, a state reset close to a round's last beat still left the host
 Revision C at 900 MHz
 ---------------------
 
-Revision C's sign-off runs and the project's checks at 1,111.1 ps showed the cases below. V1 and V2 were traced and closed within revision C. The others need a change outside a timing ECO or a decision on the requirements, and stay open.
+Revision C's sign-off runs and the project's checks at 1,111.1 ps showed the cases below. V1 and V2 were traced and closed within revision C, and V5 by revision D. The others need a change outside a timing ECO or a decision on the requirements, and stay open.
 
 .. list-table::
    :header-rows: 1
@@ -206,8 +206,8 @@ Revision C's sign-off runs and the project's checks at 1,111.1 ps showed the cas
    * - V5
      - Step 2 of Swaps asks the front end to mark a swap no earlier than 128 core cycles after the round's last beat. With that delay the six record buffers allow only 6 rounds in 230 cycles, 20.09 rounds/us at 770 MHz, against the one round per 17 cycles that the specification and the throughput rest on. The workload marks after 30 cycles.
      - serious
-     - Open. It needs a decision on the front end's rule, since the commit can come up to 64 cycles after the last beat.
-     - workload with a mark delay of 128 cycles in a testbench copy (20.09 to 23.72 rounds/us from 1.2987 to 1.10 ns)
+     - Closed in revision D, where a mark waits for its round and the front end's rules refer only to the ports (see Revision D below). A front end that keeps them swaps at 45.29 rounds/us at 770 MHz. Revisions B and C keep the old rule.
+     - workload with a mark delay of 128 cycles in a testbench copy (20.09 to 23.72 rounds/us from 1.2987 to 1.10 ns); revision D's workload at the earliest marks, ``make test-bench-revd``, and its sign-off, run 033
    * - V6
      - At the top, the flow's extraction and the sign-off's give endpoint slacks that differ by -65 to +54 ps at 1,111.1 ps on the layout of run 017, so any round or report on the flow's extraction can pass a path that fails at sign-off.
      - minor

@@ -173,3 +173,7 @@ These were found while building and running the checks and are not yet covered.
 - After a state reset close to a round's last beat, the host cannot tell from the ports alone whether the round was committed. The resets run gives such rounds up, and only the recovery run reads the outcome from the status records.
 - The assertions inside the round control use the registered reset in ``disable iff``, so they can fire before the first reset in a run from a random two-state start.
 - The derived round rate of revision C's workload is a lower bound from a model of the record buffers. It was compared with runs from 1.10 to 1.15 ns and at mark delays of 20 to 60 cycles, and it stands about 8% below the measured rate at 900 MHz, so a sender held to one round every 20 cycles (45.76 rounds/us) still passes the check.
+- Revision D's testbench was not run at W = 48 or 96. The margin of its rule 1 (``smp_tready`` low from the third core edge after the header, against the fifth that the rule allows) was measured only in zero-delay simulation, where the pointer synchronizer takes a fixed number of edges. The cycle in which a waiting mark is released is not visible at the ports and was read with a probe of the forward chain in a development copy. A state reset in the same time step as a ``clk_state`` edge is not tested, because the order of events there is not defined.
+- The locked testbench's ``configure_all`` takes the new configuration two cycles after its packet, where a label may still use either. It passes in revisions A to C, and revision D's copy waits until no label is in flight.
+- In every revision ``core_fifo_running`` falls between core edges at a state reset and reaches registers of the decoder and the round control through ``head_valid`` (review table, D8). Simulation cannot show the metastability that this can cause.
+

@@ -49,6 +49,10 @@ Design files
    * - ``bench.files``, ``bench.inc``
      - ``tb/``
      - ``build/revd/tb/``, the locked testbench with ``eco/revision_d_bench.patch``
+   * - ``bench.plusargs``
+     - ``+test=swaps +latency=9 +seed=3``
+     - ``+test=marks +latency=9 +seed=3``, which runs the whole swaps sequence and then the tests of marks, so that the
+       sign-off's limit of twelve runs holds
 
 The lane's design file is unchanged, because the lane is.
 

@@ -380,3 +380,25 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 40,587
      - 7,371
+   * - 032
+     - 52940fe
+     - eme_lane
+     - whole sign-off again on the lane's newly written stream (same DEF), SIGNOFF PASS
+     - +128.6
+     - 0
+     - +2.2
+     - 4 edges
+     - 0
+     - 43,364
+     - 7,329
+   * - 033
+     - 52940fe
+     - eme_top, revision D
+     - functional round on revision A's top, whole sign-off, SIGNOFF PASS
+     - +59.9
+     - 0
+     - +7.9
+     - 57 edges (revision A's)
+     - 0
+     - 40,675
+     - 7,380

@@ -88,3 +88,22 @@ eme_top_revc,setup_slack_ns,0.01201
 eme_top_revc,synth_cells,24782
 eme_top_revc,timed_endpoints,65038
 eme_top_revc,wire_length_um,482846
+eme_top_revd,bench_label_to_model_cycles,11
+eme_top_revd,bench_marks_unmatched,0
+eme_top_revd,bench_swap_cycle_percent,5.88
+eme_top_revd,bench_swap_rounds_per_us,45.29
+eme_top_revd,bench_well_frames_per_us,5797.7
+eme_top_revd,cell_area_um2,7380.09
+eme_top_revd,core_area_um2,189080
+eme_top_revd,die_area_um2,190554
+eme_top_revd,excepted_endpoints,3380
+eme_top_revd,exceptions,14
+eme_top_revd,hold_slack_ns,0.007904
+eme_top_revd,max_delays_ns,3.8961
+eme_top_revd,moved_pct,0.03203
+eme_top_revd,period_ns,1.2987
+eme_top_revd,power_mw,524.161
+eme_top_revd,setup_slack_ns,0.059904
+eme_top_revd,synth_cells,23953
+eme_top_revd,timed_endpoints,65038
+eme_top_revd,wire_length_um,489320
