@@ -202,8 +202,11 @@ class Top:
     def _mark_guard(self):
         # A round counts as committed once the decoder has queued its commit beat, so the cycle between the commit
         # and the round showing as the oldest committed one, which the top also counts as pending, does not arise.
+        # The guard holds until the oldest committed round's commit has passed lane 7.
         pending = self.st_in.peek() is not None or self.decoder in ("credits", "round")
-        return pending and not self.rounds and self.since_boundary >= MARK_GUARD_COUNT
+        oldest = self.rounds[0] if self.rounds else None
+        delivered = oldest is not None and oldest.reached is not None and self.cycle + 1 >= oldest.reached
+        return (pending or oldest is not None) and not delivered and self.since_boundary >= MARK_GUARD_COUNT
 
     def _decode(self):
         if self.decoder == "credits":

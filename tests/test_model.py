@@ -553,13 +553,16 @@ class MarkWait(unittest.TestCase):
         marked = sample_beat(self.SLOT, True)
         host.offer([marked])
         trace = []
-        while not host.top.rounds:
+        while not (host.top.rounds and host.top.rounds[0].reached is not None):
             trace += self.step(host, 1)
-        committed = trace[-1][0]
-        trace += self.step(host, 3)
+        lane_7 = host.top.rounds[0].reached - host.top.cycle + trace[-1][0] + 1
+        trace += self.step(host, 20)
         self.assertEqual(trace[0][2], marked)
-        self.assertEqual(self.taken(trace, marked), [committed + 2])
-        self.assertEqual(self.waited(trace, marked), list(range(trace[0][0], committed + 2)))
+        taken = self.taken(trace, marked)
+        self.assertEqual(len(taken), 1)
+        self.assertGreaterEqual(taken[0], lane_7)
+        self.assertLessEqual(taken[0], lane_7 + 6)
+        self.assertEqual(self.waited(trace, marked), list(range(trace[0][0], taken[0])))
         host.offer([sample_beat(slot) for slot in range(self.SLOT + 1, 16)] + [sample_beat(slot) for slot in range(16)])
         host.run(200)
         self.assertEqual(host.top.counters["marks_unmatched"], 0)
@@ -638,11 +641,12 @@ class MarkWait(unittest.TestCase):
             host.run(4)
             host.offer([sample_beat(self.SLOT + 2, True)])
             trace = self.step(host, 40)
-            outcomes.append(trace)
-            self.assertEqual(self.waited(trace, sample_beat(self.SLOT + 2, True)), [])
+            outcomes.append(self.taken(trace, sample_beat(self.SLOT + 2, True)))
+            self.assertEqual(len(outcomes[-1]), 1)
             self.assertEqual(host.top.counters["marks_unmatched"], 1)
             self.assertEqual([round_.slot for round_ in host.top.rounds], [self.SLOT])
-        self.assertEqual(outcomes[0], outcomes[1])
+        # with revision D the mark may wait until the round's commit has passed lane 7, and is then ignored as before
+        self.assertGreaterEqual(outcomes[1][0], outcomes[0][0])
 
     def test_mark_inside_spacing(self):
         host = self.started()
