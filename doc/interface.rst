@@ -343,7 +343,7 @@ The top takes a waiting marked beat in the ninth cycle after the round's commit 
    * - Offered while its round is received, waits for record buffers or is sent to the lanes
      - Waits with ``smp_tready`` low, then takes the boundary
    * - Offered while a committed round for its slot waits
-     - Taken at once, and takes the boundary
+     - Taken at once, and takes the boundary, once that round's commit beat has passed lane 7. Until then it waits
    * - Its round is dropped as malformed
      - The wait ends once the decoder has dropped the packet and the receive FIFO is empty. The beat is taken, and the mark is ignored and counted
    * - A state reset while it waits
@@ -357,7 +357,7 @@ The top takes a waiting marked beat in the ninth cycle after the round's commit 
    * - Within 16 cycles of the previous boundary (rule 3 broken)
      - Ignored and counted
 
-No sample beat passes while a marked beat waits. A round that has its record buffers is committed about 24 core cycles after its header's transfer at the full round rate, so a mark at the earliest point of rule 1 stops the stream for up to about 30 cycles. A round that waits for record buffers stops it until a buffer is free, at most L + 37 cycles after the boundary that frees it, and another 29 cycles to send the round and deliver its commit. While the guard holds and no mark waits, the stream carries at most one beat in two cycles, and a configuration or status packet at the head of the receive FIFO with no committed round costs one cycle. A host that sends every round early enough for its commit to come before the front end marks it sees neither cost. This is the case at the full round rate, because each round then waits for its buffers and is committed before its slot comes round (see Record buffers and rate).
+No sample beat passes while a marked beat waits. A waiting mark for a round of eight lanes that has its record buffers is taken 16 core cycles after the round's last beat on ``st_in`` in revision D's testbench, so a mark at the earliest point of rule 1 stops the stream for about 25 cycles. A round that waits for record buffers stops it until a buffer is free, at most L + 37 cycles after the boundary that frees it, and another 29 cycles to send the round and deliver its commit. While the guard holds and no mark waits, the stream carries at most one beat in two cycles, and a configuration or status packet at the head of the receive FIFO with no committed round costs one cycle. A host that sends every round early enough for its commit to come before the front end marks it sees neither cost. This is the case at the full round rate, because each round then waits for its buffers and is committed before its slot comes round (see Record buffers and rate).
 
 A state reset that ends a wait loses that swap. In the recovery (step 3 below), every round that the host sends again is marked again by the front end, under the same rules, and the host restarts the old well, whose record has taken the front end's samples of the slot since the lost mark, from its own copy.
 
@@ -375,7 +375,7 @@ A state reset that ends a wait loses that swap. In the recovery (step 3 below), 
      - 45.29 (workload)
    * - Marks at the earliest point of rules 1 to 3
      - D
-     - 45.29 (revision D workload)
+     - 45.29 (revision D workload, ``make test-bench-revd``)
 
 Record buffers and rate
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -20,9 +20,9 @@ together with a filelist that takes the other files from ``rtl/``.
    * - File
      - Change
    * - ``eme_sample_control.sv``
-     - A new input ``round_pending`` and the guard on the next state of ``ready``: while a round is pending, no
-       committed round waits and the spacing allows a boundary, a beat is taken only after it was seen offered without
-       a last mark with ``smp_tready`` low
+     - A new input ``round_pending`` and the guard on the next state of ``ready``: while a round is pending or the
+       oldest committed round's commit has not yet passed lane 7, and the spacing allows a boundary, a beat is taken
+       only after it was seen offered without a last mark with ``smp_tready`` low
    * - ``eme_packet_decoder.sv``
      - A new output ``decoder_busy`` (a FIFO entry waits, or a round is between its header and its commit), from the
        FIFO's own flag, which changes only at core edges
@@ -68,7 +68,7 @@ Round
    the cones start from. An endpoint whose values differ has a changed cone. The cells of revision D's cone behind
    each changed endpoint are taken, except where a net inside the cone has the patterns of a net of revision A's
    netlist, which is then joined instead. Random patterns only pick the cones: the round's netlist is proved
-   equivalent to revision D's RTL afterwards, so a cone that they missed fails that proof.
+   equivalent to revision D's RTL afterwards, so a cone that they miss keeps that proof from passing.
 3. The round reads revision A's routed top and the sign-off's extraction of it, as revision C's top round does, takes
    the fill out and starts incremental global routing.
 4. The new cells are created and joined to the layout's nets: a register's or block's output by its pin, an input
