@@ -61,32 +61,7 @@ Revision D's testbench
 
 Revision D's testbench is the locked testbench with ``eco/revision_d_bench.patch``, which make applies to a copy in ``build/revd/tb``, and its twelve runs are those of ``designs/eme_top_revd.json``. The run ``swaps`` with latency 9 and seed 3 becomes ``marks`` with the same settings, which runs the whole swaps sequence first and then the new mark tests, so it keeps that run's coverage. The other new tests are folded into the ``resets`` and ``recovery`` runs.
 
-The checks of the locked testbench that revision D makes wrong are changed only in the copy:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - In revision D
-     - Reason
-   * - ``smp_tready`` low only in reset and at a boundary
-     - also low while the guard can hold: from 16 cycles after a boundary, while a packet may be pending, until a committed round has surely passed lane 7
-     - Marks in revision D
-   * - Boundary withheld for at least one cycle
-     - withheld exactly one cycle
-     - a marked beat is taken only once every lane holds the round's record
-   * - The front end marks 30 cycles after a round's last beat
-     - at the earliest point of rules 1 to 3, and every such mark must take its boundary; ``+mark_delay=N`` gives the old delay
-     - rules 1 to 3
-   * - A marked beat in the cycles after a core reset is not judged
-     - it must be ignored and counted
-     - a transfer in the first cycle after a reset is handled as usual
-   * - ``rx_cut_packets`` counts a packet cut by the core reset
-     - not when ``rst_state_n`` is low too
-     - the state reset clears the receive framing
-   * - ``configure_all`` takes the new configuration two cycles after its packet
-     - waits until no label is in flight
-     - a label in between may use either configuration, and revision D's slower stream moved one into that window
+The checks of the locked testbench that revision D makes wrong are changed only in the copy, each with its reason, as listed in the notes of revision D's round (``eco/revision_d.rst``, section Tests of the old behaviour).
 
 New checks and tests, from the specification:
 

@@ -144,5 +144,31 @@ change is the guard alone.
 Tests of the old behaviour
 --------------------------
 
-The tests of the locked testbench that revision D makes wrong are changed only in revision D's copy, each with its
-reason, in the verification plan (section Revision D's testbench).
+The checks of the locked testbench that revision D makes wrong are changed only in revision D's copy
+(``eco/revision_d_bench.patch``). The new tests are listed in the verification plan (section Revision D's testbench).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - In revision D
+     - Reason
+   * - ``smp_tready`` low only in reset and at a boundary
+     - also low while the guard can hold: from 16 cycles after a boundary, while a packet may be pending, until a committed round has surely passed lane 7
+     - Marks in revision D
+   * - Boundary withheld for at least one cycle
+     - withheld exactly one cycle
+     - a marked beat is taken only once every lane holds the round's record
+   * - The front end marks 30 cycles after a round's last beat
+     - at the earliest point of rules 1 to 3, and every such mark must take its boundary; ``+mark_delay=N`` gives the old delay
+     - rules 1 to 3
+   * - A marked beat in the cycles after a core reset is not judged
+     - it must be ignored and counted
+     - a transfer in the first cycle after a reset is handled as usual
+   * - ``rx_cut_packets`` counts a packet cut by the core reset
+     - not when ``rst_state_n`` is low too
+     - the state reset clears the receive framing
+   * - ``configure_all`` takes the new configuration two cycles after its packet
+     - waits until no label is in flight
+     - a label in between may use either configuration, and revision D's slower stream moved one into that window
+

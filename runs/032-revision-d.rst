@@ -106,7 +106,7 @@ removed. Coverage is 99.05% of lines and 97.66% of branches, and 28 of 30 mutant
 caught. The run wrote its figures to ``runs/signoff.csv`` (``--record``). The project's checks on the same layout:
 scan shift through all 74 chains, the four-state reset check on revision D's RTL and top netlist, flat timing (setup
 +60.5 ps, hold +7.4 ps on the parasitics of runs 032 and 033), SLVT share 0% and utilization 23.2%, and the 16 own
-mutants pass. The top's clock check fails as revision A's does (skew 42.0 ps, lane pins 41.3 ps apart).
+mutants pass. The top's clock check fails as revision A's does (skew 42.0 ps, lane pins 41.3 ps apart). These figures stand in ``runs/signoff.csv`` under ``checks_revd``.
 
 Figures
 -------

@@ -107,3 +107,16 @@ eme_top_revd,setup_slack_ns,0.059904
 eme_top_revd,synth_cells,23953
 eme_top_revd,timed_endpoints,65038
 eme_top_revd,wire_length_um,489320
+checks_revd,flat_setup_slack_ps,60.5
+checks_revd,flat_hold_slack_ps,7.4
+checks_revd,top_clock_skew_ps,42.0
+checks_revd,top_clock_insertion_ps,731.4
+checks_revd,lane_clock_pins_spread_ps,41.3
+checks_revd,scan_chains_passed,74
+checks_revd,slvt_percent,0.0
+checks_revd,utilization_percent,23.2
+checks_revd,own_mutants_caught,16
+checks_revd,workload_swap_rounds_per_us,45.29
+checks_revd,workload_well_frames_per_us,5797.7
+checks_revd,workload_swap_rounds_per_us_mark_30,45.29
+checks_revd,workload_swap_rounds_per_us_mark_128,20.09
