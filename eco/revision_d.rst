@@ -132,8 +132,8 @@ the strip between the east lanes' mark bits and the west block, and the repair's
 from ``smp_tdata[255]`` to ``u_samples.ready`` at -572.5 ps. Starting each cell at its sinks, where the layout's own
 buffered mark wires end, gave the figures above.
 
-The round ran again into another folder gave the same DEF (sha256 2db2a4fb...), and its netlist is proved equivalent
-to revision D's RTL (``make lec-revd-eme_top``, eqcheck, 2 minutes).
+Run again into another folder, the round gave the same DEF (sha256 2db2a4fb...), and its netlist is proved equivalent
+to revision D's RTL (``make lec-revd-eme_top``, 2 minutes in the equivalence checker).
 
 A first version of the change also dropped a swap round with a slot of W or more (design review, D3). That check alters
 the next state of 49 registers of the decoder, the receive FIFO's read pointer and the round control, and 65,536
