@@ -460,7 +460,7 @@ The lanes' timing views agree with flat timing. At 1,111.1 ps at the slow corner
 Revision D
 ----------
 
-Revision D is a functional ECO on revision A's routed top at revision A's 770 MHz, with revision A's lanes. It changes only how a last mark meets its swap round: a mark that comes before its round is committed waits with ``smp_tready`` low instead of being ignored (Interface specification, section Marks in revision D). Pins, outline, macros, lanes, power grid and clock tree are revision A's, so revision A's LEF abstracts, lane views and floorplan apply unchanged, and the top's netlist, timing views and GDS come from ``build/handoff/eme_top/d/``.
+Revision D is a functional ECO on revision A's routed top at revision A's 770 MHz, with revision A's lanes. It changes only how a last mark meets its swap round: a mark that comes before its round's commit has reached every lane waits with ``smp_tready`` low instead of being ignored (Interface specification, section Marks in revision D). Pins, outline, macros, lanes, power grid and clock tree are revision A's, so revision A's LEF abstracts, lane views and floorplan apply unchanged, and the top's netlist, timing views and GDS come from ``build/handoff/eme_top/d/``.
 
 .. list-table::
    :header-rows: 1
@@ -475,8 +475,8 @@ Revision D is a functional ECO on revision A's routed top at revision A's 770 MH
      - 20.09 rounds/us
      - 45.29 rounds/us
    * - ``smp_tready`` low
-     - in reset and for one withheld beat a boundary
-     - also while a swap round is pending and none is committed, for one cycle a beat, and for the whole wait of a marked beat
+     - in reset, and for the withheld beat at each boundary
+     - also while a mark may have to wait (a swap round pending, or the oldest committed round's commit not yet past lane 7), for one cycle a beat, and for the whole wait of a marked beat
    * - A round that the host sends again in the recovery after a state reset
      - marked as any round
      - marked again, since a mark that waited for it was ignored when the reset ended the wait
