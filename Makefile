@@ -2,10 +2,10 @@ include tools/tools.mk
 -include checks/checks.mk
 -include flow/handoff.mk
 
-# both revisions of both levels, to GDS
+# every revision of each level, to GDS
 .DEFAULT_GOAL := all
 .PHONY: all
-all: final-eme_top eco-eme_lane eco-eme_top
+all: final-eme_top eco-eme_lane eco-eme_top eco-revc-eme_lane eco-revc-eme_top eco-revd-eme_top
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
