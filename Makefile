@@ -135,7 +135,11 @@ $(B)/%/final.odb: $(B)/%/final.key
 	$(call layout_run,$*,final)
 
 # layout stream: the kit's cells and the hardened blocks' own streams as instances, in the platform's layer map
-$(B)/%/final.gds: $(B)/%/final.odb flow/lib/stream.py
+# It reruns when the DEF, the script or a block's stream changes in content, since a stream's date records make a
+# new stream a new GDS for the sign-off's check of the levels.
+$(B)/%/stream.key: FORCE $(B)/%/final.odb flow/lib/stream.py
+	$(call stage_key,$(B)/$*/final.def flow/lib/stream.py $(BLOCK_GDS_$*),)
+$(B)/%/final.gds: $(B)/%/stream.key
 	@echo "$* stream"
 	@$(call block_env,$*) $(STREAM) -rd def=$(B)/$*/final.def -rd out=$@ -rd blocks="$(BLOCK_GDS_$*)" \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_$*)" -rd gds="$(CELL_GDS)" \
@@ -177,7 +181,7 @@ $(LANE_VIEWS) &: $(B)/eme_lane/views.key
 
 $(B)/eme_top/synth.key: $(SLOW_BLOCK_LIBS_eme_top)
 $(B)/eme_top/floorplan.key: $(LANE_VIEWS)
-$(B)/eme_top/final.gds: $(BLOCK_GDS_eme_top)
+$(B)/eme_top/stream.key: $(BLOCK_GDS_eme_top)
 
 # equivalence of a placed netlist with the RTL
 LEC_STAGE ?= detail

@@ -19,7 +19,7 @@ checks: check-scan-eme_lane check-scan-eme_top check-reset check-reset-netlist c
   check-clocks-eme_lane check-clocks-eme_top check-vt-eme_lane check-vt-eme_top check-flat-revb check-vt-revb \
   check-flat-revc check-vt-revc check-clocks-revc-eme_lane check-clocks-revc-eme_top \
   check-scan-revc-eme_lane check-scan-revc-eme_top check-reset-netlist-revc check-flat-revd check-vt-revd \
-  check-clocks-revd-eme_top check-scan-revd-eme_top check-reset-revd check-reset-netlist-revd
+  check-clocks-revd-eme_top check-scan-revd-eme_top check-reset-revd check-reset-netlist-revd check-mutants-revd
 
 # scan shift through every chain, the top with the lanes' netlists linked in
 scan_inputs = $(foreach model,$(MACRO_MODELS),--model $(model)) $(foreach model,$(CELL_MODELS),--cells $(model)) \
@@ -93,22 +93,63 @@ check-clocks-eme_top:
 	  --view typical=$(TYPICAL_BLOCK_LIBS_eme_top) --view slow=$(SLOW_BLOCK_LIBS_eme_top) --work $(CHECKS)/clocks)
 
 # flat timing, SLVT share and clock trees of the ECO revisions at their own periods, from their own sign-off runs
+# Each ECO revision's top is checked with its own lanes and constraints: revisions B and C have lane rounds of their
+# own, and revision D runs on revision A's lanes at revision A's period.
+REV_TOP_SDC_revb = constraints/eme_top_revb.func.sdc
+REV_TOP_SDC_revc = constraints/eme_top_revc.func.sdc
+REV_TOP_SDC_revd = constraints/eme_top.func.sdc
+REV_LANE_revb = $(B)/eme_lane/revb
+REV_LANE_revc = $(B)/eme_lane/revc
+REV_LANE_revd = $(B)/eme_lane
+REV_LANE_RUN_revb = eme_lane_revb
+REV_LANE_RUN_revc = eme_lane_revc
+REV_LANE_RUN_revd = eme_lane
+
 define revision_checks
 check-flat-$1:
 	$$(call run_check,flat.$1,$$(ECO_CHECK_KIT_$1) python3 checks/flat_timing.py --tool "$$(PNR)" --threads $$(CHECK_THREADS) \
-	  --top eme_top --hard-block eme_lane --copies 8 --sdc constraints/eme_top_$1.func.sdc --corner slow --corner fast \
-	  --netlist $$(call SIGNOFF_OUT,eme_top_$1)/layout/final.v --netlist $$(call SIGNOFF_OUT,eme_lane_$1)/layout/final.v \
+	  --top eme_top --hard-block eme_lane --copies 8 --sdc $$(REV_TOP_SDC_$1) --corner slow --corner fast \
+	  --netlist $$(call SIGNOFF_OUT,eme_top_$1)/layout/final.v --netlist $$(call SIGNOFF_OUT,$$(REV_LANE_RUN_$1))/layout/final.v \
 	  $$(foreach corner,slow=SS fast=FF,\
 	    --top-spef $$(subst =,=$$(call SIGNOFF_OUT,eme_top_$1)/parasitics/,$$(corner)).spef \
-	    --block-spef $$(subst =,=$$(call SIGNOFF_OUT,eme_lane_$1)/parasitics/,$$(corner)).spef) --work $$(CHECKS)/flat-$1)
+	    --block-spef $$(subst =,=$$(call SIGNOFF_OUT,$$(REV_LANE_RUN_$1))/parasitics/,$$(corner)).spef) --work $$(CHECKS)/flat-$1)
 
 check-vt-$1:
+	$$(call run_check,vt.$1.eme_top,$$(ECO_CHECK_KIT_$1) python3 checks/cells.py --level eme_top --def $$(B)/eme_top/$1/final.def \
+	  $$(foreach lef,$$(VT_LEFS) $$(REV_LANE_$1)/views/eme_lane.lef,--lef $$(lef)) \
+	  --halo $$(shell sed -n 's/^set lane_halo_x //p' flow/eme_top/setup.tcl) $$(shell sed -n 's/^set lane_halo_y //p' flow/eme_top/setup.tcl))
+
+check-clocks-$1-eme_top:
+	$$(call run_check,clocks.$1.eme_top,$$(ECO_CHECK_KIT_$1) python3 checks/clock_tree.py --level eme_top --corner typical --corner slow \
+	  --tool "$$(PNR)" --threads $$(CHECK_THREADS) --def $$(B)/eme_top/$1/final.def --sdc $$(REV_TOP_SDC_$1) \
+	  --spef typical=$$(call SIGNOFF_OUT,eme_top_$1)/parasitics/TT.spef --spef slow=$$(call SIGNOFF_OUT,eme_top_$1)/parasitics/SS.spef \
+	  --routing-layers "$$(shell sed -n 's/^set signal_layers //p;s/^set clock_layers //p' flow/eme_top/setup.tcl)" \
+	  --hard-block eme_lane --block-lef $$(REV_LANE_$1)/views/eme_lane.lef \
+	  --block-lib typical=$$(REV_LANE_$1)/views/eme_lane.typical.lib --block-lib slow=$$(REV_LANE_$1)/views/eme_lane.slow.lib \
+	  --view typical=$$(REV_LANE_$1)/views/eme_lane.typical.lib --view slow=$$(REV_LANE_$1)/views/eme_lane.slow.lib \
+	  --work $$(CHECKS)/clocks-$1)
+
+check-scan-$1-eme_top:
+	$$(call run_check,scan.$1.eme_top,python3 checks/scan_shift.py --top eme_top --chains 74 \
+	  --netlist $$(B)/eme_top/$1/final.v --netlist $$(REV_LANE_$1)/final.v $$(scan_inputs) \
+	  --tie rst_core_n=1 --tie rst_state_n=1 --work $$(CHECKS)/scan-$1/eme_top)
+
+check-reset-netlist-$1:
+	$$(call run_check,reset.netlist.$1,python3 checks/reset_x.py --simulator "$$(NETLIST_SIM)" \
+	  --work $$(CHECKS)/reset-$1/netlist --netlist $$(B)/eme_top/$1/final.v --netlist $$(REV_LANE_$1)/final.v \
+	  $$(foreach model,$$(CELL_MODELS),--cells $$(model)) -- $$(MACRO_MODELS) checks/reset_x_tb.sv --top reset_x_tb \
+	  $$(RESET_PLUSARGS))
+
+.PHONY: check-flat-$1 check-vt-$1 check-clocks-$1-eme_top check-scan-$1-eme_top check-reset-netlist-$1
+endef
+
+# the lane rounds of revisions B and C
+define revision_lane_checks
+check-vt-$1: check-vt-$1-eme_lane
+check-vt-$1-eme_lane:
 	$$(call run_check,vt.$1.eme_lane,$$(ECO_CHECK_KIT_$1) python3 checks/cells.py --level eme_lane --def $$(B)/eme_lane/$1/final.def \
 	  $$(foreach lef,$$(VT_LEFS),--lef $$(lef)) \
 	  --halo $$(shell sed -n 's/^set macro_halo //p' flow/eme_lane/setup.tcl) $$(shell sed -n 's/^set macro_halo //p' flow/eme_lane/setup.tcl))
-	$$(call run_check,vt.$1.eme_top,$$(ECO_CHECK_KIT_$1) python3 checks/cells.py --level eme_top --def $$(B)/eme_top/$1/final.def \
-	  $$(foreach lef,$$(VT_LEFS) $$(B)/eme_lane/$1/views/eme_lane.lef,--lef $$(lef)) \
-	  --halo $$(shell sed -n 's/^set lane_halo_x //p' flow/eme_top/setup.tcl) $$(shell sed -n 's/^set lane_halo_y //p' flow/eme_top/setup.tcl))
 
 check-clocks-$1-eme_lane:
 	$$(call run_check,clocks.$1.eme_lane,$$(ECO_CHECK_KIT_$1) python3 checks/clock_tree.py --level eme_lane --corner typical --corner slow \
@@ -117,84 +158,26 @@ check-clocks-$1-eme_lane:
 	  --routing-layers "$$(shell sed -n 's/^set signal_layers //p;s/^set clock_layers //p' flow/eme_lane/setup.tcl)" \
 	  --work $$(CHECKS)/clocks-$1)
 
-check-clocks-$1-eme_top:
-	$$(call run_check,clocks.$1.eme_top,$$(ECO_CHECK_KIT_$1) python3 checks/clock_tree.py --level eme_top --corner typical --corner slow \
-	  --tool "$$(PNR)" --threads $$(CHECK_THREADS) --def $$(B)/eme_top/$1/final.def --sdc constraints/eme_top_$1.func.sdc \
-	  --spef typical=$$(call SIGNOFF_OUT,eme_top_$1)/parasitics/TT.spef --spef slow=$$(call SIGNOFF_OUT,eme_top_$1)/parasitics/SS.spef \
-	  --routing-layers "$$(shell sed -n 's/^set signal_layers //p;s/^set clock_layers //p' flow/eme_top/setup.tcl)" \
-	  --hard-block eme_lane --block-lef $$(B)/eme_lane/$1/views/eme_lane.lef \
-	  --block-lib typical=$$(B)/eme_lane/$1/views/eme_lane.typical.lib --block-lib slow=$$(B)/eme_lane/$1/views/eme_lane.slow.lib \
-	  --view typical=$$(B)/eme_lane/$1/views/eme_lane.typical.lib --view slow=$$(B)/eme_lane/$1/views/eme_lane.slow.lib \
-	  --work $$(CHECKS)/clocks-$1)
-
 check-scan-$1-eme_lane:
 	$$(call run_check,scan.$1.eme_lane,python3 checks/scan_shift.py --top eme_lane --chains 8 \
 	  --netlist $$(B)/eme_lane/$1/final.v $$(scan_inputs) --tie lane_rst_n=1 --work $$(CHECKS)/scan-$1/eme_lane)
 
-check-scan-$1-eme_top:
-	$$(call run_check,scan.$1.eme_top,python3 checks/scan_shift.py --top eme_top --chains 74 \
-	  --netlist $$(B)/eme_top/$1/final.v --netlist $$(B)/eme_lane/$1/final.v $$(scan_inputs) \
-	  --tie rst_core_n=1 --tie rst_state_n=1 --work $$(CHECKS)/scan-$1/eme_top)
-
-check-reset-netlist-$1:
-	$$(call run_check,reset.netlist.$1,python3 checks/reset_x.py --simulator "$$(NETLIST_SIM)" \
-	  --work $$(CHECKS)/reset-$1/netlist --netlist $$(B)/eme_top/$1/final.v --netlist $$(B)/eme_lane/$1/final.v \
-	  $$(foreach model,$$(CELL_MODELS),--cells $$(model)) -- $$(MACRO_MODELS) checks/reset_x_tb.sv --top reset_x_tb \
-	  $$(RESET_PLUSARGS))
-
-.PHONY: check-flat-$1 check-vt-$1 check-clocks-$1-eme_lane check-clocks-$1-eme_top check-scan-$1-eme_lane \
-  check-scan-$1-eme_top check-reset-netlist-$1
+.PHONY: check-vt-$1-eme_lane check-clocks-$1-eme_lane check-scan-$1-eme_lane
 endef
-$(foreach revision,revb revc,$(eval $(call revision_checks,$(revision))))
+$(foreach revision,revb revc revd,$(eval $(call revision_checks,$(revision))))
+$(foreach revision,revb revc,$(eval $(call revision_lane_checks,$(revision))))
 
-# Revision D is revision A's lanes under a top with a functional change, at revision A's period, so its checks read
-# revision A's lane run and constraints.
-REVD_TOP = $(B)/eme_top/revd
-
-check-flat-revd:
-	$(call run_check,flat.revd,python3 checks/flat_timing.py --tool "$(PNR)" --threads $(CHECK_THREADS) \
-	  --top eme_top --hard-block eme_lane --copies 8 --sdc constraints/eme_top.func.sdc --corner slow --corner fast \
-	  --netlist $(call SIGNOFF_OUT,eme_top_revd)/layout/final.v --netlist $(call SIGNOFF_OUT,eme_lane)/layout/final.v \
-	  $(foreach corner,slow=SS fast=FF,\
-	    --top-spef $(subst =,=$(call SIGNOFF_OUT,eme_top_revd)/parasitics/,$(corner)).spef \
-	    --block-spef $(subst =,=$(call SIGNOFF_OUT,eme_lane)/parasitics/,$(corner)).spef) --work $(CHECKS)/flat-revd)
-
-check-vt-revd:
-	$(call run_check,vt.revd.eme_top,python3 checks/cells.py --level eme_top --def $(REVD_TOP)/final.def \
-	  $(foreach lef,$(VT_LEFS) $(BLOCK_LEFS_eme_top),--lef $(lef)) \
-	  --halo $(shell sed -n 's/^set lane_halo_x //p' flow/eme_top/setup.tcl) $(shell sed -n 's/^set lane_halo_y //p' flow/eme_top/setup.tcl))
-
-check-clocks-revd-eme_top:
-	$(call run_check,clocks.revd.eme_top,python3 checks/clock_tree.py --level eme_top --corner typical --corner slow \
-	  --tool "$(PNR)" --threads $(CHECK_THREADS) --def $(REVD_TOP)/final.def --sdc constraints/eme_top.func.sdc \
-	  --spef typical=$(call SIGNOFF_OUT,eme_top_revd)/parasitics/TT.spef --spef slow=$(call SIGNOFF_OUT,eme_top_revd)/parasitics/SS.spef \
-	  --routing-layers "$(shell sed -n 's/^set signal_layers //p;s/^set clock_layers //p' flow/eme_top/setup.tcl)" \
-	  --hard-block eme_lane --block-lef $(BLOCK_LEFS_eme_top) \
-	  --block-lib typical=$(TYPICAL_BLOCK_LIBS_eme_top) --block-lib slow=$(SLOW_BLOCK_LIBS_eme_top) \
-	  --view typical=$(TYPICAL_BLOCK_LIBS_eme_top) --view slow=$(SLOW_BLOCK_LIBS_eme_top) --work $(CHECKS)/clocks-revd)
-
-check-scan-revd-eme_top:
-	$(call run_check,scan.revd.eme_top,python3 checks/scan_shift.py --top eme_top --chains 74 \
-	  --netlist $(REVD_TOP)/final.v --netlist $(B)/eme_lane/final.v $(scan_inputs) \
-	  --tie rst_core_n=1 --tie rst_state_n=1 --work $(CHECKS)/scan-revd/eme_top)
-
+# revision D's RTL under the four-state reset check
 check-reset-revd: rtl-revd
 	$(call run_check,reset.rtl.revd,python3 checks/reset_x.py --simulator "$(SIM_RUN)" --work $(CHECKS)/reset-revd/rtl -- \
 	  -f $(REVD_RTL)/eme_top.f $(MACRO_MODELS) -v $(CLOCK_GATE_MODEL) checks/reset_x_tb.sv --top reset_x_tb $(RESET_PLUSARGS))
-
-check-reset-netlist-revd:
-	$(call run_check,reset.netlist.revd,python3 checks/reset_x.py --simulator "$(NETLIST_SIM)" \
-	  --work $(CHECKS)/reset-revd/netlist --netlist $(REVD_TOP)/final.v --netlist $(B)/eme_lane/final.v \
-	  $(foreach model,$(CELL_MODELS),--cells $(model)) -- $(MACRO_MODELS) checks/reset_x_tb.sv --top reset_x_tb \
-	  $(RESET_PLUSARGS))
 
 # own mutants of revision D's changed logic, which the sign-off's draw over the whole design seldom reaches
 check-mutants-revd: bench-revd
 	$(call run_check,mutants.revd,python3 checks/mutants_revd.py --simulator "$(SIM_RUN) -v $(CLOCK_GATE_MODEL)" \
 	  --rtl $(REVD_RTL) --bench $(REVD_BENCH)/eme_tb.f --work $(CHECKS)/mutants-revd -- $(MACRO_MODELS))
 
-.PHONY: check-flat-revd check-vt-revd check-clocks-revd-eme_top check-scan-revd-eme_top check-reset-revd \
-  check-reset-netlist-revd check-mutants-revd
+.PHONY: check-reset-revd check-mutants-revd
 
 # threshold flavours and utilization of each level's layout
 VT_LEFS = $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)

@@ -106,7 +106,10 @@ $(call eco_folder,$1,$2)/final.odb: $(call eco_folder,$1,$2)/eco.key
 	  echo "$2 revision $(ECO_LETTER_$1) round: a constraint matches nothing"; exit 1; fi
 	@grep -E '^(revision|hold|changes|moved|SLVT|clock tree|router|antenna)' $$(@D)/reports/eco.summary
 
-$(call eco_folder,$1,$2)/final.gds: $(call eco_folder,$1,$2)/final.odb $(call eco_block_gds_$2,$1) flow/lib/stream.py
+$(call eco_folder,$1,$2)/stream.key: FORCE $(call eco_folder,$1,$2)/final.odb $(call eco_block_gds_$2,$1) flow/lib/stream.py
+	$$(call stage_key,$(call eco_folder,$1,$2)/final.def flow/lib/stream.py $(call eco_block_gds_$2,$1),)
+
+$(call eco_folder,$1,$2)/final.gds: $(call eco_folder,$1,$2)/stream.key
 	@echo "$2 revision $(ECO_LETTER_$1) stream"
 	@$$(STREAM) -rd def=$$(@D)/final.def -rd out=$$@ -rd blocks="$(call eco_block_gds_$2,$1)" \
 	  -rd lefs="$$(TECH_LEF) $$(CELL_LEFS) $(ECO_LEFS_$1) $$(MACRO_LEFS) $(call eco_block_lef_$2,$1)" \
@@ -158,14 +161,19 @@ eco-eme_top: eco-revb-eme_top ;
 # Revision C's testbench is a copy of tb/ with eco/revision_c_workload.patch, whose round-rate goal follows the
 # state stream where the stream is slower than one boundary per 17 core cycles. Revisions A and B keep tb/.
 REVC_BENCH := $(ECO_BUILD)/revc/tb
-REVC_BENCH_FILES := $(addprefix $(REVC_BENCH)/,eme_tb.f eme_tb.sv eme_tb_pkg.sv eme_tb_tests.svh)
+bench_files = $(addprefix $1/,eme_tb.f eme_tb.sv eme_tb_pkg.sv eme_tb_tests.svh)
+REVC_BENCH_FILES := $(call bench_files,$(REVC_BENCH))
 
-$(REVC_BENCH_FILES) &: tb/eme_tb.f tb/eme_tb.sv tb/eme_tb_pkg.sv tb/eme_tb_tests.svh eco/revision_c_workload.patch
-	@rm -rf $(REVC_BENCH)
-	@mkdir -p $(REVC_BENCH)
-	@cp tb/eme_tb.sv tb/eme_tb_pkg.sv tb/eme_tb_tests.svh $(REVC_BENCH)/
-	@sed 's|tb|$(REVC_BENCH)|' tb/eme_tb.f > $(REVC_BENCH)/eme_tb.f
-	@patch -s -p2 -d $(REVC_BENCH) < eco/revision_c_workload.patch
+# a revision's testbench, $1, is a copy of tb/ with the patch $2
+define bench_copy
+$(call bench_files,$1) &: tb/eme_tb.f tb/eme_tb.sv tb/eme_tb_pkg.sv tb/eme_tb_tests.svh $2
+	@rm -rf $1
+	@mkdir -p $1
+	@cp tb/eme_tb.sv tb/eme_tb_pkg.sv tb/eme_tb_tests.svh $1/
+	@sed 's|tb|$1|' tb/eme_tb.f > $1/eme_tb.f
+	@patch -s -p2 -d $1 < $2
+endef
+$(eval $(call bench_copy,$(REVC_BENCH),eco/revision_c_workload.patch))
 
 .PHONY: bench-revc
 bench-revc: $(REVC_BENCH_FILES) ;
@@ -221,13 +229,9 @@ $(REVD_eme_top)/cones.tcl: $(REVA_eme_top)/synth.v $(REVD_SYNTH)/synth.v flow/li
 	  --lef $(REVD_CONE_LEFS) --liberty $(SLOW_LIBS) --out $@ --report $(@D)/reports/cones.txt
 	@grep -E '^(endpoints whose|cells in)' $(@D)/reports/cones.txt
 
-$(REVD_eme_top)/start_spef.sha256: $(ECO_START_SPEF_revc_eme_top)/SS.spef
-	@mkdir -p $(@D)
-	@for corner in SS FF; do sed '/^\*DATE /d' $(ECO_START_SPEF_revc_eme_top)/$$corner.spef | sha256sum; done > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
+# the start's extraction is revision C's, counted by the digest that revision C's top round keeps
 $(REVD_eme_top)/eco.key: FORCE $(REVA_eme_top)/final.odb $(REVD_eme_top)/cones.tcl $(LANE_VIEWS) $(REVD_CONTEXT) \
-  $(REVD_eme_top)/start_spef.sha256
+  $(call eco_start_digest,revc,eme_top)
 	$(call stage_key,$^,$(ECO_THREADS) $(DONT_USE))
 
 $(REVD_eme_top)/final.odb: $(REVD_eme_top)/eco.key
@@ -241,7 +245,10 @@ $(REVD_eme_top)/final.odb: $(REVD_eme_top)/eco.key
 	  echo "eme_top revision D round: a constraint matches nothing"; exit 1; fi
 	@grep -E '^(revision|graft|hold|changes|moved|SLVT|clock tree|router|antenna)' $(@D)/reports/eco.summary
 
-$(REVD_eme_top)/final.gds: $(REVD_eme_top)/final.odb $(BLOCK_GDS_eme_top) flow/lib/stream.py
+$(REVD_eme_top)/stream.key: FORCE $(REVD_eme_top)/final.odb $(BLOCK_GDS_eme_top) flow/lib/stream.py
+	$(call stage_key,$(REVD_eme_top)/final.def flow/lib/stream.py $(BLOCK_GDS_eme_top),)
+
+$(REVD_eme_top)/final.gds: $(REVD_eme_top)/stream.key
 	@echo "eme_top revision D stream"
 	@$(STREAM) -rd def=$(@D)/final.def -rd out=$@ -rd blocks="$(BLOCK_GDS_eme_top)" \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_eme_top)" \
@@ -263,14 +270,8 @@ lec-revd-eme_top: $(REVD_eme_top)/lec.pass ;
 
 # Revision D's testbench is a copy of tb/ with eco/revision_d_bench.patch, whose tests follow revision D's Swaps.
 REVD_BENCH := $(ECO_BUILD)/revd/tb
-REVD_BENCH_FILES := $(addprefix $(REVD_BENCH)/,eme_tb.f eme_tb.sv eme_tb_pkg.sv eme_tb_tests.svh)
-
-$(REVD_BENCH_FILES) &: tb/eme_tb.f tb/eme_tb.sv tb/eme_tb_pkg.sv tb/eme_tb_tests.svh eco/revision_d_bench.patch
-	@rm -rf $(REVD_BENCH)
-	@mkdir -p $(REVD_BENCH)
-	@cp tb/eme_tb.sv tb/eme_tb_pkg.sv tb/eme_tb_tests.svh $(REVD_BENCH)/
-	@sed 's|tb|$(REVD_BENCH)|' tb/eme_tb.f > $(REVD_BENCH)/eme_tb.f
-	@patch -s -p2 -d $(REVD_BENCH) < eco/revision_d_bench.patch
+REVD_BENCH_FILES := $(call bench_files,$(REVD_BENCH))
+$(eval $(call bench_copy,$(REVD_BENCH),eco/revision_d_bench.patch))
 
 .PHONY: bench-revd
 bench-revd: $(REVD_BENCH_FILES) $(REVD_RTL_FILES) ;

@@ -60,17 +60,17 @@ Rounds
    * - Round
      - Cells grafted
      - Result
-   * - Guard and slot check, centroid placement
+   * - Guard and slot check, centroid placement (development script, not committed)
      - 155 for 50 endpoints
      - setup -572.5 ps on ``smp_tdata[255]`` to ``u_samples.ready``: the new cells stood midway along the strip
-   * - The same, cells started at their sinks
+   * - The same, cells started at their sinks (commit e092263)
      - 155
      - setup +43.8 ps, but 65,536 random patterns had missed ``u_receive_fifo.read_gray[2]``, and the equivalence
        proof ended inconclusive after 1,235 s
-   * - Guard alone, released at the commit
+   * - Guard alone, released at the commit (commit 7b3ab08)
      - 10 for 1 endpoint
      - setup +47.8 ps, hold +8.8 ps, proved equivalent; failed revision D's testbench at latency 2 (D9)
-   * - Guard alone, released at lane 7 (signed off)
+   * - Guard alone, released at lane 7 (commit d656b3b, signed off)
      - 10 for 1 endpoint
      - setup +47.8 ps, hold +8.8 ps on the flow's extraction, 11 removed, 2 moved, 142 nets routed again, 0 router
        violations, proved equivalent, the same DEF when run again

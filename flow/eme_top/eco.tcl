@@ -48,53 +48,5 @@ set_dont_use [get_lib_cells $hold_cells]
 set delay_cells [lsort -unique [lmap cell [get_lib_cells $hold_cells] { get_name $cell }]]
 report_line $summary "hold: delay cells in front of [mend_hold $hold_margin $delay_cells] endpoints"
 
-# only new and resized cells find places
-set locked [lock_unchanged $before]
-detailed_placement
-unlock $locked
-check_placement
-
-# routes of every net whose pins changed or moved
-set changes [cell_changes $before]
-set touched [touched_nets $before $changes]
-destroy_wires $touched
-global_route -end_incremental
-route_changes $build/reports/eco.drc $signal_layers
-
-filler_placement $fill_cells
-global_connect
-check_placement
-detailed_route -check_only -output_drc $build/reports/eco.check.drc
-report_line $summary "nets routed again: [llength $touched]"
-report_line $summary "router violations: [count_markers $build/reports/eco.check.drc]"
-report_line $summary "antenna violations: [check_antennas -report_file $build/reports/eco.antenna]"
-
-write_stage final
-
-# timing on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
-report_slacks $summary $revision
-report_path_classes $summary after $revision $classes
-report_arrivals $summary $clocks
-
-# the round's changes and its limits
-set changes [cell_changes $before]
-set served [write_change_list $build/changes.txt $changes $before [list \
-  "cell changes of the top's $revision round, written by flow/eme_top/eco.tcl" \
-  "start $start/final.odb, [dict size $before] instances other than fill, $::env(THREADS) threads" \
-  "kind class instance master..., where class is the path that the change served"]]
-dict for {change count} $served { report_line $summary "changes: $change $count" }
-lassign [moved_share $before $changes] moved count share
-report_line $summary [format "moved or removed: %d against %d placed cells, %.2f%%" $moved $count $share]
-lassign [slvt_share] slvt cells slvt_percent
-report_line $summary [format "SLVT: %d of %d cells, %.2f%%" $slvt $cells $slvt_percent]
-set tree_kept [expr {[clock_tree_layout] eq $tree}]
-report_line $summary "clock tree: [expr {$tree_kept ? {unchanged} : {changed}}], [llength $tree] cells"
-
-write_check_netlist final
-
-if {$share > 3.0} { error "eco: $share% of the top's placed cells moved, more than 3%" }
-if {$slvt_percent > 25.0} { error "eco: $slvt_percent% of the top's cells are SLVT, more than 25%" }
-if {!$tree_kept} { error "eco: the clock tree changed" }
+legalize_changes $before
+finish_round top flow/eme_top/eco.tcl 25.0

@@ -371,3 +371,61 @@ proc report_path_classes {file tag label classes {window 150}} {
     }
   }
 }
+
+# only new and resized cells find places
+proc legalize_changes {before} {
+  set locked [lock_unchanged $before]
+  detailed_placement
+  unlock $locked
+  check_placement
+}
+
+# The end of every round: routes of every net whose pins changed or moved, fill, extraction, the change list and the
+# round's limits. The level's script sets the names used here.
+proc finish_round {level script slvt_limit} {
+  global build summary before tree start revision classes clocks signal_layers fill_cells
+
+  set changes [cell_changes $before]
+  set touched [touched_nets $before $changes]
+  destroy_wires $touched
+  global_route -end_incremental
+  route_changes $build/reports/eco.drc $signal_layers
+
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  detailed_route -check_only -output_drc $build/reports/eco.check.drc
+  report_line $summary "nets routed again: [llength $touched]"
+  report_line $summary "router violations: [count_markers $build/reports/eco.check.drc]"
+  report_line $summary "antenna violations: [check_antennas -report_file $build/reports/eco.antenna]"
+
+  write_stage final
+
+  # timing on extracted wires
+  extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+  write_spef $build/final.spef
+  read_spef $build/final.spef
+  report_slacks $summary $revision
+  report_path_classes $summary after $revision $classes
+  report_arrivals $summary $clocks
+
+  # the round's changes and its limits
+  set changes [cell_changes $before]
+  set served [write_change_list $build/changes.txt $changes $before [list \
+    "cell changes of the $level's $revision round, written by $script" \
+    "start $start/final.odb, [dict size $before] instances other than fill, $::env(THREADS) threads" \
+    "kind class instance master..., where class is the path that the change served"]]
+  dict for {change count} $served { report_line $summary "changes: $change $count" }
+  lassign [moved_share $before $changes] moved count share
+  report_line $summary [format "moved or removed: %d against %d placed cells, %.2f%%" $moved $count $share]
+  lassign [slvt_share] slvt cells slvt_percent
+  report_line $summary [format "SLVT: %d of %d cells, %.2f%%" $slvt $cells $slvt_percent]
+  set tree_kept [expr {[clock_tree_layout] eq $tree}]
+  report_line $summary "clock tree: [expr {$tree_kept ? {unchanged} : {changed}}], [llength $tree] cells"
+
+  write_check_netlist final
+
+  if {$share > 3.0} { error "eco: $share% of the $level's placed cells moved, more than 3%" }
+  if {$slvt_percent > $slvt_limit} { error "eco: $slvt_percent% of the $level's cells are SLVT, more than $slvt_limit%" }
+  if {!$tree_kept} { error "eco: the clock tree changed" }
+}

@@ -34,7 +34,7 @@ proc leaf_net {leaf cuts} {
   set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
   if {[llength $loads] == 1} {
     set buffer [[lindex $loads 0] getInst]
-    if {[[$buffer getMaster] getName] ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
       foreach iterm [$buffer getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
       }
