@@ -19,27 +19,27 @@ What is seen at the ports and in the status registers is specified in the Interf
      - 8
      - 24,000
      - 37,478
-     - 47,662
+     - 43,364
      - 48,000
      - 4 ``fakeram_256x64``, 6 ``fakeregfile_64x64``
    * - ``eme_top``
      - 1
      - 14,000 of its own
-     - 24,091
-     - 50,737
+     - 24,782
+     - 40,587
      - 28,000
      - none of its own
    * - Chip block
      -
      - 206,000
-     - 323,915
-     - 432,033
+     - 324,606
+     - 387,499
      -
      - 80 (32 and 48)
 
-The lane's counts are those of run 007 and the top's those of run 004. Cell counts leave out macros, the lanes inside the top, and fill and tap cells, and the chip block is eight lanes and the top. The cell limit is the sign-off setting of each level, which holds synthesized cells to 1.5 times it.
+The counts are those of the signed-off layouts of runs 010 (lane) and 011 (top). Cell counts leave out macros, the lanes inside the top, and fill and tap cells, and the chip block is eight lanes and the top. The cell limit is the sign-off setting of each level, which holds synthesized cells to 1.5 times it.
 
-The planned counts are the requirements' figures. They leave out most of the state that the specification keeps in flops, with the selects around it, and every cell that layout adds. The largest contributors are listed below. Cells are from a synthesis with the hierarchy kept (38,356 in the lane, 23,929 in the top), registers from the flat netlist, and layout cells from the routed databases. Scan adds no cells, since each flop is swapped for its scan twin, but together with the added buffers it takes the lane's cell area from 5,950 um² synthesized to 7,625 um² placed.
+The planned counts are the requirements' figures. They leave out most of the state that the specification keeps in flops, with the selects around it, and every cell that layout adds. The largest contributors are listed below. Cells are from a synthesis with the hierarchy kept (38,356 in the lane, 23,929 in the top), registers from the flat netlist, and layout cells from the signed-off layouts of runs 010 (lane) and 011 (top). Scan adds no cells, since each flop is swapped for its scan twin, but together with the added buffers it takes the lane's cell area from 5,950 um² synthesized to 7,329 um² placed.
 
 .. list-table::
    :header-rows: 1
@@ -69,16 +69,24 @@ The planned counts are the requirements' figures. They leave out most of the sta
      - 5,113
      - 2,891
    * - Lane, layout
-     - Hold buffers, 2,327 of them at the model port
-     - 5,263
+     - Hold buffers, 293 of them on paths into the memories and 209 at the chain node's registers
+     - 854
      -
    * -
-     - Repair and port buffers
-     - 4,263
+     - Repair buffers, 77 for slew, load and wire length and 3,118 for timing
+     - 3,195
      -
    * -
-     - Clock tree buffers
-     - 729
+     - Port buffers, 262 of them turned into delay cells by hold repair
+     - 1,449
+     -
+   * -
+     - Clock tree buffers, 10 of them for the memories
+     - 481
+     -
+   * -
+     - Tie cells (41) and gates rebuilt by setup repair (54)
+     - 95
      -
    * - Top, synthesis
      - Outbound FIFO (32 entries of 256 bits)
@@ -93,17 +101,29 @@ The planned counts are the requirements' figures. They leave out most of the sta
      - 3,205
      - 2,096
    * - Top, layout
-     - Hold buffers, 10,006 at the outbound FIFO's storage, 2,020 at the receive FIFO's and 5,098 on outputs
-     - 17,958
+     - Hold buffers, 2,153 on the model outputs, 512 at the lanes' sample and label inputs and 298 at the receive FIFO's registers
+     - 3,113
      -
    * -
-     - Repair and port buffers
-     - 7,345
+     - Repair buffers, 5,180 for slew, load and wire length and 2,447 for timing
+     - 7,627
+     -
+   * -
+     - Port buffers, 328 of them turned into delay cells by hold repair
+     - 3,605
      -
    * -
      - Clock tree buffers
-     - 1,091
+     - 1,160
      -
+   * -
+     - Tie cells (307) and gates rebuilt by setup repair (33)
+     - 340
+     -
+
+Each layout step names the cells that it adds, and the layout rows count them by these names: ``input`` and ``output`` for the port buffers, ``load_slew`` and ``max_length`` for the repair of slew, load and wire length, ``rebuffer`` for the buffers of timing-driven placement and setup repair, ``remap`` for the gates that setup repair rebuilds, ``hold`` for hold repair, and ``clkbuf_`` for the clock tree (``clkbuf_hard_`` for the lane's memory branches). Tie cells are told by their masters. Timing-driven placement and setup repair give their buffers the same name, so the timing buffers are one figure. Port buffers that hold repair changed into delay cells keep their names and are counted as port buffers. Each hold buffer is assigned to the first memory, register, lane pin or port that its output reaches through other buffers.
+
+The top's layout adds 15,845 cells to its 24,782 synthesized ones and removes 40 of them (10 tie cells, 10 inverters and 20 other gates), which gives the 40,587 placed cells of run 011. The lane's layout adds 6,074 cells to its 37,478 and removes 188, 131 of them inverters, which gives the 43,364 of run 010.
 
 Clocks and resets
 -----------------
