@@ -19,7 +19,9 @@ checks: check-scan-eme_lane check-scan-eme_top check-reset check-reset-netlist c
   check-clocks-eme_lane check-clocks-eme_top check-vt-eme_lane check-vt-eme_top check-flat-revb check-vt-revb \
   check-flat-revc check-vt-revc check-clocks-revc-eme_lane check-clocks-revc-eme_top \
   check-scan-revc-eme_lane check-scan-revc-eme_top check-reset-netlist-revc check-flat-revd check-vt-revd \
-  check-clocks-revd-eme_top check-scan-revd-eme_top check-reset-revd check-reset-netlist-revd check-mutants-revd
+  check-clocks-revd-eme_top check-scan-revd-eme_top check-reset-revd check-reset-netlist-revd check-mutants-revd \
+  check-flat-reve check-vt-reve check-clocks-reve-eme_top check-scan-reve-eme_top check-reset-reve \
+  check-reset-netlist-reve check-mutants-reve check-rdc-eme_lane check-rdc-eme_top check-rdc-revd check-rdc-reve
 
 # scan shift through every chain, the top with the lanes' netlists linked in
 scan_inputs = $(foreach model,$(MACRO_MODELS),--model $(model)) $(foreach model,$(CELL_MODELS),--cells $(model)) \
@@ -98,12 +100,15 @@ check-clocks-eme_top:
 REV_TOP_SDC_revb = constraints/eme_top_revb.func.sdc
 REV_TOP_SDC_revc = constraints/eme_top_revc.func.sdc
 REV_TOP_SDC_revd = constraints/eme_top.func.sdc
+REV_TOP_SDC_reve = constraints/eme_top.func.sdc
 REV_LANE_revb = $(B)/eme_lane/revb
 REV_LANE_revc = $(B)/eme_lane/revc
 REV_LANE_revd = $(B)/eme_lane
+REV_LANE_reve = $(B)/eme_lane
 REV_LANE_RUN_revb = eme_lane_revb
 REV_LANE_RUN_revc = eme_lane_revc
 REV_LANE_RUN_revd = eme_lane
+REV_LANE_RUN_reve = eme_lane
 
 define revision_checks
 check-flat-$1:
@@ -164,7 +169,7 @@ check-scan-$1-eme_lane:
 
 .PHONY: check-vt-$1-eme_lane check-clocks-$1-eme_lane check-scan-$1-eme_lane
 endef
-$(foreach revision,revb revc revd,$(eval $(call revision_checks,$(revision))))
+$(foreach revision,revb revc revd reve,$(eval $(call revision_checks,$(revision))))
 $(foreach revision,revb revc,$(eval $(call revision_lane_checks,$(revision))))
 
 # revision D's RTL under the four-state reset check
@@ -174,10 +179,41 @@ check-reset-revd: rtl-revd
 
 # own mutants of revision D's changed logic, which the sign-off's draw over the whole design seldom reaches
 check-mutants-revd: bench-revd
-	$(call run_check,mutants.revd,python3 checks/mutants_revd.py --simulator "$(SIM_RUN) -v $(CLOCK_GATE_MODEL)" \
-	  --rtl $(REVD_RTL) --bench $(REVD_BENCH)/eme_tb.f --work $(CHECKS)/mutants-revd -- $(MACRO_MODELS))
+	$(call run_check,mutants.revd,python3 checks/mutants.py --name "MUTANTS REVD" --mutants checks/mutants_revd.txt \
+	  --simulator "$(SIM_RUN) -v $(CLOCK_GATE_MODEL)" --rtl $(REVD_RTL) --bench $(REVD_BENCH)/eme_tb.f --work $(CHECKS)/mutants-revd -- $(MACRO_MODELS))
 
 .PHONY: check-reset-revd check-mutants-revd
+
+# revision E's RTL under the four-state reset check, and own mutants of its changed logic
+check-reset-reve: rtl-reve
+	$(call run_check,reset.rtl.reve,python3 checks/reset_x.py --simulator "$(SIM_RUN)" --work $(CHECKS)/reset-reve/rtl -- \
+	  -f $(REVE_RTL)/eme_top.f $(MACRO_MODELS) -v $(CLOCK_GATE_MODEL) checks/reset_x_tb.sv --top reset_x_tb $(RESET_PLUSARGS))
+
+check-mutants-reve: bench-reve
+	$(call run_check,mutants.reve,python3 checks/mutants.py --name "MUTANTS REVE" --mutants checks/mutants_reve.txt \
+	  --simulator "$(SIM_RUN) -v $(CLOCK_GATE_MODEL)" --rtl $(REVE_RTL) --bench $(REVE_BENCH)/eme_tb.f --work $(CHECKS)/mutants-reve -- $(MACRO_MODELS))
+
+.PHONY: check-reset-reve check-mutants-reve
+
+# reset-domain crossings in each synthesized netlist: register inputs that a reset port's asynchronous clear reaches
+# other than through a synchronizer stage or a registered reset
+rdc_check = python3 checks/reset_domains.py --netlist $2 --report $(CHECKS)/rdc.$1.txt --lef $(CELL_LEFS) $(MACRO_LEFS) $3 \
+  --liberty $(SLOW_LIBS) $(MACRO_LIBS) $4
+rdc_top = $(call rdc_check,$1,$2,$(BLOCK_LEFS_eme_top),$(SLOW_BLOCK_LIBS_eme_top) --reset-ports rst_core_n rst_state_n)
+
+check-rdc-eme_lane:
+	$(call run_check,rdc.eme_lane,$(call rdc_check,eme_lane,$(B)/eme_lane/synth.v))
+
+check-rdc-eme_top:
+	$(call run_check,rdc.eme_top,$(call rdc_top,eme_top,$(B)/eme_top/synth.v))
+
+check-rdc-revd: synth-revd
+	$(call run_check,rdc.revd,$(call rdc_top,revd,$(REVD_SYNTH)/synth.v))
+
+check-rdc-reve: synth-reve
+	$(call run_check,rdc.reve,$(call rdc_top,reve,$(REVE_SYNTH)/synth.v))
+
+.PHONY: check-rdc-eme_lane check-rdc-eme_top check-rdc-revd check-rdc-reve
 
 # threshold flavours and utilization of each level's layout
 VT_LEFS = $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
@@ -317,12 +353,14 @@ test-bench-revd: bench-revd
 # views. Every step runs whatever the ones before gave, and the run fails at its end, naming the steps that failed.
 # SIGNOFF_FLAGS=--release makes it the release run.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS = eme_lane eme_top eme_lane_revb eme_top_revb eme_lane_revc eme_top_revc eme_top_revd
+SIGNOFF_CONFIGS = eme_lane eme_top eme_lane_revb eme_top_revb eme_lane_revc eme_top_revc eme_top_revd eme_top_reve
 SIGNOFF_CHECKS = check-scan-eme_lane check-scan-eme_top check-reset check-reset-netlist check-flat \
   check-clocks-eme_lane check-clocks-eme_top check-vt-eme_lane check-vt-eme_top \
   check-flat-revb check-vt-revb check-flat-revc check-vt-revc check-clocks-revc-eme_lane check-clocks-revc-eme_top \
   check-scan-revc-eme_lane check-scan-revc-eme_top check-reset-netlist-revc check-flat-revd check-vt-revd \
-  check-clocks-revd-eme_top check-scan-revd-eme_top check-reset-revd check-reset-netlist-revd check-mutants-revd
+  check-clocks-revd-eme_top check-scan-revd-eme_top check-reset-revd check-reset-netlist-revd check-mutants-revd \
+  check-flat-reve check-vt-reve check-clocks-reve-eme_top check-scan-reve-eme_top check-reset-reve \
+  check-reset-netlist-reve check-mutants-reve check-rdc-eme_lane check-rdc-eme_top check-rdc-revd check-rdc-reve
 signoff_make = $(MAKE) --no-print-directory THREADS=$(THREADS)
 
 .PHONY: signoff
@@ -332,8 +370,10 @@ signoff:
 	  "build-revb=$(signoff_make) eco-revb-eme_lane eco-revb-eme_top" \
 	  "build-revc=$(signoff_make) eco-revc-eme_lane eco-revc-eme_top bench-revc" \
 	  "build-revd=$(signoff_make) eco-revd-eme_top bench-revd" \
+	  "build-reve=$(signoff_make) eco-reve-eme_top bench-reve" \
 	  $(foreach rev,revb revc,$(foreach level,eme_lane eme_top,"lec-$(rev)-$(level)=$(signoff_make) lec-$(rev)-$(level)")) \
 	  "lec-revd-eme_top=$(signoff_make) lec-revd-eme_top" \
+	  "lec-reve-eme_top=$(signoff_make) lec-reve-eme_top" \
 	  $(foreach config,$(SIGNOFF_CONFIGS),"$(config)=signoff run signoff/$(config).toml $(SIGNOFF_FLAGS)") \
 	  $(foreach check,$(SIGNOFF_CHECKS),"$(check)=$(signoff_make) $(check)") \
 	  "handoff=$(signoff_make) handoff"

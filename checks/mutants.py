@@ -8,116 +8,12 @@ import subprocess
 import sys
 import time
 
-NAME = "MUTANTS REVD"
-PERIOD_NS = "1.2987"
-CHANGED = ["eme_packet_decoder.sv", "eme_sample_control.sv", "eme_top.sv"]
-
-# one mutant a block: its name, the file, the line it replaces, the replacement and the runs meant to catch it
-MUTANTS = """
-mutant guard_never
-file eme_sample_control.sv
-line assign mark_guard = (round_pending || oldest_valid) && !(oldest_valid && oldest_delivered) && since_boundary >= SPACING - 5'd1;
-into assign mark_guard = 1'b0;
-runs +test=marks +latency=16
-
-mutant guard_without_pending
-file eme_sample_control.sv
-line assign mark_guard = (round_pending || oldest_valid) && !(oldest_valid && oldest_delivered) && since_boundary >= SPACING - 5'd1;
-into assign mark_guard = oldest_valid && !(oldest_valid && oldest_delivered) && since_boundary >= SPACING - 5'd1;
-runs +test=marks +latency=16
-
-mutant guard_without_committed_round
-file eme_sample_control.sv
-line assign mark_guard = (round_pending || oldest_valid) && !(oldest_valid && oldest_delivered) && since_boundary >= SPACING - 5'd1;
-into assign mark_guard = round_pending && !(oldest_valid && oldest_delivered) && since_boundary >= SPACING - 5'd1;
-runs +test=marks +latency=16
-
-mutant guard_ends_at_commit
-file eme_sample_control.sv
-line assign mark_guard = (round_pending || oldest_valid) && !(oldest_valid && oldest_delivered) && since_boundary >= SPACING - 5'd1;
-into assign mark_guard = round_pending && !oldest_valid && since_boundary >= SPACING - 5'd1;
-runs +test=marks +latency=16
-
-mutant guard_ignores_delivery
-file eme_sample_control.sv
-line assign mark_guard = (round_pending || oldest_valid) && !(oldest_valid && oldest_delivered) && since_boundary >= SPACING - 5'd1;
-into assign mark_guard = (round_pending || oldest_valid) && since_boundary >= SPACING - 5'd1;
-runs +test=marks +latency=16
-
-mutant guard_without_spacing
-file eme_sample_control.sv
-line assign mark_guard = (round_pending || oldest_valid) && !(oldest_valid && oldest_delivered) && since_boundary >= SPACING - 5'd1;
-into assign mark_guard = (round_pending || oldest_valid) && !(oldest_valid && oldest_delivered);
-runs +test=marks +latency=16
-
-mutant unmarked_never_seen
-file eme_sample_control.sv
-line assign seen_unmarked = smp_tvalid && !smp_tready && !marked;
-into assign seen_unmarked = 1'b0;
-runs +test=marks +latency=16
-
-mutant marked_seen_as_unmarked
-file eme_sample_control.sv
-line assign seen_unmarked = smp_tvalid && !smp_tready && !marked;
-into assign seen_unmarked = smp_tvalid && !smp_tready;
-runs +test=marks +latency=16
-
-mutant unmarked_seen_with_ready_high
-file eme_sample_control.sv
-line assign seen_unmarked = smp_tvalid && !smp_tready && !marked;
-into assign seen_unmarked = smp_tvalid && !marked;
-runs +test=marks +latency=16
-
-mutant ready_without_guard
-file eme_sample_control.sv
-line ready <= !boundary && !(waiting && !commit_arrived) && (!mark_guard || seen_unmarked);
-into ready <= !boundary && !(waiting && !commit_arrived);
-runs +test=marks +latency=16
-
-mutant ready_guard_inverted
-file eme_sample_control.sv
-line ready <= !boundary && !(waiting && !commit_arrived) && (!mark_guard || seen_unmarked);
-into ready <= !boundary && !(waiting && !commit_arrived) && (!mark_guard || !seen_unmarked);
-runs +test=marks +latency=16
-
-mutant busy_without_fifo
-file eme_packet_decoder.sv
-line assign decoder_busy = fifo_read_valid || state == WAIT || state == PAYLOAD || state == COMMIT;
-into assign decoder_busy = state == WAIT || state == PAYLOAD || state == COMMIT;
-runs +test=marks +latency=16
-
-mutant busy_without_commit_state
-file eme_packet_decoder.sv
-line assign decoder_busy = fifo_read_valid || state == WAIT || state == PAYLOAD || state == COMMIT;
-into assign decoder_busy = fifo_read_valid || state == WAIT || state == PAYLOAD;
-runs +test=marks +latency=16
-
-mutant busy_always
-file eme_packet_decoder.sv
-line assign decoder_busy = fifo_read_valid || state == WAIT || state == PAYLOAD || state == COMMIT;
-into assign decoder_busy = 1'b1;
-runs +test=workload
-runs +test=marks +latency=16
-
-mutant pending_never
-file eme_top.sv
-line assign round_pending = decoder_busy || count_increment[2];
-into assign round_pending = 1'b0;
-runs +test=marks +latency=16
-
-mutant pending_without_commit_cycle
-file eme_top.sv
-line assign round_pending = decoder_busy || count_increment[2];
-into assign round_pending = decoder_busy;
-runs +test=marks +latency=16
-"""
-
 
 class ListError(Exception):
     pass
 
 
-def parse(text):
+def parse(text, changed):
     mutants = []
     current = None
     for number, raw in enumerate(text.splitlines(), 1):
@@ -143,8 +39,8 @@ def parse(text):
                 raise ListError(f"mutant {mutant['name']}: no {key}")
         if not mutant["runs"]:
             raise ListError(f"mutant {mutant['name']}: no runs")
-        if mutant["file"] not in CHANGED:
-            raise ListError(f"mutant {mutant['name']}: {mutant['file']} is not one of revision D's files")
+        if mutant["file"] not in changed:
+            raise ListError(f"mutant {mutant['name']}: {mutant['file']} is not one of the revision's changed files")
     if not mutants:
         raise ListError("no mutants")
     return mutants
@@ -173,9 +69,15 @@ def mutate(mutant, rtl):
     return "\n".join(lines)
 
 
+def changed_files(rtl):
+    """The revision's own copies of the RTL files that it changes, which its filelist names in their folder."""
+    return sorted(name for name in os.listdir(rtl) if name.endswith(".sv"))
+
+
 def design_copy(folder, rtl, mutant=None, text=None):
     os.makedirs(folder, exist_ok=True)
-    for name in CHANGED:
+    changed = changed_files(rtl)
+    for name in changed:
         if mutant is not None and name == mutant["file"]:
             with open(os.path.join(folder, name), "w") as handle:
                 handle.write(text)
@@ -185,13 +87,13 @@ def design_copy(folder, rtl, mutant=None, text=None):
     with open(os.path.join(rtl, "eme_top.f")) as source, open(filelist, "w") as target:
         for line in source:
             name = os.path.basename(line.strip())
-            target.write(os.path.join(folder, name) + "\n" if name in CHANGED else line)
+            target.write(os.path.join(folder, name) + "\n" if name in changed else line)
     return filelist
 
 
 def bench_run(arguments, filelist, plusargs, log):
     command = (shlex.split(arguments.simulator) + ["-f", filelist] + arguments.sources + ["-f", arguments.bench]
-               + ["--top", "eme_tb", "--seed", "1"] + plusargs.split() + [f"+period_ns={PERIOD_NS}"])
+               + ["--top", "eme_tb", "--seed", "1"] + plusargs.split() + [f"+period_ns={arguments.period}"])
     try:
         with open(log, "w") as handle:
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=arguments.timeout)
@@ -205,9 +107,11 @@ def bench_run(arguments, filelist, plusargs, log):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--simulator", required=True, help="command that compiles and runs a testbench")
-    parser.add_argument("--rtl", required=True, help="folder of revision D's changed files and its eme_top.f")
-    parser.add_argument("--bench", required=True, help="revision D's testbench filelist")
-    parser.add_argument("--mutants", help="mutant list; the script's own list by default")
+    parser.add_argument("--name", required=True, help="the verdict's name, such as MUTANTS REVD")
+    parser.add_argument("--rtl", required=True, help="folder of the revision's changed files and its eme_top.f")
+    parser.add_argument("--bench", required=True, help="the revision's testbench filelist")
+    parser.add_argument("--mutants", required=True, help="mutant list")
+    parser.add_argument("--period", default="1.2987", help="core clock period in ns")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300, help="seconds after which a run counts as hung")
@@ -217,12 +121,11 @@ def main():
 
     started = time.time()
     try:
-        text = open(arguments.mutants).read() if arguments.mutants else MUTANTS
-        mutants = parse(text)
+        mutants = parse(open(arguments.mutants).read(), changed_files(arguments.rtl))
         texts = {mutant["name"]: mutate(mutant, arguments.rtl) for mutant in mutants}
     except (ListError, OSError) as error:
         print(f"FAIL {error}")
-        print(f"{NAME} FAIL")
+        print(f"{arguments.name} FAIL")
         return 1
 
     # the design as built, on every run that a mutant names
@@ -261,7 +164,7 @@ def main():
     print(f"{len(mutants)} mutants, {len(jobs)} runs in {time.time() - started:.0f} s")
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"{NAME} {'FAIL' if failures else 'PASS'}")
+    print(f"{arguments.name} {'FAIL' if failures else 'PASS'}")
     return 1 if failures else 0
 
 

@@ -5,9 +5,11 @@ import tempfile
 import unittest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-SCRIPT = os.path.join(ROOT, "checks", "mutants_revd.py")
+SCRIPT = os.path.join(ROOT, "checks", "mutants.py")
+LIST = os.path.join(ROOT, "checks", "mutants_revd.txt")
+CHANGED = ["eme_packet_decoder.sv", "eme_sample_control.sv", "eme_top.sv"]
 sys.path.insert(0, os.path.join(ROOT, "checks"))
-import mutants_revd  # noqa: E402
+import mutants  # noqa: E402
 
 # a stand-in for the simulator: a copy fails once its files differ from the design's by more than an order of terms
 FAKE_SIMULATOR = """import os, sys
@@ -20,22 +22,22 @@ print("BENCH PASS" if same else "BENCH FAIL changed")
 """
 
 
-class MutantsRevd(unittest.TestCase):
+class Mutants(unittest.TestCase):
 
     def setUp(self):
         self.folder = tempfile.TemporaryDirectory()
         self.work = self.folder.name
         self.rtl = os.path.join(self.work, "rtl")
         os.makedirs(self.rtl)
-        lines = {name: [] for name in mutants_revd.CHANGED}
-        for mutant in mutants_revd.parse(mutants_revd.MUTANTS):
+        lines = {name: [] for name in CHANGED}
+        for mutant in mutants.parse(open(LIST).read(), CHANGED):
             if mutant["line"] not in lines[mutant["file"]]:
                 lines[mutant["file"]].append(mutant["line"])
         for name, body in lines.items():
             with open(os.path.join(self.rtl, name), "w") as handle:
                 handle.write("module m;\n" + "".join(f"  {line}\n" for line in body) + "endmodule\n")
         with open(os.path.join(self.rtl, "eme_top.f"), "w") as handle:
-            handle.write("rtl/eme_pkg.sv\n" + "".join(f"{self.rtl}/{name}\n" for name in mutants_revd.CHANGED))
+            handle.write("rtl/eme_pkg.sv\n" + "".join(f"{self.rtl}/{name}\n" for name in CHANGED))
         self.simulator = os.path.join(self.work, "simulator.py")
         with open(self.simulator, "w") as handle:
             handle.write(FAKE_SIMULATOR)
@@ -45,9 +47,8 @@ class MutantsRevd(unittest.TestCase):
 
     def run_script(self, mutants=None, simulator=None):
         command = [sys.executable, SCRIPT, "--simulator", simulator or f"{sys.executable} {self.simulator}",
-                   "--rtl", self.rtl, "--bench", "eme_tb.f", "--work", os.path.join(self.work, "runs")]
-        if mutants:
-            command += ["--mutants", mutants]
+                   "--name", "MUTANTS REVD", "--rtl", self.rtl, "--bench", "eme_tb.f", "--work",
+                   os.path.join(self.work, "runs"), "--mutants", mutants or LIST]
         return subprocess.run(command, capture_output=True, text=True, timeout=60, env=dict(os.environ, DESIGN=self.rtl))
 
     def test_every_mutant_caught(self):
@@ -87,7 +88,7 @@ class MutantsRevd(unittest.TestCase):
             handle.write("module m;\n  assign mark_guard = round_pending\n    && spacing;\n  assign other = 1'b0;\nendmodule\n")
         mutant = {"name": "wrapped", "file": "eme_sample_control.sv",
                   "line": "assign mark_guard = round_pending && spacing;", "into": "assign mark_guard = 1'b0;"}
-        text = mutants_revd.mutate(mutant, self.rtl)
+        text = mutants.mutate(mutant, self.rtl)
         self.assertEqual(text.split("\n")[1:4], ["  assign mark_guard = 1'b0;", "  assign other = 1'b0;", "endmodule"])
 
     def test_failing_design_fails(self):
