@@ -276,3 +276,52 @@ Revision D lets a last mark wait for its round (Interface specification, section
      - revision D testbench, swaps, hazards, resets and stream runs at latency 2
 
 The review also worked these cases through the proposal and found no fault in them: the round pending with no gap from its header to its commit, the timing of rule 1 at both clock phases, the hand-off from one guarded beat to the next, the boundary spacing and rule 3, a boundary in the cycle of the next round's commit, back-to-back rounds at one boundary per 17 cycles, full record buffers, a mark while another round is in flight, a malformed round while a mark waits, configuration and status packets with no committed round, a commit in the cycle of a state reset, a core reset and both resets while a mark waits, the first cycle after the core reset, scan shift, W of 48 and 96, and a search for stalls without end. It did not see ``eme_top.sv``, so the source of the commit pulse and the release of ``core_fifo_running`` after a reset rest on the testbench.
+
+Revision E closes D3 and D8 (Interface specification, sections State stream and Resets in revision E). The proposed change went through the same review before its RTL was written, by a reviewer who had no part in it, with the requirements, the specification's Swaps, Marks in revision D, State stream and Resets sections, the proposal, the report of the reset-domain check on revision D's top and the RTL of every module involved, ``eme_top.sv`` and ``eme_reset_control.sv`` included. Rows E1 to E7 are the faults shown there. D3 and D8 stay open in revisions A to D.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The registered resets sample a synchronizer output that the port clears between edges, so an assertion just before an edge is taken one edge later. With ``rst_state_n`` falling 30 ps before a core edge, the decoder reads at the next two edges, the commit beat goes out at the third, and a waiting mark takes its boundary at the thirteenth edge, where the proposal said the twelfth.
+     - moderate
+     - The specification counts every outcome from the first edge at which the domain's registered reset is low, and gives the first, second or third edge for the commit and the thirteenth for the mark.
+     - revision E testbench, state reset at 16 phases in each cycle of a packet's read; zero-delay simulation cannot place an assertion inside the capture window
+   * - E2
+     - ``mdl_valid`` kept its asynchronous drop. A core reset 0.2 ns before an edge drops it mid-cycle, after the 625 ps output budget, so the detector's register can go metastable on a model word that a lane sent before the reset.
+     - moderate
+     - The model stages at each lane's pins take the core release through two plain stages with no asynchronous clear, so ``mdl_valid`` changes only at core edges and falls after the edge that clears the lanes' model outputs.
+     - reset-domain check on revision E's netlists; revision E testbench, core reset runs
+   * - E3
+     - The reset-domain check passed every output port, did not compare clocks, took only plain flip-flops as reset stages, and ran only on the synthesized netlist. A ``tready`` gated by a synchronizer output, or a reset stage on the other clock, passed, and the five scan-swapped reset stages of a layout netlist failed.
+     - moderate
+     - Output ports fail like registers. A second synchronizer stage must be fed by its own first stage on its clock, and a reset stage by synchronizer outputs of its clock. Scan flip-flops count as flip-flops, and the check runs on revision E's routed netlist too, without scan pins.
+     - the check's own cases; the check on revisions D and E
+   * - E4
+     - A registered reset that goes metastable and settles late can be read differently by the decoder and the round control, so a round is aborted in the lanes and committed in the queue, which the state reset keeps.
+     - moderate
+     - The specification states the window, the rest of the cycle less the delay through the reset's fan-out. The kit gives no metastability data, so no failure rate is stated, and the risk stays listed.
+     - none
+   * - E5
+     - At a state reset ``st_out`` can still transfer at the first and second ``clk_state`` edges, and at a core reset the transmitter keeps running, which the proposal's sentence that every valid is low after edge k denied.
+     - minor
+     - The specification gives the ``st_out`` outcome of each reset.
+     - revision E testbench, reset runs
+   * - E6
+     - At a core reset the core side of the receive FIFO can be in reset for up to 0.2 ns before ``st_in_tready`` falls, and a beat taken then is lost.
+     - minor
+     - The logic behind a port is that of the port's own clock domain, and the specification states that such a beat is lost with the FIFO and counted by the framing as a cut packet's beat.
+     - revision E testbench, core reset at phases of both clocks
+   * - E7
+     - While a round with a bad slot is dropped, the receive FIFO can run empty between its beats, and a waiting mark is then taken before the packet's TLAST, where the specification said after.
+     - minor
+     - The specification says that the wait can end while the packet is being dropped. The outcome, an ignored and counted mark, is the same.
+     - revision E testbench, bad slot while a mark waits
+
+The review also worked through the slot check in the header and commit states, back to back with good rounds, while a mark waits and at W of 48, 64 and 96, the remaining uses of the synchronizer outputs, the rise of each ready after a reset, the receive framing at a core reset, the header, payload and last-beat cases at a state reset, the credits and refunds, and the lanes' handling of an abort after a lone first beat, and found no fault in them.

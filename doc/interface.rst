@@ -136,7 +136,7 @@ A sample beat carries one frame of one well slot for all eight lanes. Each lane'
 
 Every slice of a beat must carry the same slot, and wells must arrive in rotation groups of 16 slots aligned on a multiple of 16, in ascending slot order. The two slots of a pair (2k and 2k+1) therefore arrive one after the other, with only withheld or idle cycles between them. A sample whose slot is W or more is ignored and counted (``sample_range``).
 
-The top accepts a beat whenever ``smp_tready`` is high. It lowers ``smp_tready`` only while it is in reset, to mark a swap boundary and, in revision D, while a last mark may have to wait for its round (see Marks in revision D). A beat held back by ``smp_tready`` low keeps its data until it is accepted, as AXI4-Stream requires.
+The top accepts a beat whenever ``smp_tready`` is high. It lowers ``smp_tready`` only while it is in reset, to mark a swap boundary and, in revisions D and E, while a last mark may have to wait for its round (see Marks in revision D). A beat held back by ``smp_tready`` low keeps its data until it is accepted, as AXI4-Stream requires.
 
 Labels
 ------
@@ -333,7 +333,7 @@ In revision D a last mark waits for its round. Unless a committed round whose co
    * - 4
      - Send the rest of a swap round without pausing once its header is sent, and keep taking ``st_out``.
 
-The top takes a waiting marked beat in the ninth cycle after the round's commit beat leaves the top on the forward chain. A wait always ends, because the round is committed, dropped or aborted, or a reset comes. After the assertion of ``rst_state_n`` the waiting beat is taken by the eighth rising edge of ``clk_core``, unless the round's commit beat went out at the first edge after the assertion (see Recovery after a state reset), in which case the beat takes the boundary once that commit has passed lane 7, by the eleventh edge. Otherwise the receive FIFO's write pointer is cleared at the second ``clk_state`` edge, which is at most 2.3 core cycles later, and reaches the core side through two or three edges of its synchronizer, and the guard and the ready register take one edge each.
+The top takes a waiting marked beat in the ninth cycle after the round's commit beat leaves the top on the forward chain. A wait always ends, because the round is committed, dropped or aborted, or a reset comes. After the assertion of ``rst_state_n`` the waiting beat is taken by the eighth rising edge of ``clk_core``, unless the round's commit beat went out at the first edge after the assertion (see Recovery after a state reset), in which case the beat takes the boundary once that commit has passed lane 7, by the eleventh edge. Otherwise the receive FIFO's write pointer is cleared at the second ``clk_state`` edge, which is at most 2.3 core cycles later, and reaches the core side through two or three edges of its synchronizer, and the guard and the ready register take one edge each. In revision E the decoder still reads at the first edge at which its registered reset is low (see Resets in revision E), so the commit beat can go out at the first, second or third rising edge of ``clk_core`` after the assertion, and a waiting beat then takes the boundary by the thirteenth.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +345,7 @@ The top takes a waiting marked beat in the ninth cycle after the round's commit 
    * - Offered while a committed round for its slot waits
      - Taken at once, and takes the boundary, once that round's commit beat has passed lane 7. Until then it waits
    * - Its round is dropped as malformed
-     - The wait ends once the decoder has dropped the packet and the receive FIFO is empty. The beat is taken, and the mark is ignored and counted
+     - The wait ends in the first cycle in which the receive FIFO is empty and no other round is pending, which can come while the decoder is still dropping the packet. The beat is taken, and the mark is ignored and counted
    * - A state reset while it waits
      - The reset aborts the round and clears the receive FIFO and the decoder, which ends the wait. The beat is taken, and the mark is ignored and counted, unless a round committed before the reset matches it. The slot keeps the old well
    * - A core reset while it waits
@@ -414,7 +414,7 @@ Packets in
      - Status request: every lane of the mask, and the top if bit 12 is set, returns its status record. Bit 13 set clears the top's ``core_reset`` flag
      - 1 beat
 
-A packet whose length does not match its kind, whose kind is unknown, or whose swap round has an empty mask or a slot of W or more is dropped up to its TLAST and counted (``rx_bad_packets``, top). A dropped swap round changes nothing in any lane. The decoder of every revision does not check the slot of a swap round, and commits a round for a slot of W or more, which no mark can then match, so every later mark is ignored. This fault is open (design review, D3), and the host must not send such a round. Beats that arrive after a packet was cut by a core reset are dropped up to the next TLAST and counted once per cut packet (``rx_cut_packets``, top). A state reset clears this framing, so after it the host first sends a beat that ends any packet (see Recovery after a state reset).
+A packet whose length does not match its kind, whose kind is unknown, or whose swap round has an empty mask or a slot of W or more is dropped up to its TLAST and counted (``rx_bad_packets``, top). A dropped swap round changes nothing in any lane. It sends nothing on the forward chain, takes no record buffer and is not committed, so ``rounds_done`` and ``rounds_committed`` do not count it. The host learns of it from ``rx_bad_packets`` in the top status record and sends the round again with a valid slot, since its wells are still resident. The decoder of revisions A to D does not check the slot of a swap round, and commits a round for a slot of W or more, which no mark can then match, so every later mark is ignored. In those revisions this fault is open (design review, D3), and the host must not send such a round. Revision E checks the slot. Beats that arrive after a packet was cut by a core reset are dropped up to the next TLAST and counted once per cut packet (``rx_cut_packets``, top). A state reset clears this framing, so after it the host first sends a beat that ends any packet (see Recovery after a state reset).
 
 Configuration fields in the header:
 
@@ -581,6 +581,54 @@ Once ``st_in_tready`` is high again the host proceeds as follows, and it starts 
 4. For each lane, ``records_taken`` less the outgoing records received from that lane ahead of the top status record and those already counted as lost, all since the core reset and modulo 65536, is the number N of records newly lost. They are that lane's first N swaps, in swap order, whose records have neither been received nor counted as lost, because counted records reach the top in swap order. The host restarts each such well from its own latest copy of the well's record, normally the one it sent at the well's swap-in, and counts the record's buffer as free.
 
 A round committed before the reset may still wait for its mark, so its swap and outgoing record come later and are counted by a later top status record.
+
+Resets in revision E
+~~~~~~~~~~~~~~~~~~~~
+
+In revisions A to D the release synchronizers' outputs also gate logic directly: ``smp_tready``, ``st_in_tready``, ``mdl_valid``, the decoder's view of the receive FIFO and the transmitter's read of the outbound FIFO. These outputs fall between clock edges, so registers that the reset clears only at a later edge, or not at all, sample them at an arbitrary time (design review, D8). The round control's credits and committed rounds, which a state reset keeps, can then take a beat that the decoder did not send, and the receive framing, which a core reset keeps, can disagree with the host about a transfer. In revision E the synchronizer outputs drive only the registered resets, and every register and port sees a reset through these alone, so nothing changes between clock edges. The Resets table holds for every revision, and the timing of its effects in revision E is as follows.
+
+A reset takes effect in a clock domain at edge k, the first rising edge of that domain's clock at which the domain's registered reset is low. This is the first or the second rising edge after the port falls, because the registered reset samples a synchronizer output that the port clears asynchronously, and an assertion that comes close to an edge is taken at the next one. Up to edge k the domain runs as usual, and every transfer at edge k is made as usual. The registers that the reset clears are cleared at edge k + 1. The logic behind a port is the logic of the port's own clock domain, so a port of one domain can still transfer while the other domain is already in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ``rst_core_n``
+     - ``rst_state_n``
+   * - ``smp_tready``
+     - Low from just after core edge k until the reset ends, and for up to four cycles after, as in revision D. A beat taken at edge k is lost with the rest of the sample state
+     - Not affected
+   * - ``st_in_tready``
+     - Low from just after ``clk_state`` edge k. A beat taken at edge k is lost with the receive FIFO, and the receive framing counts it, so the rest of its packet is dropped up to its TLAST. The core side can be in reset for up to one ``clk_state`` cycle before edge k, and a beat taken in that time is lost in the same way
+     - Low from just after ``clk_state`` edge k. A beat taken at edge k is lost with the receive FIFO
+   * - ``st_out``
+     - The transmitter keeps running. It sends the beat that it holds and closes a cut packet with an aborted beat
+     - The transmitter can load one more beat from the outbound FIFO at ``clk_state`` edge k and keeps TVALID high until edge k + 1, so the host can take a beat at both edges. These beats belong to the cut packet, which the host discards
+   * - ``mdl_valid``
+     - Low from just after core edge k + 1, at which the lanes' model outputs are cleared. A model word sent at edge k or earlier belongs to a label taken before the reset
+     - Not affected
+
+At a state reset the decoder acts at core edge k on whatever the receive FIFO shows, and is cleared at edge k + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decoder at core edge k
+     - Outcome
+   * - Reads a swap round's header
+     - The round is dropped. No chain beat is sent and no counter counts it
+   * - Reads a payload beat other than the last
+     - The beat is sent. The top sends an abort in the next cycle and returns the round's credits, and ``rounds_aborted`` counts the round
+   * - Reads the last payload beat
+     - The decoder is in its commit state in the next cycle, the commit beat goes out at edge k + 1, and the round is committed and completes in every lane
+   * - Sends the commit beat of a round whose last beat it read before
+     - The commit beat goes out at edge k, and the round completes
+   * - Holds a round that waits for record buffers, or reads nothing
+     - A waiting round is dropped and not counted
+
+The commit beat of a round can therefore go out at the first, second or third core edge after ``rst_state_n`` falls. At a core reset the decoder also acts at edge k, and every core register is cleared from edge k + 1, committed rounds included. The three registered resets of the core domain sample the same synchronizer output separately, so an assertion close to an edge can reach them at different edges. Everything that they drive is cleared by the core reset, so the outcome does not change.
+
+A registered reset that samples an assertion inside its capture window can go metastable, and has the rest of the cycle, less the delay through its fan-out, to settle. The kit gives no metastability data, so no failure rate is stated.
 
 Lane partition
 --------------

@@ -164,14 +164,14 @@ REVC_BENCH := $(ECO_BUILD)/revc/tb
 bench_files = $(addprefix $1/,eme_tb.f eme_tb.sv eme_tb_pkg.sv eme_tb_tests.svh)
 REVC_BENCH_FILES := $(call bench_files,$(REVC_BENCH))
 
-# a revision's testbench, $1, is a copy of tb/ with the patch $2
+# a revision's testbench, $1, is a copy of tb/ with the patches $2, in order
 define bench_copy
 $(call bench_files,$1) &: tb/eme_tb.f tb/eme_tb.sv tb/eme_tb_pkg.sv tb/eme_tb_tests.svh $2
 	@rm -rf $1
 	@mkdir -p $1
 	@cp tb/eme_tb.sv tb/eme_tb_pkg.sv tb/eme_tb_tests.svh $1/
 	@sed 's|tb|$1|' tb/eme_tb.f > $1/eme_tb.f
-	@patch -s -p2 -d $1 < $2
+	@for patch in $2; do patch -s -p2 -d $1 < $$$$patch || exit 1; done
 endef
 $(eval $(call bench_copy,$(REVC_BENCH),eco/revision_c_workload.patch))
 
@@ -275,3 +275,124 @@ $(eval $(call bench_copy,$(REVD_BENCH),eco/revision_d_bench.patch))
 
 .PHONY: bench-revd
 bench-revd: $(REVD_BENCH_FILES) $(REVD_RTL_FILES) ;
+
+# Revision E's RTL is revision D's with eco/revision_e.patch, which checks a swap round's slot in the decoder and
+# gates the top's logic by the registered resets alone. Its filelist takes the changed files from the patched copy.
+REVE_RTL := $(ECO_BUILD)/reve/rtl
+REVE_CHANGED := eme_packet_decoder.sv eme_sample_control.sv eme_top.sv eme_reset_control.sv eme_state_receive.sv \
+  eme_state_transmit.sv
+REVE_RTL_FILES := $(addprefix $(REVE_RTL)/,$(REVE_CHANGED)) $(REVE_RTL)/eme_top.f
+
+$(REVE_RTL_FILES) &: $(addprefix rtl/,$(REVE_CHANGED)) rtl/eme_top.f eco/revision_d.patch eco/revision_e.patch
+	@rm -rf $(REVE_RTL)
+	@mkdir -p $(REVE_RTL)
+	@cp $(addprefix rtl/,$(REVE_CHANGED)) $(REVE_RTL)/
+	@patch -s -p2 -d $(REVE_RTL) < eco/revision_d.patch
+	@patch -s -p2 -d $(REVE_RTL) < eco/revision_e.patch
+	@sed $(foreach file,$(REVE_CHANGED),-e 's|^rtl/$(file)$$|$(REVE_RTL)/$(file)|') rtl/eme_top.f > $(REVE_RTL)/eme_top.f
+
+.PHONY: rtl-reve
+rtl-reve: $(REVE_RTL_FILES) ;
+
+REVE_eme_top ?= $(ECO_BUILD)/eme_top/reve
+REVE_SYNTH := $(REVE_eme_top)/synth
+
+$(REVE_SYNTH)/synth.key: FORCE $(REVE_RTL_FILES) $(call rtl_files,rtl/eme_top.f) $(SYNTH_SCRIPT) \
+  constraints/eme_top.func.sdc $(SLOW_BLOCK_LIBS_eme_top)
+	$(call stage_key,$(filter-out $(REVE_RTL)/%,$^) $(REVE_RTL_FILES),$(SLOW_LIBS) $(MACRO_LIBS) \
+	  $(SLOW_BLOCK_LIBS_eme_top) $(DONT_USE))
+
+$(REVE_SYNTH)/synth.v: $(REVE_SYNTH)/synth.key
+	@mkdir -p $(@D)/logs
+	@echo "eme_top revision E synthesis"
+	@$(call block_env,eme_top) SYNTH_OUT=$(@D) FILELIST=$(REVE_RTL)/eme_top.f SDC=constraints/eme_top.func.sdc \
+	  LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_eme_top)" \
+	  BLOCK_LIBS="$(SLOW_BLOCK_LIBS_eme_top)" $(SYNTH_RUN) > $(@D)/logs/synth.log 2>&1 \
+	  || { tail -n 30 $(@D)/logs/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.results
+
+.PHONY: synth-reve
+synth-reve: $(REVE_SYNTH)/synth.v ;
+
+# Revision E's round starts from revision D's routed top, timed on the sign-off's extraction of it, which a run of
+# the parasitics step alone writes into a folder of its own.
+ECO_START_SPEF_reve_eme_top := $(ECO_BUILD)/signoff/eme_top_revd.start/parasitics
+
+$(ECO_START_SPEF_reve_eme_top)/SS.spef: $(REVD_eme_top)/final.gds $(REVD_eme_top)/final.odb signoff/eme_top_revd.toml
+	@echo "eme_top revision D extraction by the sign-off"
+	@mkdir -p $(ECO_BUILD)/signoff
+	@signoff run signoff/eme_top_revd.toml --only parasitics --out $(ECO_BUILD)/signoff/eme_top_revd.start \
+	  > $(ECO_BUILD)/signoff/eme_top_revd.start.log 2>&1 || { tail -n 20 $(ECO_BUILD)/signoff/eme_top_revd.start.log; exit 1; }
+	@grep -q '^PASS  parasitics' $(ECO_BUILD)/signoff/eme_top_revd.start.log \
+	  || { tail -n 20 $(ECO_BUILD)/signoff/eme_top_revd.start.log; exit 1; }
+	@test -s $(@D)/FF.spef
+
+$(REVE_eme_top)/start_spef.sha256: $(ECO_START_SPEF_reve_eme_top)/SS.spef
+	@mkdir -p $(@D)
+	@for corner in SS FF; do sed '/^\*DATE /d' $(ECO_START_SPEF_reve_eme_top)/$$corner.spef | sha256sum; done > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The endpoints that the change alters by construction are those that the reset-domain check finds on revision D's
+# synthesized top, since the fix takes the asynchronous gate out of exactly their cones, and the slot check changes
+# only cones of the decoder among them. Random patterns on revision D's routed netlist add any other.
+$(REVE_eme_top)/named.txt: $(REVD_SYNTH)/synth.v checks/reset_domains.py
+	@mkdir -p $(@D)/reports
+	@$(call rdc_top,revd.named,$(REVD_SYNTH)/synth.v) --endpoints $@.new > $(@D)/reports/named.log || true
+	@grep -q '^reset domains: FAIL, [0-9]* register inputs' $(@D)/reports/named.log \
+	  || { cat $(@D)/reports/named.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+$(REVE_eme_top)/cones.tcl: $(REVD_eme_top)/final.v $(REVE_SYNTH)/synth.v $(REVE_eme_top)/named.txt \
+  flow/lib/eco_cones.py $(BLOCK_LEFS_eme_top)
+	@mkdir -p $(@D)/reports
+	@echo "eme_top revision E cones"
+	@python3 flow/lib/eco_cones.py --start $(REVD_eme_top)/final.v --change $(REVE_SYNTH)/synth.v \
+	  --force $(REVE_eme_top)/named.txt --ignore-pins SI SE --patterns 262144 --limit 2000 \
+	  --lef $(REVD_CONE_LEFS) --liberty $(SLOW_LIBS) --out $@ --report $(@D)/reports/cones.txt
+	@grep -E '^(endpoints named|endpoints found|endpoints whose|cells in)' $(@D)/reports/cones.txt
+
+$(REVE_eme_top)/eco.key: FORCE $(REVD_eme_top)/final.odb $(REVE_eme_top)/cones.tcl $(LANE_VIEWS) $(REVD_CONTEXT) \
+  $(REVE_eme_top)/start_spef.sha256
+	$(call stage_key,$^,$(ECO_THREADS) $(DONT_USE))
+
+$(REVE_eme_top)/final.odb: $(REVE_eme_top)/eco.key
+	@mkdir -p $(@D)/logs
+	@echo "eme_top revision E round"
+	@$(call block_env,eme_top) BUILD=$(REVE_eme_top) ECO_START=$(REVD_eme_top) ECO_REVISION=E ECO_START_REVISION=D \
+	  ECO_SDC=constraints/eme_top.func.sdc ECO_CONES=$(REVE_eme_top)/cones.tcl \
+	  ECO_START_SPEF=$(ECO_START_SPEF_reve_eme_top) THREADS=$(ECO_THREADS) \
+	  $(ECO_PNR) flow/eme_top/functional_eco.tcl > $(@D)/logs/eco.log 2>&1 || { tail -n 30 $(@D)/logs/eco.log; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED_MESSAGES)' $(@D)/logs/eco.log; then \
+	  echo "eme_top revision E round: a constraint matches nothing"; exit 1; fi
+	@grep -E '^(revision|graft|hold|changes|moved|SLVT|clock tree|router|antenna)' $(@D)/reports/eco.summary
+
+$(REVE_eme_top)/stream.key: FORCE $(REVE_eme_top)/final.odb $(BLOCK_GDS_eme_top) flow/lib/stream.py
+	$(call stage_key,$(REVE_eme_top)/final.def flow/lib/stream.py $(BLOCK_GDS_eme_top),)
+
+$(REVE_eme_top)/final.gds: $(REVE_eme_top)/stream.key
+	@echo "eme_top revision E stream"
+	@$(STREAM) -rd def=$(@D)/final.def -rd out=$@ -rd blocks="$(BLOCK_GDS_eme_top)" \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_eme_top)" \
+	  -rd gds="$(CELL_GDS)" -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd empty="$(MEMORIES)" \
+	  -r flow/lib/stream.py > $(@D)/logs/stream.log 2>&1 || { tail -n 30 $(@D)/logs/stream.log; exit 1; }
+
+# equivalence with revision E's RTL, with the hints of revision A's synthesis, whose registers every revision keeps
+$(REVE_eme_top)/lec.pass: $(REVE_eme_top)/final.odb $(REVE_RTL_FILES) $(call rtl_files,rtl/eme_top.f) $(LEC_RUN)
+	@echo "eme_top equivalence of the revision E netlist"
+	@MACRO_LIBS="$(MACRO_LIBS) $(SLOW_BLOCK_LIBS_eme_top)" THREADS=$(ECO_THREADS) $(LEC_RUN) eme_top \
+	  $(REVE_RTL)/eme_top.f $(@D)/final.check.v $(REVA_eme_top)/stages "$(ECO_CLOCKS_eme_top)" \
+	  "$(ECO_RESETS_eme_top)" $(@D)/lec > $(@D)/logs/lec.log 2>&1 || { tail -n 30 $(@D)/logs/lec.log; exit 1; }
+	@tail -n 3 $(@D)/logs/lec.log
+	@touch $@
+
+.PHONY: eco-reve-eme_top lec-reve-eme_top
+eco-reve-eme_top: $(REVE_eme_top)/final.odb $(REVE_eme_top)/final.gds ;
+lec-reve-eme_top: $(REVE_eme_top)/lec.pass ;
+
+# Revision E's testbench is revision D's with eco/revision_e_bench.patch on top.
+REVE_BENCH := $(ECO_BUILD)/reve/tb
+REVE_BENCH_FILES := $(call bench_files,$(REVE_BENCH))
+$(eval $(call bench_copy,$(REVE_BENCH),eco/revision_d_bench.patch eco/revision_e_bench.patch))
+
+.PHONY: bench-reve
+bench-reve: $(REVE_BENCH_FILES) $(REVE_RTL_FILES) ;

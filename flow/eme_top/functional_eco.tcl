@@ -2,9 +2,11 @@ source flow/eme_top/setup.tcl
 source flow/lib/eco.tcl
 source flow/lib/functional_eco.tcl
 
-# revision A's routed top, at revision A's period, on the sign-off's extraction of it
+# the start's routed top, at revision A's period, on the sign-off's extraction of it
 set start $::env(ECO_START)
 set revision "revision $::env(ECO_REVISION)"
+set start_revision "revision A"
+if {[info exists ::env(ECO_START_REVISION)]} { set start_revision "revision $::env(ECO_START_REVISION)" }
 read_kit
 read_db $start/final.odb
 set ::clock_tree_built 1
@@ -17,8 +19,8 @@ file mkdir $build/reports
 set summary $build/reports/eco.summary
 file delete -force $summary {*}[glob -nocomplain $build/reports/eco.*.path]
 set classes {port chain lane internal}
-report_slacks $summary "revision A"
-report_path_classes $summary before "revision A" $classes
+report_slacks $summary $start_revision
+report_path_classes $summary before $start_revision $classes
 
 # the tree stays as built, and no cell of the start moves
 set before [cell_snapshot]
@@ -27,7 +29,7 @@ foreach inst [clock_tree_cells] { $inst setDoNotTouch 1 }
 remove_fillers
 global_route -start_incremental
 
-# the changed cones of revision D's synthesis, in place of the cells that fed their endpoints
+# the changed cones of the new synthesis, in place of the cells that fed their endpoints
 source $::env(ECO_CONES)
 set cuts [cut_instances]
 set added [graft_cells $eco_cells $cuts]

@@ -55,6 +55,24 @@ def cell_functions(liberty_files):
     return functions
 
 
+def async_pins(liberty_files):
+    """Each register's asynchronous clear and preset pins from Liberty, with the level at which they rest."""
+    found = {}
+    for path in liberty_files:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = None
+        with opener(path, "rt") as liberty:
+            for line in liberty:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r'\s*(clear|preset)\s*:\s*"\s*(!?)\s*(\w+)\s*"\s*;', line)
+                if match and cell:
+                    found.setdefault(cell, {})[match.group(3)] = 1 if match.group(2) else 0
+    return found
+
+
 def read_netlist(path):
     """Instances as name -> (master, {pin: net}), and the input and output port bits, one statement at a time."""
     cells = {}
@@ -155,14 +173,14 @@ class Netlist:
             stack.pop()
         return self.values[net]
 
-    def endpoints(self):
+    def endpoints(self, ignore=()):
         """Every cut input: register and block input pins and output ports, by a name both netlists share."""
         found = {}
         for name, (master, pins) in self.cells.items():
-            if not self.is_leaf_cell(master):
+            if not self.is_leaf_cell(master) or not self.outputs_of.get(master):
                 continue
             for pin, net in pins.items():
-                if pin in self.outputs_of.get(master, ()) or pin in ("CLK", "clk_core", "clk_state"):
+                if pin in self.outputs_of.get(master, ()) or pin in ("CLK", "clk_core", "clk_state") or pin in ignore:
                     continue
                 found[f"{register_name(name)}/{pin}"] = (name, pin, net)
         for port in self.outputs:
@@ -207,28 +225,74 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--limit", type=int, default=64, help="most changed endpoints accepted")
+    parser.add_argument("--ignore-pins", nargs="*", default=[], help="register pins that scan gives (SI, SE)")
+    parser.add_argument("--ignore-ports", nargs="*", default=[], help="output ports that scan drives, * as wildcard")
+    parser.add_argument("--force", help="file of endpoints that the change alters by construction, one a line")
     args = parser.parse_args()
 
     outputs_of = output_pins(args.lef)
     functions = cell_functions(args.liberty)
     start = Netlist(args.start, outputs_of)
     change = Netlist(args.change, outputs_of)
-    start_ends = start.endpoints()
-    change_ends = change.endpoints()
+    # scan pins and the ports that scan stitches into its chains are compared by the scan check, not here
+    scan_ports = re.compile("|".join(re.escape(port).replace(r"\*", ".*") for port in args.ignore_ports) or "$^")
+    start_ends = {key: end for key, end in start.endpoints(args.ignore_pins).items() if not scan_ports.fullmatch(key)}
+    change_ends = {key: end for key, end in change.endpoints(args.ignore_pins).items() if not scan_ports.fullmatch(key)}
 
     lost = sorted(set(start_ends) - set(change_ends))
     new = sorted(set(change_ends) - set(start_ends))
+
+    # A register that the change builds without an asynchronous clear keeps its cell, with the pin tied to the level
+    # at which it rests, taken from another such pin of the same cell that already rests there.
+    resting = async_pins(args.liberty)
+    ties = []
+    change_registers = {key.rsplit("/", 1)[0] for key in change_ends}
+    for key in list(lost):
+        register, pin = key.rsplit("/", 1)
+        name = start_ends[key][0]
+        master = start.cells[name][0] if name else None
+        levels = resting.get(master, {})
+        if register not in change_registers or pin not in levels:
+            continue
+        mask = (1 << args.patterns) - 1
+        level = mask if levels[pin] else 0
+        if start.value(start_ends[key][2], functions, args.patterns, args.seed) == level:
+            lost.remove(key)
+            continue
+        others = [other for other in levels if other != pin and levels[other] == levels[pin]
+                  and start.value(start.cells[name][1][other], functions, args.patterns, args.seed) == level]
+        if not others:
+            sys.exit(f"eco_cones: {key} must rest at {levels[pin]}, and its cell has no pin that rests there")
+        ties.append((key, name, pin, f"{register_name(name)}/{others[0]}"))
+        lost.remove(key)
+    # Endpoints named by the change are grafted whatever the patterns show, since random patterns can miss a
+    # difference that needs a rare state. Each must be an endpoint of both netlists.
+    forced = set()
+    if args.force:
+        forced = {line.strip() for line in open(args.force) if line.strip()}
+        unknown = sorted(key for key in forced if key not in start_ends or key not in change_ends)
+        if unknown:
+            sys.exit(f"eco_cones: {len(unknown)} named endpoints are missing from a netlist, first {unknown[0]}")
+
     changed = []
+    by_patterns = set()
     for key in sorted(set(start_ends) & set(change_ends)):
         # random patterns only find the endpoints to graft; the grafted netlist is proved equal to the changed RTL
         if start.value(start_ends[key][2], functions, args.patterns, args.seed) != \
                 change.value(change_ends[key][2], functions, args.patterns, args.seed):
+            by_patterns.add(key)
+        if key in by_patterns or key in forced:
             changed.append(key)
 
     report = [f"endpoints: {len(change_ends)} in the change, {len(start_ends)} in the start",
               f"endpoints only in the start: {len(lost)}", *[f"  {key}" for key in lost],
               f"endpoints only in the change: {len(new)}", *[f"  {key}" for key in new],
-              f"endpoints whose cone changed: {len(changed)}", *[f"  {key}" for key in changed]]
+              f"endpoints named by the change: {len(forced)}, "
+              f"of which the patterns found {len(forced & by_patterns)}",
+              f"endpoints found by the patterns alone: {len(by_patterns - forced)}",
+              *[f"  {key}" for key in sorted(by_patterns - forced)],
+              f"endpoints whose cone changed: {len(changed)}", *[f"  {key}" for key in changed],
+              f"asynchronous pins tied to rest: {len(ties)}", *[f"  {key} to {ref}" for key, _, _, ref in ties]]
     if lost or new or len(changed) > args.limit:
         open(args.report, "w").write("\n".join(report) + "\n")
         sys.exit(f"eco_cones: {len(lost)} endpoints lost, {len(new)} new and {len(changed)} changed; "
@@ -287,6 +351,8 @@ def main():
         kind = "inner" if net in inner else "leaf"
         lines.append(f"  {{{target} {tcl_word(start_name.strip(chr(92)) if start_name else pin)} {pin} {kind} "
                      f"{tcl_word(driver)}}}")
+    for _, name, pin, ref in ties:
+        lines.append(f"  {{pin {tcl_word(name.strip(chr(92)))} {pin} leaf {tcl_word(ref)}}}")
     lines.append("}")
     open(args.out, "w").write("\n".join(lines) + "\n")
     open(args.report, "w").write("\n".join(report) + "\n")
