@@ -349,6 +349,51 @@ test-bench-revd: bench-revd
 	grep -qx 'BENCH PASS' $(CHECKS)/bench-revd/workload.delay30.log || failed=1; \
 	exit $$failed
 
+# Revision E's runs on its RTL and testbench at W = 64, the runs that depend on W again at 48 and 96 from copies whose
+# package constants differ, and the workload with the front end's marks at the earliest point of revision D's rules.
+BENCH_RUNS_REVE = $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('designs/eme_top_reve.json'))['bench']['plusargs']))")
+BENCH_RUNS_REVE_WELLS = +test=slots +test=swaps +test=resets +test=workload
+REVE_WELLS = 48 96
+bench_run_reve = $(SIM_RUN) -v $(CLOCK_GATE_MODEL) -f $1/rtl/eme_top.f $(MACRO_MODELS) -f $1/tb/eme_tb.f \
+  --top eme_tb --seed 1 $2 +period_ns=1.2987 > $(CHECKS)/bench-reve/$3.log 2>&1
+
+$(foreach wells,$(REVE_WELLS),$(ECO_BUILD)/reve/w$(wells)/rtl/eme_top.f): $(ECO_BUILD)/reve/w%/rtl/eme_top.f: \
+  $(REVE_RTL_FILES) $(REVE_BENCH_FILES) rtl/eme_pkg.sv
+	@rm -rf $(ECO_BUILD)/reve/w$*
+	@mkdir -p $(@D) $(ECO_BUILD)/reve/w$*/tb
+	@sed 's/RESIDENT_WELLS = 64;/RESIDENT_WELLS = $*;/' rtl/eme_pkg.sv > $(@D)/eme_pkg.sv
+	@grep -q 'RESIDENT_WELLS = $*;' $(@D)/eme_pkg.sv
+	@sed 's|^rtl/eme_pkg.sv$$|$(@D)/eme_pkg.sv|' $(REVE_RTL)/eme_top.f > $@
+	@cp $(REVE_BENCH)/eme_tb.sv $(REVE_BENCH)/eme_tb_tests.svh $(ECO_BUILD)/reve/w$*/tb/
+	@sed 's/WELLS = 64;/WELLS = $*;/' $(REVE_BENCH)/eme_tb_pkg.sv > $(ECO_BUILD)/reve/w$*/tb/eme_tb_pkg.sv
+	@grep -q 'WELLS = $*;' $(ECO_BUILD)/reve/w$*/tb/eme_tb_pkg.sv
+	@sed 's|$(REVE_BENCH)|$(ECO_BUILD)/reve/w$*/tb|' $(REVE_BENCH)/eme_tb.f > $(ECO_BUILD)/reve/w$*/tb/eme_tb.f
+
+.PHONY: test-bench-reve
+test-bench-reve: bench-reve $(foreach wells,$(REVE_WELLS),$(ECO_BUILD)/reve/w$(wells)/rtl/eme_top.f)
+	@mkdir -p $(CHECKS)/bench-reve
+	@failed=0; for run in $(BENCH_RUNS_REVE); do \
+	  $(call bench_run_reve,$(ECO_BUILD)/reve,$$(echo $$run | tr ',' ' '),$$run); \
+	  result=$$(grep -h 'BENCH' $(CHECKS)/bench-reve/$$run.log | tail -n 1); \
+	  echo "$$run: $${result:-no verdict}"; \
+	  case "$$result" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	done; \
+	for wells in $(REVE_WELLS); do for run in $(BENCH_RUNS_REVE_WELLS); do \
+	  $(call bench_run_reve,$(ECO_BUILD)/reve/w$$wells,$$run,w$$wells$$run); \
+	  result=$$(grep -h 'BENCH' $(CHECKS)/bench-reve/w$$wells$$run.log | tail -n 1); \
+	  echo "W=$$wells $$run: $${result:-no verdict}"; \
+	  case "$$result" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	done; done; \
+	printf '%-22s %10s %10s %8s %10s %8s  %s\n' "run" frames/us rounds/us swap% unmatched latency verdict; \
+	for run in +test=workload w48+test=workload w96+test=workload; do \
+	  log=$(CHECKS)/bench-reve/$$run.log; \
+	  figure() { sed -n "s/^FIGURE $$1 //p" $$log | tail -n 1; }; \
+	  printf '%-22s %10s %10s %8s %10s %8s  %s\n' $$run "$$(figure well_frames_per_us)" "$$(figure swap_rounds_per_us)" \
+	    "$$(figure swap_cycle_percent)" "$$(figure marks_unmatched)" "$$(figure label_to_model_cycles)" \
+	    "$$(grep -h '^BENCH' $$log | tail -n 1)"; \
+	done; \
+	exit $$failed
+
 # every revision of every level from RTL to GDS, the sign-off of each, the project's own checks and the hand-off
 # views. Every step runs whatever the ones before gave, and the run fails at its end, naming the steps that failed.
 # SIGNOFF_FLAGS=--release makes it the release run.
