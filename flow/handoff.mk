@@ -14,13 +14,13 @@ view_level = $(firstword $(subst /, ,$1))
 view_revision = $(word 2,$(subst /, ,$1))
 view_kind = $(subst .,,$(suffix $1))
 
-# revision A is the flow's routed database, and revisions B to D are the ECO rounds', in the folders that the ECO
-# names where it sets them (REVA_<level>, REVB_<level>, REVC_<level>, REVD_eme_top)
-eco_revision = $(filter b c d,$(call view_revision,$1))
+# revision A is the flow's routed database, and revisions B to E are the ECO rounds', in the folders that the ECO
+# names where it sets them (REVA_<level>, REVB_<level>, REVC_<level>, REVD_eme_top, REVE_eme_top)
+eco_revision = $(filter b c d e,$(call view_revision,$1))
 view_source = $(strip $(if $(call eco_revision,$1),\
   $(or $(REV$(call upper,$(call view_revision,$1))_$(call view_level,$1)),$(B)/$(call view_level,$1)/rev$(call view_revision,$1)),\
   $(or $(REVA_$(call view_level,$1)),$(B)/$(call view_level,$1))))
-upper = $(subst b,B,$(subst c,C,$(subst d,D,$1)))
+upper = $(subst b,B,$(subst c,C,$(subst d,D,$(subst e,E,$1))))
 
 # An ECO revision's databases must exist before its hand-off. A missing one is replaced by the check below, which
 # fails, rather than built from here.
@@ -33,8 +33,8 @@ view_constraints = constraints/$(call view_level,$1)$(if $(filter b.func c.func,
 # revision C's cells include the kit's SLVT flavour
 view_kit = $(if $(filter c,$(call view_revision,$1)),$(ECO_CHECK_KIT_revc))
 
-# the top is timed with the lane views of its own revision, and revision D's with revision A's lanes
-lane_revision = $(if $(filter d,$1),a,$1)
+# the top is timed with the lane views of its own revision, and revisions D and E with revision A's lanes
+lane_revision = $(if $(filter d e,$1),a,$1)
 view_blocks = $(if $(filter eme_top,$(call view_level,$1)),$(addprefix $(HANDOFF)/eme_lane/$(call lane_revision,$(call view_revision,$1))/eme_lane.,lef $(addsuffix .lib,$(HANDOFF_CORNERS))))
 
 view_inputs = $(call view_input,$1,final.odb) flow/lib/views.tcl flow/$(call view_level,$1)/setup.tcl $(call view_blocks,$1)
@@ -77,18 +77,24 @@ $(HANDOFF)/%.lib: $$(call view_inputs,$$*) $$(call view_constraints,$$*,func)
 $(HANDOFF)/%.sdc: $$(call view_inputs,$$*) $$(call view_constraints,$$*,$$(call view_kind,$$*))
 	$(call view_session,$*,$(call view_kind,$*),MODE=$(call view_kind,$*),sdc.$(call view_kind,$*))
 
-# an ECO revision's databases of both levels
-handoff-inputs-%:
+# An ECO revision's databases of both levels. The rules are written out for each revision, since make looks for no
+# pattern rule for a phony target.
+define handoff_inputs
+handoff-inputs-$1:
 	@status=0; \
-	for file in $(foreach level,$(if $(filter d,$*),eme_top,$(HANDOFF_LEVELS)),$(addprefix $(call view_source,$(level)/$*)/final.,odb spef gds)); do \
-	  if [ ! -e $$file ]; then echo "revision $*: $$file does not exist, so its views cannot be written; run the ECO first"; status=1; fi; \
+	for file in $$(foreach level,$$(if $$(filter d e,$1),eme_top,$$(HANDOFF_LEVELS)),$$(addprefix $$(call view_source,$$(level)/$1)/final.,odb spef gds)); do \
+	  if [ ! -e $$$$file ]; then echo "revision $1: $$$$file does not exist, so its views cannot be written; run the ECO first"; status=1; fi; \
 	done; \
-	exit $$status
+	exit $$$$status
+endef
+$(foreach revision,b c d e,$(eval $(call handoff_inputs,$(revision))))
 
-.PHONY: handoff handoff-a handoff-b handoff-c handoff-d handoff-inputs-b handoff-inputs-c handoff-inputs-d
-handoff: handoff-a handoff-b handoff-c handoff-d
+.PHONY: handoff handoff-a handoff-b handoff-c handoff-d handoff-e handoff-inputs-b handoff-inputs-c handoff-inputs-d \
+  handoff-inputs-e
+handoff: handoff-a handoff-b handoff-c handoff-d handoff-e
 handoff-a: $(call handoff_views,a)
 handoff-b: handoff-inputs-b $(call handoff_views,b)
 handoff-c: handoff-inputs-c $(call handoff_views,c)
-# revision D changes the top alone, whose views go beside revision A's lane views
+# revisions D and E change the top alone, whose views go beside revision A's lane views
 handoff-d: handoff-a handoff-inputs-d $(filter $(HANDOFF)/eme_top/%,$(call handoff_views,d))
+handoff-e: handoff-a handoff-inputs-e $(filter $(HANDOFF)/eme_top/%,$(call handoff_views,e))
