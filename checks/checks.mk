@@ -212,6 +212,7 @@ check-rdc-revd: synth-revd
 
 check-rdc-reve: synth-reve
 	$(call run_check,rdc.reve,$(call rdc_top,reve,$(REVE_SYNTH)/synth.v))
+	$(call run_check,rdc.reve.routed,$(call rdc_top,reve.routed,$(REVE_eme_top)/final.v) --ignore-pins SI SE)
 
 .PHONY: check-rdc-eme_lane check-rdc-eme_top check-rdc-revd check-rdc-reve
 

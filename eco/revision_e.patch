@@ -41,20 +41,21 @@
    output logic       state_rst_n,
    output logic       state_any_rst_n
  );
-@@ -50,18 +47,21 @@ module eme_reset_control (
+@@ -50,18 +47,22 @@ module eme_reset_control (
      .q       (state_core_release)
    );
  
 -  // one synchronizer per lane at its model pins, so that mdl_valid drops as soon as rst_core_n does
-+  // Each lane's model pins get a copy of the core release through two plain stages, so that mdl_valid changes only
-+  // at core edges. The lane's own model valid is cleared one edge earlier.
++  // Each lane's model pins get a copy of the lanes' registered reset through two plain stages, so that mdl_valid
++  // changes only at core edges. The lane's own model valid is cleared earlier, and the lanes' reset net already
++  // reaches every lane in time, where the release synchronizer sits at the west end.
    for (genvar i = 0; i < 8; i++) begin : g_model
      eme_sync u_sync (
        .clk     (clk_core),
 -      .clear_n (rst_core_n),
 -      .d       (1'b1),
 +      .clear_n (1'b1),
-+      .d       (core_release),
++      .d       (lane_rst_n),
        .q       (model_enable[i])
      );
    end

@@ -332,9 +332,10 @@ $(REVE_eme_top)/start_spef.sha256: $(ECO_START_SPEF_reve_eme_top)/SS.spef
 	@for corner in SS FF; do sed '/^\*DATE /d' $(ECO_START_SPEF_reve_eme_top)/$$corner.spef | sha256sum; done > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The endpoints that the change alters by construction are those that the reset-domain check finds on revision D's
-# synthesized top, since the fix takes the asynchronous gate out of exactly their cones, and the slot check changes
-# only cones of the decoder among them. Random patterns on revision D's routed netlist add any other.
+# The round moves every pin that reads a function of the release synchronizers to the registered reset that holds
+# it (eco/revision_e.rewire), which must reach each register input that the reset-domain check finds on revision D's
+# synthesized top and no other. Random patterns on the rewired routed netlist then find the cones that still differ,
+# the slot check's among them, and the equivalence proof of the round's netlist decides.
 $(REVE_eme_top)/named.txt: $(REVD_SYNTH)/synth.v checks/reset_domains.py
 	@mkdir -p $(@D)/reports
 	@$(call rdc_top,revd.named,$(REVD_SYNTH)/synth.v) --endpoints $@.new > $(@D)/reports/named.log || true
@@ -343,13 +344,15 @@ $(REVE_eme_top)/named.txt: $(REVD_SYNTH)/synth.v checks/reset_domains.py
 	@mv $@.new $@
 
 $(REVE_eme_top)/cones.tcl: $(REVD_eme_top)/final.v $(REVE_SYNTH)/synth.v $(REVE_eme_top)/named.txt \
-  flow/lib/eco_cones.py $(BLOCK_LEFS_eme_top)
+  eco/revision_e.rewire flow/lib/eco_cones.py $(BLOCK_LEFS_eme_top)
 	@mkdir -p $(@D)/reports
 	@echo "eme_top revision E cones"
 	@python3 flow/lib/eco_cones.py --start $(REVD_eme_top)/final.v --change $(REVE_SYNTH)/synth.v \
-	  --force $(REVE_eme_top)/named.txt --ignore-pins SI SE --patterns 262144 --limit 2000 \
-	  --lef $(REVD_CONE_LEFS) --liberty $(SLOW_LIBS) --out $@ --report $(@D)/reports/cones.txt
-	@grep -E '^(endpoints named|endpoints found|endpoints whose|cells in)' $(@D)/reports/cones.txt
+	  --rewire eco/revision_e.rewire --force $(REVE_eme_top)/named.txt --ignore-pins SI SE --ignore-ports 'scan_out*' \
+	  --patterns 262144 --limit 200 --prefix ecoe_ --lef $(REVD_CONE_LEFS) --liberty $(SLOW_LIBS) --out $@ --report $(@D)/reports/cones.txt
+	@grep -E '^(pins moved|endpoints named|endpoints found|endpoints whose|asynchronous|cells in)' $(@D)/reports/cones.txt
+	@if grep -q '^  named, no moved pin' $(@D)/reports/cones.txt; then \
+	  echo "eme_top revision E cones: a named endpoint has no moved pin in its cone"; rm -f $@; exit 1; fi
 
 $(REVE_eme_top)/eco.key: FORCE $(REVD_eme_top)/final.odb $(REVE_eme_top)/cones.tcl $(LANE_VIEWS) $(REVD_CONTEXT) \
   $(REVE_eme_top)/start_spef.sha256

@@ -122,6 +122,16 @@ class Netlist:
                     self.driver[net] = (name, pin)
         self.values = {}
 
+    def driver_of_ref(self, ref):
+        """The net that a cell's output pin drives, the cell named as register_name gives it."""
+        if not hasattr(self, "ref_nets"):
+            self.ref_nets = {}
+            for name, (master, pins) in self.cells.items():
+                for pin, net in pins.items():
+                    if pin in self.outputs_of.get(master, ()):
+                        self.ref_nets[f"{register_name(name)}/{pin}"] = net
+        return self.ref_nets[ref]
+
     def is_leaf_cell(self, master):
         return bool(SEQUENTIAL.match(master)) or master not in self.outputs_of or not self.outputs_of[master] or \
             master.startswith(("fakeram", "fakeregfile", "eme_"))
@@ -209,6 +219,145 @@ class Netlist:
         return cells, leaves
 
 
+def leaf_register(leaf):
+    """The register of a leaf name, without escapes, and its output pin."""
+    name, _, pin = leaf.rpartition("/")
+    return name.strip("\\ "), pin
+
+
+def table(netlist, functions, net, variables, width, memo):
+    """The net's truth table over the registers in variables (name to pattern), or None if any other leaf reaches
+    it. An output pin named QN gives the register's value inverted."""
+    mask = (1 << width) - 1
+    stack = [net]
+    while stack:
+        top = stack[-1]
+        if top in memo:
+            stack.pop()
+            continue
+        leaf = netlist.leaf(top)
+        if leaf is not None:
+            if leaf in ("1'b0", "1'b1"):
+                memo[top] = mask if leaf == "1'b1" else 0
+            else:
+                register, pin = leaf_register(leaf)
+                pattern = variables.get(register)
+                memo[top] = None if pattern is None else (~pattern & mask if pin == "QN" else pattern)
+            stack.pop()
+            continue
+        name, pin = netlist.driver[top]
+        master, pins = netlist.cells[name]
+        inputs = {p: n for p, n in pins.items() if p not in netlist.outputs_of[master]}
+        missing = [n for n in inputs.values() if n not in memo]
+        if missing:
+            stack.extend(missing)
+            continue
+        if any(memo[n] is None for n in inputs.values()):
+            memo[top] = None
+        else:
+            function = functions[master][pin]
+            scope = {p: memo[n] for p, n in inputs.items()}
+            memo[top] = (mask if function == "1" else 0) if function in ("0", "1") else eval(function, {}, scope) & mask
+        stack.pop()
+    return memo[net]
+
+
+def read_rewire(path):
+    """Rules of a change that replaces a function of synchronizer outputs by a registered reset: each line names the
+    registered reset and the synchronizer outputs whose AND it holds."""
+    rules = []
+    for number, raw in enumerate(open(path), 1):
+        words = raw.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) < 3 or words[1] != "=":
+            sys.exit(f"eco_cones: {path} line {number}: expected REGISTER = SOURCE [SOURCE ...]")
+        rules.append((words[0], words[2:]))
+    return rules
+
+
+def rewire(netlist, functions, rules):
+    """Pins of mixed logic that read a function of the synchronizer outputs, with the registered reset that holds
+    the same function, found on the truth tables of both over every value of the synchronizer outputs."""
+    sources = sorted({source for _, group in rules for source in group})
+    width = 1 << len(sources)
+    mask = (1 << width) - 1
+    variables = {}
+    for index, source in enumerate(sources):
+        variables[source] = sum(1 << combo for combo in range(width) if combo >> index & 1)
+    wanted = {}
+    for register, group in rules:
+        function = mask
+        for source in group:
+            function &= variables[source]
+        wanted.setdefault(function, register)
+    registers = {register for register, _ in rules} | set(sources)
+
+    loads = {}
+    for name, (master, pins) in netlist.cells.items():
+        for pin, net in pins.items():
+            if pin not in netlist.outputs_of.get(master, ()):
+                for bit in bus_bits(net) if net.startswith("{") else [net]:
+                    loads.setdefault(bit, []).append((name, master, pin))
+
+    # each registered reset's output and its copies through buffers and inverters, by polarity
+    copies = {}
+    for register, _ in rules:
+        for name, (master, pins) in netlist.cells.items():
+            if register_name(name).strip("\\ ") != register:
+                continue
+            for pin, net in pins.items():
+                if pin in netlist.outputs_of[master]:
+                    stack = [(net, pin != "QN", f"{register_name(name)}/{pin}")]
+                    while stack:
+                        current, positive, ref = stack.pop()
+                        copies.setdefault((register, positive), ref)
+                        for load, load_master, load_pin in loads.get(current, []):
+                            function = functions.get(load_master, {})
+                            outputs = [p for p in netlist.cells[load][1] if p in netlist.outputs_of[load_master]]
+                            inputs = [p for p in netlist.cells[load][1] if p not in netlist.outputs_of[load_master]]
+                            if netlist.is_leaf_cell(load_master) or len(inputs) != 1 or len(outputs) != 1:
+                                continue
+                            text = function.get(outputs[0], "")
+                            if text.replace(" ", "") not in (inputs[0], f"~{inputs[0]}", f"~({inputs[0]})"):
+                                continue
+                            out = netlist.cells[load][1][outputs[0]]
+                            stack.append((out, positive != text.startswith("~"), f"{register_name(load)}/{outputs[0]}"))
+
+    # the registered resets themselves, those that the rules name and any other whose data input is such a function,
+    # keep sampling the synchronizers
+    memo = {}
+    found = []
+    for name, (master, pins) in sorted(netlist.cells.items()):
+        if register_name(name).strip("\\ ") in registers:
+            continue
+        if netlist.is_leaf_cell(master) and "D" in pins and \
+                table(netlist, functions, pins["D"], variables, width, memo) not in (None, 0, mask):
+            continue
+        outputs = [p for p in pins if p in netlist.outputs_of.get(master, ())]
+        if not netlist.is_leaf_cell(master) and all(
+                table(netlist, functions, pins[p], variables, width, memo) is not None for p in outputs):
+            continue
+        for pin, net in sorted(pins.items()):
+            if pin in outputs or net.startswith("{") or re.match(r"^1'b[01]$", net):
+                continue
+            function = table(netlist, functions, net, variables, width, memo)
+            if function is None or function in (0, mask):
+                continue
+            if function in wanted:
+                register, positive = wanted[function], True
+            elif ~function & mask in wanted:
+                register, positive = wanted[~function & mask], False
+            else:
+                sys.exit(f"eco_cones: {name}/{pin} reads a function of the synchronizers ({function:#x}) that no "
+                         "registered reset holds")
+            ref = copies.get((register, positive))
+            if ref is None:
+                sys.exit(f"eco_cones: no net carries {register} {'as is' if positive else 'inverted'}")
+            found.append((name, pin, net, ref))
+    return found
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -228,6 +377,7 @@ def main():
     parser.add_argument("--ignore-pins", nargs="*", default=[], help="register pins that scan gives (SI, SE)")
     parser.add_argument("--ignore-ports", nargs="*", default=[], help="output ports that scan drives, * as wildcard")
     parser.add_argument("--force", help="file of endpoints that the change alters by construction, one a line")
+    parser.add_argument("--rewire", help="registered resets that replace functions of synchronizer outputs")
     args = parser.parse_args()
 
     outputs_of = output_pins(args.lef)
@@ -242,6 +392,15 @@ def main():
     lost = sorted(set(start_ends) - set(change_ends))
     new = sorted(set(change_ends) - set(start_ends))
 
+    # Pins that read a function of the synchronizers move to the registered reset that holds it, in the start's
+    # netlist too, so that the comparison below sees the start as rewired. Each named endpoint must have such a pin
+    # in its cone, and every such pin must lie in the cone of a named endpoint.
+    rewired = rewire(start, functions, read_rewire(args.rewire)) if args.rewire else []
+    for name, pin, _, ref in rewired:
+        target = start.driver_of_ref(ref)
+        start.cells[name][1][pin] = target
+    if rewired:
+        start.values = {}
     # A register that the change builds without an asynchronous clear keeps its cell, with the pin tied to the level
     # at which it rests, taken from another such pin of the same cell that already rests there.
     resting = async_pins(args.liberty)
@@ -274,6 +433,15 @@ def main():
         if unknown:
             sys.exit(f"eco_cones: {len(unknown)} named endpoints are missing from a netlist, first {unknown[0]}")
 
+    covered = set()
+    if rewired:
+        moved = {(name, pin) for name, pin, _, _ in rewired}
+        for key, (name, pin, net) in start_ends.items():
+            cells, _ = start.cone(net, {})
+            if name is not None and (name, pin) in moved or any(
+                    (cell, p) in moved for cell in cells for p in start.cells[cell][1]):
+                covered.add(key)
+
     changed = []
     by_patterns = set()
     for key in sorted(set(start_ends) & set(change_ends)):
@@ -281,14 +449,19 @@ def main():
         if start.value(start_ends[key][2], functions, args.patterns, args.seed) != \
                 change.value(change_ends[key][2], functions, args.patterns, args.seed):
             by_patterns.add(key)
-        if key in by_patterns or key in forced:
+        if key in by_patterns or (key in forced and not rewired):
             changed.append(key)
 
     report = [f"endpoints: {len(change_ends)} in the change, {len(start_ends)} in the start",
               f"endpoints only in the start: {len(lost)}", *[f"  {key}" for key in lost],
               f"endpoints only in the change: {len(new)}", *[f"  {key}" for key in new],
-              f"endpoints named by the change: {len(forced)}, "
-              f"of which the patterns found {len(forced & by_patterns)}",
+              f"pins moved to a registered reset: {len(rewired)}",
+              *[f"  {name.strip(chr(92))}/{pin}: {old} to {ref}" for name, pin, old, ref in rewired],
+              f"endpoints named by the change: {len(forced)}, of which {len(forced & covered)} have a moved pin in "
+              f"their cone, and {len(covered - forced)} others have one",
+              *[f"  named, no moved pin: {key}" for key in sorted(forced - covered) if rewired],
+              *[f"  moved pin, not named: {key}" for key in sorted(covered - forced) if rewired],
+              f"endpoints named by the change that the patterns found: {len(forced & by_patterns)}",
               f"endpoints found by the patterns alone: {len(by_patterns - forced)}",
               *[f"  {key}" for key in sorted(by_patterns - forced)],
               f"endpoints whose cone changed: {len(changed)}", *[f"  {key}" for key in changed],
@@ -352,6 +525,8 @@ def main():
         lines.append(f"  {{{target} {tcl_word(start_name.strip(chr(92)) if start_name else pin)} {pin} {kind} "
                      f"{tcl_word(driver)}}}")
     for _, name, pin, ref in ties:
+        lines.append(f"  {{pin {tcl_word(name.strip(chr(92)))} {pin} leaf {tcl_word(ref)}}}")
+    for name, pin, _, ref in rewired:
         lines.append(f"  {{pin {tcl_word(name.strip(chr(92)))} {pin} leaf {tcl_word(ref)}}}")
     lines.append("}")
     open(args.out, "w").write("\n".join(lines) + "\n")

@@ -4,10 +4,14 @@ proc cut_name {name} {
   string map {"\\" ""} [lindex [split $name {$}] 0]
 }
 
+# A register's tie cells can carry its name with a suffix, so a register or block wins a name that they share.
 proc cut_instances {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set found [cut_name [$inst getName]] $inst
+    set name [cut_name [$inst getName]]
+    set master [$inst getMaster]
+    if {[dict exists $found $name] && !([$master isSequential] || [$master isBlock])} continue
+    dict set found $name $inst
   }
   return $found
 }
