@@ -232,9 +232,11 @@ ci: ci-flow ci-floorplan ci-early
 	python3 -m unittest discover -s tests -p 'test_*.py'
 	$(MAKE) test-bench-revc
 	$(MAKE) test-bench-revd
+	$(MAKE) test-bench-reve
 	signoff run signoff/eme_lane.toml --only lock,design,bench,coverage,mutants --out $(B)/signoff/ci-eme_lane
 	signoff run signoff/eme_top.toml --only lock,design,bench,coverage,mutants --out $(B)/signoff/ci-eme_top
 	signoff run signoff/eme_top_revd.toml --only lock,design,bench --out $(B)/signoff/ci-eme_top_revd
+	signoff run signoff/eme_top_reve.toml --only lock,design,bench --out $(B)/signoff/ci-eme_top_reve
 
 # timing ECO rounds on revision A's routed databases
 include flow/eco.mk

@@ -279,7 +279,7 @@ check-selftest:
 BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('designs/eme_top.json'))['bench']['plusargs']))")
 
 .PHONY: test test-bench
-test: test-bench test-bench-revc test-bench-revd check-reset
+test: test-bench test-bench-revc test-bench-revd test-bench-reve check-reset
 	python3 -m unittest discover -s tests -p 'test_*.py'
 
 test-bench:
@@ -353,25 +353,31 @@ test-bench-revd: bench-revd
 # Revision E's runs on its RTL and testbench at W = 64, the runs that depend on W again at 48 and 96 from copies whose
 # package constants differ, and the workload with the front end's marks at the earliest point of revision D's rules.
 BENCH_RUNS_REVE = $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('designs/eme_top_reve.json'))['bench']['plusargs']))")
-BENCH_RUNS_REVE_WELLS = +test=slots +test=swaps +test=resets +test=workload
+BENCH_RUNS_REVE_WELLS = +test=slots +test=swaps +test=resets +test=reset_reads +test=recovery +test=workload
 REVE_WELLS = 48 96
 bench_run_reve = $(SIM_RUN) -v $(CLOCK_GATE_MODEL) -f $1/rtl/eme_top.f $(MACRO_MODELS) -f $1/tb/eme_tb.f \
   --top eme_tb --seed 1 $2 +period_ns=1.2987 > $(CHECKS)/bench-reve/$3.log 2>&1
 
-$(foreach wells,$(REVE_WELLS),$(ECO_BUILD)/reve/w$(wells)/rtl/eme_top.f): $(ECO_BUILD)/reve/w%/rtl/eme_top.f: \
-  $(REVE_RTL_FILES) $(REVE_BENCH_FILES) rtl/eme_pkg.sv
-	@rm -rf $(ECO_BUILD)/reve/w$*
-	@mkdir -p $(@D) $(ECO_BUILD)/reve/w$*/tb
+# This file is read before the Makefile sets B and flow/eco.mk the revision folders, so the copies' targets and
+# prerequisites name the build folder here.
+REVE_COPIES := $(or $(B),build)/reve
+REVE_COPY_SOURCES := $(REVE_COPIES)/rtl/eme_top.f \
+  $(addprefix $(REVE_COPIES)/tb/,eme_tb.f eme_tb.sv eme_tb_pkg.sv eme_tb_tests.svh)
+
+$(foreach wells,$(REVE_WELLS),$(REVE_COPIES)/w$(wells)/rtl/eme_top.f): $(REVE_COPIES)/w%/rtl/eme_top.f: \
+  $(REVE_COPY_SOURCES) rtl/eme_pkg.sv
+	@rm -rf $(REVE_COPIES)/w$*
+	@mkdir -p $(@D) $(REVE_COPIES)/w$*/tb
 	@sed 's/RESIDENT_WELLS = 64;/RESIDENT_WELLS = $*;/' rtl/eme_pkg.sv > $(@D)/eme_pkg.sv
 	@grep -q 'RESIDENT_WELLS = $*;' $(@D)/eme_pkg.sv
 	@sed 's|^rtl/eme_pkg.sv$$|$(@D)/eme_pkg.sv|' $(REVE_RTL)/eme_top.f > $@
-	@cp $(REVE_BENCH)/eme_tb.sv $(REVE_BENCH)/eme_tb_tests.svh $(ECO_BUILD)/reve/w$*/tb/
-	@sed 's/WELLS = 64;/WELLS = $*;/' $(REVE_BENCH)/eme_tb_pkg.sv > $(ECO_BUILD)/reve/w$*/tb/eme_tb_pkg.sv
-	@grep -q 'WELLS = $*;' $(ECO_BUILD)/reve/w$*/tb/eme_tb_pkg.sv
-	@sed 's|$(REVE_BENCH)|$(ECO_BUILD)/reve/w$*/tb|' $(REVE_BENCH)/eme_tb.f > $(ECO_BUILD)/reve/w$*/tb/eme_tb.f
+	@cp $(REVE_BENCH)/eme_tb.sv $(REVE_BENCH)/eme_tb_tests.svh $(REVE_COPIES)/w$*/tb/
+	@sed 's/WELLS = 64;/WELLS = $*;/' $(REVE_BENCH)/eme_tb_pkg.sv > $(REVE_COPIES)/w$*/tb/eme_tb_pkg.sv
+	@grep -q 'WELLS = $*;' $(REVE_COPIES)/w$*/tb/eme_tb_pkg.sv
+	@sed 's|$(REVE_BENCH)|$(REVE_COPIES)/w$*/tb|' $(REVE_BENCH)/eme_tb.f > $(REVE_COPIES)/w$*/tb/eme_tb.f
 
 .PHONY: test-bench-reve
-test-bench-reve: bench-reve $(foreach wells,$(REVE_WELLS),$(ECO_BUILD)/reve/w$(wells)/rtl/eme_top.f)
+test-bench-reve: bench-reve $(foreach wells,$(REVE_WELLS),$(REVE_COPIES)/w$(wells)/rtl/eme_top.f)
 	@mkdir -p $(CHECKS)/bench-reve
 	@failed=0; for run in $(BENCH_RUNS_REVE); do \
 	  $(call bench_run_reve,$(ECO_BUILD)/reve,$$(echo $$run | tr ',' ' '),$$run); \

@@ -75,9 +75,9 @@
       "+test=hazards",
       "+test=hazards +latency=16 +seed=2",
       "+test=resets",
-      "+test=resets +latency=12 +seed=2",
+      "+test=reset_reads +latency=12 +seed=2",
       "+test=stream",
-      "+test=stream +latency=2 +seed=2",
+      "+test=slots +latency=2 +seed=2",
       "+test=recovery"
     ]
   },

@@ -599,7 +599,7 @@ A reset takes effect in a clock domain at edge k, the first rising edge of that 
      - Low from just after core edge k until the reset ends, and for up to four cycles after, as in revision D. A beat taken at edge k is lost with the rest of the sample state
      - Not affected
    * - ``st_in_tready``
-     - Low from just after ``clk_state`` edge k. A beat taken at edge k is lost with the receive FIFO, and the receive framing counts it, so the rest of its packet is dropped up to its TLAST. The core side can be in reset for up to one ``clk_state`` cycle before edge k, and a beat taken in that time is lost in the same way
+     - Low from just after ``clk_state`` edge k. A beat taken at edge k is lost with the receive FIFO, and the receive framing counts it. If it was not its packet's last beat, the rest of the packet is dropped up to its TLAST and counted in ``rx_cut_packets``, and a packet that it ended is not counted. The core side can be in reset for up to one ``clk_state`` cycle before edge k, and a beat taken in that time is lost in the same way
      - Low from just after ``clk_state`` edge k. A beat taken at edge k is lost with the receive FIFO
    * - ``st_out``
      - The transmitter keeps running. It sends the beat that it holds and closes a cut packet with an aborted beat
