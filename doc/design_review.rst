@@ -296,7 +296,7 @@ Revision E closes D3 and D8 (Interface specification, sections State stream and 
    * - E2
      - ``mdl_valid`` kept its asynchronous drop. A core reset 0.2 ns before an edge drops it mid-cycle, after the 625 ps output budget, so the detector's register can go metastable on a model word that a lane sent before the reset.
      - moderate
-     - The model stages at each lane's pins take the core release through two plain stages with no asynchronous clear, so ``mdl_valid`` changes only at core edges and falls after the edge that clears the lanes' model outputs.
+     - The model stages at each lane's pins take the lanes' registered reset through two plain stages with no asynchronous clear, so ``mdl_valid`` changes only at core edges and falls after the edge that clears the lanes' model outputs. The reviewer proposed the core release as their input, but its synchronizer sits at the west end, and the first round's path from it to the model stages had 3.5 ps of setup slack, where the lanes' reset already reaches every lane in time.
      - reset-domain check on revision E's netlists; revision E testbench, core reset runs
    * - E3
      - The reset-domain check passed every output port, did not compare clocks, took only plain flip-flops as reset stages, and ran only on the synthesized netlist. A ``tready`` gated by a synchronizer output, or a reset stage on the other clock, passed, and the five scan-swapped reset stages of a layout netlist failed.

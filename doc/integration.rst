@@ -486,10 +486,36 @@ Revision D is a functional ECO on revision A's routed top at revision A's 770 MH
 
 The host and the front end must share one signal for rule 1, the transfer of each round's header, which the front end may bring through a two-stage synchronizer of its own and then mark from the second core cycle after it shows the transfer. A host that keeps its rounds ahead of their slots, as at the full round rate, never makes a mark wait. Revisions B and C keep the old rule, and carrying revision D's change to them is a later change.
 
+Revision E
+----------
+
+Revision E is revision D with the decoder's check of a swap round's slot and with every register and port seeing the resets only through their registered copies (Interface specification, sections State stream and Resets in revision E). It is a functional ECO on revision D's routed top at 770 MHz, with revision A's lanes, so revision A's LEF abstracts, lane views and floorplan apply unchanged, and the top's netlist, timing views and GDS come from ``build/handoff/eme_top/e/``. At 770 MHz an integrator takes revision E, since revisions A to D keep both faults below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revisions A to D
+     - Revision E
+   * - Swap round with a slot of W or more
+     - committed, after which no later mark can take a boundary until a core reset (design review, D3); the host must not send one
+     - dropped up to its TLAST and counted in ``rx_bad_packets``, with no change in any lane
+   * - ``smp_tready``, ``st_in_tready``, ``mdl_valid`` at a reset's assertion
+     - fall asynchronously with the port, between clock edges
+     - fall after the first clock edge at which the domain's registered reset is low, the first or second edge after the port falls
+   * - Registers that sample a signal that a reset port changes between edges
+     - 852 register inputs and 10 output ports of the top, among them the round control's credits and committed rounds, which a state reset keeps (design review, D8)
+     - none, as the reset-domain check shows on the synthesized and the routed netlist
+   * - A beat offered in the first cycle of a reset
+     - refused if the assertion comes early enough in the cycle, with an arbitrary outcome close to the edge
+     - taken at that edge, as both sides see it, and then lost with the logic behind the port
+
+A receiver of ``mdl_valid`` no longer sees it fall inside a cycle. A host or front end that relied on ``tready`` falling at once when it asserts a reset must allow one more edge. The detector and the front end keep revision D's rules for marks.
+
 Open items
 ----------
 
 - The project's clock check of the top gives 41.0 ps of skew over the top's ``clk_core`` registers at the slow corner on the sign-off parasitics of run 011 (32.1 ps on the flow's own extraction), against 30 ps. The flow's final report gives 29.3 ps over the top's registers, and positive setup and hold slack at both corners.
 - Revision B's sign-off is open on ``tool:`` rows, because the frozen check refuses a layout equal to its start.
 - In revisions A to C, the Interface specification's rule that the front end marks no earlier than 128 core cycles after a round's last beat allows only about 20 rounds/us at any clock. The workload, and the rates given for it, mark after 30 cycles (see Revision C). Revision D removes the limit.
-- In every revision the decoder commits a swap round for a slot of W or more, which then blocks every later boundary (design review, D3). The host must not send one.
+- In revisions A to D the decoder commits a swap round for a slot of W or more, which then blocks every later boundary (design review, D3), and the synchronizer outputs of both resets reach registers between clock edges (D8). Revision E closes both.

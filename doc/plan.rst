@@ -154,7 +154,7 @@ Clocks and resets
 
 Timing is closed at the slow corner (SS, 0.63 V, 100 C) for setup and at the slow and fast corners for hold, with 5% on-chip variation. The two memories have a typical view only, so they are derated by 10% and every figure that rests on their timing is an estimate.
 
-``rst_core_n`` and ``rst_state_n`` are active low, asserted asynchronously and released through two-stage synchronizers in each clock domain that they reach. Every other register has a synchronous reset, because the kit's scan flops have no asynchronous reset. The lanes get one registered reset, ``lane_rst_n``, from the top, so all eight lanes leave reset on the same edge and their return chain time share stays aligned. What each reset alone does, and the minimum length of 10 ns, are given in the Interface specification, section Resets.
+``rst_core_n`` and ``rst_state_n`` are active low, asserted asynchronously and released through two-stage synchronizers in each clock domain that they reach. Every other register has a synchronous reset, because the kit's scan flops have no asynchronous reset. The lanes get one registered reset, ``lane_rst_n``, from the top, so all eight lanes leave reset on the same edge and their return chain time share stays aligned. What each reset alone does, and the minimum length of 10 ns, are given in the Interface specification, section Resets. In revisions A to D the synchronizer outputs also gate each ``tready``, the decoder's FIFO head and the transmitter's FIFO read, so that a port stops at once, but registers that a reset clears only at a later edge then sample a signal that changes between edges (design review, D8). Revision E gates everything by the registered resets, and the assertion takes effect at the first edge at which they are low.
 
 Lane
 ----
@@ -384,7 +384,7 @@ Top
      - Asynchronous FIFO of 32 entries and an AXI4-Stream source. Holds ``st_out_tvalid`` and the beat until taken, and closes a packet cut by a reset with an aborted beat.
    * - Reset control
      - both
-     - Synchronizers, the lanes' registered reset, aborts of partial rounds, and the gating of each ``tready`` by the asynchronously cleared synchronizer output, so that no port accepts a beat while the logic behind it is in reset.
+     - Synchronizers, the lanes' registered reset, aborts of partial rounds, and the gating of each ``tready`` by the asynchronously cleared synchronizer output (by the registered reset in revision E), so that no port accepts a beat while the logic behind it is in reset.
 
 The forward chain enters lane 0 on its west edge and passes east through every lane, one lane per cycle. Lane 7's forward output is left open. The return chain runs west, with lane 7's return input tied to 0, and the lanes share it by a fixed time slot (lane k starts a record at count k - 1 modulo 16), so no two beats meet and no ready signal runs along the strip. Each lane reads its number from the tied pins ``lane_id``.
 

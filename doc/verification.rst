@@ -102,7 +102,7 @@ New checks and tests, from the specification:
      - ``workload``
      - the front end marks at the earliest point of rules 1 to 3; fails under one round per 17 core cycles or 5,500 well-frames/us, and prints the swap share of each lane's cycles, unmatched marks and the label-to-model latency
 
-``checks/mutants_revd.py`` puts each of 16 one-line mutants of the changed logic into a copy of revision D's RTL and fails unless the ``marks`` run (and the workload for one of them) fails on every mutant and passes without one. The sign-off's own draw of mutants over the whole design rarely lands in a change of this size. Its no-op case (``tests/cases/mutants_revd_noop.txt``) shows the script failing on a survivor.
+``checks/mutants.py`` puts each of the 16 one-line mutants of ``checks/mutants_revd.txt`` of the changed logic into a copy of revision D's RTL and fails unless the ``marks`` run (and the workload for one of them) fails on every mutant and passes without one. The sign-off's own draw of mutants over the whole design rarely lands in a change of this size. Its no-op case (``tests/cases/mutants_revd_noop.txt``) shows the script failing on a survivor, and revision E's mutants run through the same script.
 
 Other checks
 ------------
@@ -132,6 +132,8 @@ Other checks
      - Starting utilization, macro keep-outs and orientation, pin sides, chain count, length and clock, routing layers, on the placed lane.
    * - Equivalence
      - The placed lane's netlist against the RTL, with ``scan_en`` held at 0.
+   * - Reset-domain crossings
+     - ``checks/reset_domains.py`` reads a netlist and Liberty, finds every flip-flop whose asynchronous clear or preset a reset port drives through buffers and inverters, and fails on any other driver of such a pin. From each register, clock-gate, memory and block input and each output port it follows the logic back to registers, ports and blocks. An input whose logic reaches an asynchronously cleared net fails, unless it is a synchronizer's second stage, fed only by its own first stage on its clock, whose input is a constant, or a registered reset, a flip-flop fed by synchronizer outputs of its own clock alone. ``make check-rdc-eme_lane``, ``check-rdc-eme_top``, ``check-rdc-revd`` and ``check-rdc-reve`` run it on the synthesized netlists, and the last also on revision E's routed netlist without the scan pins. It judges what the sign-off's crossing check leaves out, registers that a reset reaches before their own registered reset does, and it does not judge metastability of the registered resets themselves.
 
 Known weaknesses
 ----------------
@@ -150,5 +152,6 @@ These were found while building and running the checks and are not yet covered.
 - The derived round rate of revision C's workload is a lower bound from a model of the record buffers. It was compared with runs from 1.10 to 1.15 ns and at mark delays of 20 to 60 cycles, and it stands about 8% below the measured rate at 900 MHz, so a sender held to one round every 20 cycles (45.76 rounds/us) still passes the check.
 - Revision D's testbench was not run at W = 48 or 96. The margin of its rule 1 (``smp_tready`` low from the third core edge after the header, against the fifth that the rule allows) was measured only in zero-delay simulation, where the pointer synchronizer takes a fixed number of edges. The cycle in which a waiting mark is released is not visible at the ports and was read with a probe of the forward chain in a development copy. A state reset in the same time step as a ``clk_state`` edge is not tested, because the order of events there is not defined.
 - The locked testbench's ``configure_all`` takes the new configuration two cycles after its packet, where a label may still use either. It passes in revisions A to C, and revision D's copy waits until no label is in flight.
-- In every revision ``core_fifo_running`` falls between core edges at a state reset and reaches registers of the decoder and the round control through ``head_valid`` (review table, D8). Simulation cannot show the metastability that this can cause.
+- In revisions A to D ``core_fifo_running`` falls between core edges at a state reset and reaches registers of the decoder and the round control through ``head_valid`` (review table, D8). The reset-domain check lists 862 register inputs and output ports of this kind on the synthesized top of revisions A and D. Simulation cannot show the metastability that this can cause.
+- Zero-delay simulation cannot place a reset's assertion inside a registered reset's capture window, so the case in which the assertion is taken one edge later (review table, E1) and a registered reset that settles late (E4) are not simulated.
 
