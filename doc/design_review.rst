@@ -242,8 +242,8 @@ Revision D lets a last mark wait for its round (Interface specification, section
    * - D3
      - The decoder does not check the slot of a swap round. At W = 64 a round for slot 70 is committed, no mark can match it, and every later mark is ignored.
      - moderate
-     - Open in every revision. Revision D's first round carried the check, which changes the next state of 49 registers of the decoder, the receive FIFO's read pointer and the round control, some of them only in rare states, and its equivalence proof did not conclude. The round was kept to the guard, and the check is left to a later functional change. The specification tells the host not to send such a round. The locked testbench does not reach the case.
-     - none
+     - Closed in revision E, whose decoder drops such a round as a bad packet, and open in revisions A to D. Revision D's first round carried the check, which changes the next state of 49 registers of the decoder, the receive FIFO's read pointer and the round control, some of them only in rare states, and its equivalence proof did not conclude, so the round was kept to the guard. Revision E's round found all of them, ``read_gray[2]`` included, and its proof concluded. The specification tells the host of revisions A to D not to send such a round.
+     - revision E testbench, ``slots`` run at W = 48, 64 and 96, which fails on revision D's RTL; revision E's equivalence proof
    * - D4
      - Rule 1 counts from an edge at the host's port in the other clock domain, and "the fifth cycle after" had two readings.
      - minor
@@ -267,8 +267,8 @@ Revision D lets a last mark wait for its round (Interface specification, section
    * - D8
      - ``core_fifo_running`` falls between core edges at a state reset and gates ``head_valid``, which feeds the decoder's state and the round control's registers in the cycle before the registered reset reaches them. A register there can go metastable at a state reset.
      - moderate
-     - Open in every revision, since it lies outside revision D's change. The sign-off's crossing check passes it, and simulation cannot show it.
-     - none
+     - Closed in revision E, whose logic sees each reset only through its registered copy, and open in revisions A to D. The sign-off's crossing check passes it, and simulation cannot show the metastability. The project's reset-domain check lists 852 register inputs and 10 output ports of this kind on the synthesized top of revisions A and D.
+     - reset-domain check, failing on revision D's synthesized top and passing on revision E's synthesized and routed netlists; revision E testbench, ``resets`` and ``reset_reads`` runs
    * - D9
      - Revision D's testbench, not the review, showed that a mark released as soon as its round was committed reached the far lanes before the commit did. At a label latency of 2, lanes 5 to 7 swapped 1 to 3 cycles late, and lanes 6 and 7 sent the new model after the detector's 14 cycles.
      - serious
@@ -292,12 +292,12 @@ Revision E closes D3 and D8 (Interface specification, sections State stream and 
      - The registered resets sample a synchronizer output that the port clears between edges, so an assertion just before an edge is taken one edge later. With ``rst_state_n`` falling 30 ps before a core edge, the decoder reads at the next two edges, the commit beat goes out at the third, and a waiting mark takes its boundary at the thirteenth edge, where the proposal said the twelfth.
      - moderate
      - The specification counts every outcome from the first edge at which the domain's registered reset is low, and gives the first, second or third edge for the commit and the thirteenth for the mark.
-     - revision E testbench, state reset at 16 phases in each cycle of a packet's read; zero-delay simulation cannot place an assertion inside the capture window
+     - revision E testbench, ``reset_reads`` run, state reset at 16 phases before each core edge of a round's read; zero-delay simulation cannot place an assertion inside the capture window, so the later edge is not simulated
    * - E2
      - ``mdl_valid`` kept its asynchronous drop. A core reset 0.2 ns before an edge drops it mid-cycle, after the 625 ps output budget, so the detector's register can go metastable on a model word that a lane sent before the reset.
      - moderate
      - The model stages at each lane's pins take the lanes' registered reset through two plain stages with no asynchronous clear, so ``mdl_valid`` changes only at core edges and falls after the edge that clears the lanes' model outputs. The reviewer proposed the core release as their input, but its synchronizer sits at the west end, and the first round's path from it to the model stages had 3.5 ps of setup slack, where the lanes' reset already reaches every lane in time.
-     - reset-domain check on revision E's netlists; revision E testbench, core reset runs
+     - reset-domain check on revision E's netlists; revision E testbench, ``resets`` run (model words at edges k and k + 1)
    * - E3
      - The reset-domain check passed every output port, did not compare clocks, took only plain flip-flops as reset stages, and ran only on the synthesized netlist. A ``tready`` gated by a synchronizer output, or a reset stage on the other clock, passed, and the five scan-swapped reset stages of a layout netlist failed.
      - moderate
@@ -312,16 +312,16 @@ Revision E closes D3 and D8 (Interface specification, sections State stream and 
      - At a state reset ``st_out`` can still transfer at the first and second ``clk_state`` edges, and at a core reset the transmitter keeps running, which the proposal's sentence that every valid is low after edge k denied.
      - minor
      - The specification gives the ``st_out`` outcome of each reset.
-     - revision E testbench, reset runs
+     - revision E testbench, ``resets`` run, a half-sent record packet with each reset at 16 ``clk_state`` phases
    * - E6
      - At a core reset the core side of the receive FIFO can be in reset for up to 0.2 ns before ``st_in_tready`` falls, and a beat taken then is lost.
      - minor
      - The logic behind a port is that of the port's own clock domain, and the specification states that such a beat is lost with the FIFO and counted by the framing as a cut packet's beat.
-     - revision E testbench, core reset at phases of both clocks
+     - revision E testbench, ``resets`` run, ``st_in`` with the core reset at 16 ``clk_state`` phases
    * - E7
      - While a round with a bad slot is dropped, the receive FIFO can run empty between its beats, and a waiting mark is then taken before the packet's TLAST, where the specification said after.
      - minor
      - The specification says that the wait can end while the packet is being dropped. The outcome, an ignored and counted mark, is the same.
-     - revision E testbench, bad slot while a mark waits
+     - revision E testbench, ``slots`` run, a bad slot while a mark waits
 
 The review also worked through the slot check in the header and commit states, back to back with good rounds, while a mark waits and at W of 48, 64 and 96, the remaining uses of the synchronizer outputs, the rise of each ready after a reset, the receive framing at a core reset, the header, payload and last-beat cases at a state reset, the credits and refunds, and the lanes' handling of an abort after a lone first beat, and found no fault in them.

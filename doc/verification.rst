@@ -104,6 +104,48 @@ New checks and tests, from the specification:
 
 ``checks/mutants.py`` puts each of the 16 one-line mutants of ``checks/mutants_revd.txt`` of the changed logic into a copy of revision D's RTL and fails unless the ``marks`` run (and the workload for one of them) fails on every mutant and passes without one. The sign-off's own draw of mutants over the whole design rarely lands in a change of this size. Its no-op case (``tests/cases/mutants_revd_noop.txt``) shows the script failing on a survivor, and revision E's mutants run through the same script.
 
+Revision E's testbench
+----------------------
+
+Revision E's testbench is revision D's with ``eco/revision_e_bench.patch`` on top, which make applies to a copy in ``build/reve/tb``, and its twelve runs are those of ``designs/eme_top_reve.json``. Two of revision D's runs are replaced by runs that start with the same sequence, so that the sign-off's limit of twelve runs holds: ``resets`` with latency 12 and seed 2 becomes ``reset_reads``, and ``stream`` with latency 2 and seed 2 becomes ``slots``. ``make test-bench-reve`` runs the twelve at W = 64, then ``slots``, ``swaps``, ``resets``, ``reset_reads``, ``recovery`` and the workload again at W = 48 and 96, from copies of the RTL and the testbench whose package constants make writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Run
+     - What it checks
+   * - Bad slot alone
+     - ``slots``
+     - a swap round for slot W, W + 1 and 127 with the sample stream idle; the status records before and after differ only by one ``rx_bad_packets``, with ``rounds_done``, ``rounds_committed``, ``rounds_aborted``, ``marks_unmatched``, every ``records_taken`` and all lane counters unchanged, and rounds for the slots that the field could alias then swap
+   * - Bad slot while a mark waits
+     - ``slots``
+     - the mark that waits for the bad round is ignored and counted, also when it is taken before the packet's TLAST, the slot keeps its old well, and the round sent again with a valid slot takes its boundary; a good round ahead of or behind the bad one keeps its boundary
+   * - Bad slot back to back
+     - ``slots``
+     - good, bad, good, bad and good rounds; the three good ones swap in order with no mark ignored, and 2 W / 16 more rounds swap with 0 unmatched marks
+   * - Resets in mid-traffic
+     - ``resets``
+     - each reset alone at 16 phases of the core cycle; ``smp_tready`` is still high at edge k and low after it, the beat taken at edge k is lost, model words due at edges k and k + 1 appear, and a beat offered in the first cycle after the reset is taken
+   * - Resets on the state stream
+     - ``resets``
+     - a record packet half sent on ``st_out`` and packets on ``st_in``, with each reset and both together at 16 phases of the ``clk_state`` cycle before the edges that take the header, payload beats and the last beats; the beat at edge k is taken, ``rx_cut_packets`` and the other counters follow the specification, and after a core reset the transmitter sends the beat it holds and then an aborted beat
+   * - Both resets from random traffic
+     - ``resets``
+     - both resets for exactly 10 ns after random traffic on every port, from 8 random starts, then the reset state
+   * - Resets in each cycle of a round's read
+     - ``reset_reads``
+     - the state reset and the core reset at 16 phases before each core edge from the 1st to the 22nd after a round's header, with a mark waiting at rule 1's earliest point and a packet in the first ``clk_state`` cycle after the reset; the round is dropped, aborted or committed as the table of Resets in revision E gives, in that order, and committed exactly when edge k is at least the commit edge less one
+   * - Workload
+     - ``workload``
+     - as in revision D, at W = 48, 64 and 96
+
+The checks of revision D's testbench that revision E makes wrong are changed only in the copy: ``smp_tready`` and ``st_in_tready`` are required low from edge k + 1 of their domain and a beat at edge k counts as taken and lost, ``mdl_valid`` from core edge k + 2 with the model words of edges k and k + 1 checked, ``rx_cut_packets`` counts a packet still open after ``clk_state`` edge k, ``st_out`` at a core reset may end with the held beat before its aborted beat, and the guard may hold until nine cycles after the third core edge of a state reset. A low ``smp_tready`` after a marked beat counts as a boundary only if a round for its slot can be the oldest committed one, since the guard also holds while a bad round is dropped. The host drops a packet whose header it was offering at a state reset, which revision D's copy sent on headless, and reset edges stay 20 ps from either clock's edges. The group count and the workload's warm-up follow W.
+
+All runs pass (``make test-bench-reve`` at commit ebf3fb7, 2 minutes 22 seconds). The workload gives 5,797.7 well-frames/us and 45.29 rounds/us at each W, with swaps 5.88% of each lane's cycles, 0 unmatched marks and 11 cycles from label to model. On revision D's RTL the slot test fails at W = 48, 64 and 96 (the bad round is committed and later marks are ignored), and the reset tests fail on ``smp_tready`` falling before edge k, missing model words at edges k and k + 1, ``st_in_tready`` low at edge k, and rounds left uncommitted by a state reset at the edge before their commit.
+
+``checks/mutants_reve.txt`` holds 7 one-line mutants of revision E's changed lines (the slot check, both ``tready`` gates and the transmitter's read), and ``make check-mutants-reve`` catches all 7. Three more were tried and dropped because no test from the specification can tell them apart: the gate of the decoder's FIFO head by its registered reset, which the decoder's own reset, the FIFO's reset and the round control's gate already cover, and ``ready`` resting at 0 instead of 1 in reset in the sample control and in the receive side, which moves the rise of ``tready`` one edge later, still within the four cycles that the specification allows.
+
 Other checks
 ------------
 
@@ -153,5 +195,6 @@ These were found while building and running the checks and are not yet covered.
 - Revision D's testbench was not run at W = 48 or 96. The margin of its rule 1 (``smp_tready`` low from the third core edge after the header, against the fifth that the rule allows) was measured only in zero-delay simulation, where the pointer synchronizer takes a fixed number of edges. The cycle in which a waiting mark is released is not visible at the ports and was read with a probe of the forward chain in a development copy. A state reset in the same time step as a ``clk_state`` edge is not tested, because the order of events there is not defined.
 - The locked testbench's ``configure_all`` takes the new configuration two cycles after its packet, where a label may still use either. It passes in revisions A to C, and revision D's copy waits until no label is in flight.
 - In revisions A to D ``core_fifo_running`` falls between core edges at a state reset and reaches registers of the decoder and the round control through ``head_valid`` (review table, D8). The reset-domain check lists 862 register inputs and output ports of this kind on the synthesized top of revisions A and D. Simulation cannot show the metastability that this can cause.
-- Zero-delay simulation cannot place a reset's assertion inside a registered reset's capture window, so the case in which the assertion is taken one edge later (review table, E1) and a registered reset that settles late (E4) are not simulated.
+- Zero-delay simulation cannot place a reset's assertion inside a registered reset's capture window, so the case in which the assertion is taken one edge later (review table, E1), a commit at the third core edge after a state reset, registered resets that take one assertion at different edges, and a registered reset that settles late (E4) are not simulated. In revision E's runs edge k was always the first edge after the assertion.
+- Revision E's random start comes from random traffic on the ports, not from random register contents, which the sign-off's gate-level simulation gives. A round that waits for a record buffer at a reset is reached only by the four cases of the recovery run, and the wrap of the recovery counters is not exercised.
 
