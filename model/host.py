@@ -56,7 +56,8 @@ class Host:
                 inputs.lbl_valid |= 1 << lane
                 inputs.lbl_data |= label << (16 * lane)
 
-        if inputs.smp_tvalid and self.tready and self.core_rst_n:
+        # tready falls with the reset port, or in revision E after the reset's first edge
+        if inputs.smp_tvalid and self.tready and (self.core_rst_n or self.top.revision_e):
             beat = self.samples.pop(0)
             self.labels[t + self.latency] = self.label_for(beat)
         out = self.top.step_core(inputs)

@@ -104,10 +104,13 @@ def marked(data):
 
 class Top:
 
-    def __init__(self, wells=64, crossing=3, fifo_depth=64, release=2, revision_d=False):
+    def __init__(self, wells=64, crossing=3, fifo_depth=64, release=2, revision_d=False, revision_e=False):
         self.wells = wells
         self.release = release
-        self.revision_d = revision_d
+        self.revision_d = revision_d or revision_e
+        self.revision_e = revision_e
+        self.core_reset_edge = False
+        self.state_reset_edge = False
         self.lanes = [Lane(i, wells) for i in range(LANES)]
         self.st_in = CrossingFifo(fifo_depth, crossing)
         self.st_out = CrossingFifo(fifo_depth, crossing)
@@ -162,7 +165,11 @@ class Top:
     def step_core(self, inputs):
         self.st_in.tick()
         out = CoreOutputs()
-        if not inputs.rst_n:
+        # With the revision E setting the logic sees a reset through its registered copy, so the first edge of a
+        # reset still runs as usual.
+        first_edge = self.revision_e and not inputs.rst_n and not self.core_reset_edge
+        self.core_reset_edge = not inputs.rst_n
+        if not inputs.rst_n and not first_edge:
             if self.receive_open:
                 self.receive_drop = True
             if self.transmit_open or self.presented is not None:
@@ -194,7 +201,7 @@ class Top:
                 self.hold_round = None
         if guard and not seen_unmarked:
             ready = False
-        self.tready = int(ready)
+        self.tready = int(ready and not first_edge)
         out.smp_tready = self.tready
         self.cycle = t + 1
         return out
@@ -385,7 +392,9 @@ class Top:
     def step_state(self, inputs):
         self.st_out.tick()
         out = StateOutputs()
-        if not inputs.rst_n:
+        first_edge = self.revision_e and not inputs.rst_n and not self.state_reset_edge
+        self.state_reset_edge = not inputs.rst_n
+        if not inputs.rst_n and not first_edge:
             if self.decoder in ("credits", "round"):
                 self._abort_round()
             self.receive_drop = False
@@ -410,7 +419,7 @@ class Top:
                 self.st_in.push((inputs.st_in_tdata, last))
                 self.receive_open = not last
         ready = not self.state_release and not self.core_release and self.st_in.room() > 0
-        self.st_in_ready = int(ready)
+        self.st_in_ready = int(ready and not first_edge)
         out.st_in_tready = self.st_in_ready
 
         # transmit

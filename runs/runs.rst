@@ -402,3 +402,14 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 40,675
      - 7,380
+   * - 041
+     - f20836c
+     - eme_top, revision E
+     - functional round on revision D's top; partial sign-off without the testbench's, coverage, mutant, gate-level, power, drop, DRC and LVS checks, timing, equivalence and frozen layout pass
+     - +60.0
+     - 0
+     - +7.35
+     - 57 edges (revision A's)
+     - 0
+     - 40,686
+     - 7,381

@@ -666,3 +666,29 @@ class MarkWait(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class ResetEdge(unittest.TestCase):
+    """Revision E: the first core edge of a reset still runs, and smp_tready is low after it."""
+
+    def taken_at_reset(self, **setting):
+        host = Host(top=Top(**setting), latency=5, label_for=lambda beat: [None] * 8)
+        host.core_rst_n = host.state_rst_n = 0
+        host.run(8)
+        host.core_rst_n = host.state_rst_n = 1
+        host.run(12)
+        host.offer([sample_beat(slot, False) for slot in range(4)])
+        host.core_rst_n = 0
+        waiting = len(host.samples)
+        host.run(1)
+        first = waiting - len(host.samples)
+        host.run(4)
+        return first, waiting - len(host.samples), host.tready
+
+    def test_beat_at_first_edge(self):
+        self.assertEqual(self.taken_at_reset(revision_d=True), (0, 0, 0))
+        self.assertEqual(self.taken_at_reset(revision_e=True), (1, 1, 0))
+
+    def test_revision_e_keeps_revision_d_guard(self):
+        self.assertTrue(Top(revision_e=True).revision_d)
+
