@@ -144,6 +144,8 @@ The checks of revision D's testbench that revision E makes wrong are changed onl
 
 All runs pass (``make test-bench-reve`` at commit ebf3fb7, 2 minutes 22 seconds). The workload gives 5,797.7 well-frames/us and 45.29 rounds/us at each W, with swaps 5.88% of each lane's cycles, 0 unmatched marks and 11 cycles from label to model. On revision D's RTL the slot test fails at W = 48, 64 and 96 (the bad round is committed and later marks are ignored), and the reset tests fail on ``smp_tready`` falling before edge k, missing model words at edges k and k + 1, ``st_in_tready`` low at edge k, and rounds left uncommitted by a state reset at the edge before their commit.
 
+The reference model has a revision E setting, in which the first edge of a reset still runs and the ready outputs fall after it, with revision D's guard. Its test shows a beat offered at a core reset's first edge taken in revision E and refused in revision D, and the model's trace of revisions A to C is unchanged. The model drops a swap round with a slot of W or more in every setting, as the specification intends, so on that case it disagrees with the RTL of revisions A to D (review table, D3).
+
 ``checks/mutants_reve.txt`` holds 7 one-line mutants of revision E's changed lines (the slot check, both ``tready`` gates and the transmitter's read), and ``make check-mutants-reve`` catches all 7. Three more were tried and dropped because no test from the specification can tell them apart: the gate of the decoder's FIFO head by its registered reset, which the decoder's own reset, the FIFO's reset and the round control's gate already cover, and ``ready`` resting at 0 instead of 1 in reset in the sample control and in the receive side, which moves the rise of ``tready`` one edge later, still within the four cycles that the specification allows.
 
 Other checks
