@@ -120,3 +120,16 @@ checks_revd,workload_swap_rounds_per_us,45.29
 checks_revd,workload_well_frames_per_us,5797.7
 checks_revd,workload_swap_rounds_per_us_mark_30,45.29
 checks_revd,workload_swap_rounds_per_us_mark_128,20.09
+checks_revd,reset_domain_failures,862
+checks_reve,flat_setup_slack_ps,60.4
+checks_reve,flat_hold_slack_ps,7.7
+checks_reve,top_clock_skew_ps,41.6
+checks_reve,top_clock_insertion_ps,731.4
+checks_reve,lane_clock_pins_spread_ps,41.3
+checks_reve,scan_chains_passed,74
+checks_reve,slvt_percent,0.0
+checks_reve,utilization_percent,23.2
+checks_reve,own_mutants_caught,7
+checks_reve,reset_domain_failures,0
+checks_reve,workload_swap_rounds_per_us,45.29
+checks_reve,workload_well_frames_per_us,5797.7
