@@ -416,7 +416,15 @@ SIGNOFF_CHECKS = check-scan-eme_lane check-scan-eme_top check-reset check-reset-
 signoff_make = $(MAKE) --no-print-directory THREADS=$(THREADS)
 
 .PHONY: signoff
+# A whole run writes about 30 GB into the build folder, and a disk that filled up in the middle of release 1.3's run
+# failed every step after it. The run refuses to start with less free space than this, in GB.
+SIGNOFF_FREE_GB ?= 60
+
 signoff:
+	@mkdir -p $(B)
+	@free=$$(df -P -k $(B)/ | awk 'NR == 2 { print int($$4 / 1048576) }'); \
+	if [ "$$free" -lt $(SIGNOFF_FREE_GB) ]; then \
+	  echo "signoff: $$free GB free under $(B), less than the $(SIGNOFF_FREE_GB) GB that a whole run needs"; exit 1; fi
 	flow/steps.sh $(B)/steps \
 	  "build-reva=$(signoff_make) final-eme_lane views-eme_lane final-eme_top" \
 	  "build-revb=$(signoff_make) eco-revb-eme_lane eco-revb-eme_top" \
