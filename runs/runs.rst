@@ -402,6 +402,83 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 40,675
      - 7,380
+   * - 034
+     - 4c1b173
+     - eme_lane
+     - revision A, whole sign-off with --release (release run of release 1.3), SIGNOFF PASS
+     - +128.6 / not timed
+     - 0
+     - +2.2
+     - 4 edges
+     - 0
+     - 43,364
+     - 7,329
+   * - 035
+     - 4c1b173
+     - eme_top
+     - revision A, whole sign-off with --release (release run of release 1.3), SIGNOFF PASS
+     - +59.9 / not timed
+     - 0
+     - +7.9
+     - 57 edges
+     - 0
+     - 40,587
+     - 7,373
+   * - 036
+     - 4c1b173
+     - eme_lane, revision B
+     - whole sign-off with --release (release run of release 1.3), SIGNOFF FAIL (frozen, goals: tool rows)
+     - +79.9 at 1.25 ns
+     - 0
+     - +2.2
+     - 4 edges
+     - 0
+     - 43,364
+     - 7,329
+   * - 037
+     - 4c1b173
+     - eme_top, revision B
+     - whole sign-off with --release (release run of release 1.3), SIGNOFF FAIL (frozen, levels, goals: tool rows)
+     - +40.9 at 1.25 ns
+     - 0
+     - +7.9
+     - 57 edges
+     - 0
+     - 40,587
+     - 7,373
+   * - 038
+     - 4c1b173
+     - eme_lane, revision C
+     - whole sign-off with --release (release run of release 1.3), SIGNOFF PASS
+     - +13.0 at 1.1111 ns
+     - 0
+     - +1.5
+     - 4 edges (revision A's)
+     - 0
+     - 43,364
+     - 7,329
+   * - 039
+     - 4c1b173
+     - eme_top, revision C
+     - whole sign-off with --release (release run of release 1.3), stopped: the disk filled up
+     - not reached
+     -
+     -
+     -
+     -
+     - 40,587
+     -
+   * - 040
+     - 4c1b173
+     - eme_top, revision D
+     - whole sign-off with --release (release run of release 1.3), stopped at once: the disk was full
+     - not reached
+     -
+     -
+     -
+     -
+     - 40,675
+     -
    * - 041
      - f20836c
      - eme_top, revision E
