@@ -57,6 +57,9 @@ What did finish agrees with the README and the signed-off layouts:
 - Every DEF of the clean build equals by sha256 the one that was signed off: f70892fa3eefc76c (lane, A and B),
   b23dd4fd28cac037 (top, A and B), 6999ddb4baf0007b (lane, C), 57f068b7ac380db3 (top, C) and 2db2a4fbc125da38
   (top, D).
+- The streamed layouts of revision A's lane and top, revision C's lane and top and revision D's top differ from the
+  development build's only in the date fields of their library and structure headers, as ``checks/gds_same.py``
+  found.
 
 Not run
 -------
