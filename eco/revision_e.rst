@@ -136,3 +136,6 @@ Compared with revision D's first attempt at the slot check, the change is found 
 found from the RTL difference, by truth tables over every value of the synchronizer outputs, and the named register
 inputs check it. The slot check's cones are found by 262,144 random patterns, among them ``read_gray[2]``, which
 revision D's 65,536 patterns missed, and the equivalence proof then concluded.
+
+The top's whole sign-off on this round gave SIGNOFF PASS (run 043), with setup +60.0 ps and hold +7.35 ps on the
+sign-off's own extraction, and its frozen check counted the same 168 moved or removed cells.

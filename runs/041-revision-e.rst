@@ -73,5 +73,5 @@ the lanes' clock pins 41.3 ps apart, revision A's tree and miss.
 Not run
 -------
 
-The whole sign-off of revision E, with the testbench, coverage, mutants, gate-level simulation, power, static drop,
-DRC and LVS, waits for the machine's next free slot. Revision E is not signed off.
+The testbench's, coverage, mutant, gate-level, power, drop, DRC and LVS checks did not run in this run. The whole
+sign-off followed once release 1.3's run had stopped (runs 042 and 043).

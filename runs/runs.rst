@@ -490,3 +490,25 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 40,686
      - 7,381
+   * - 042
+     - f20836c
+     - eme_top, revision E
+     - whole sign-off, SIGNOFF FAIL (levels: the lane's stream written again since its run 032)
+     - +60.0
+     - 0
+     - +7.35
+     - 57 edges (revision A's)
+     - 0
+     - 40,686
+     - 7,381
+   * - 043
+     - f20836c
+     - eme_top, revision E
+     - whole sign-off on the lane's run 034, SIGNOFF PASS
+     - +60.0
+     - 0
+     - +7.35
+     - 57 edges (revision A's)
+     - 0
+     - 40,686
+     - 7,381

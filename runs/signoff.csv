@@ -1,4 +1,30 @@
 name,figure,value
+checks_revd,flat_hold_slack_ps,7.4
+checks_revd,flat_setup_slack_ps,60.5
+checks_revd,lane_clock_pins_spread_ps,41.3
+checks_revd,own_mutants_caught,16
+checks_revd,reset_domain_failures,862
+checks_revd,scan_chains_passed,74
+checks_revd,slvt_percent,0
+checks_revd,top_clock_insertion_ps,731.4
+checks_revd,top_clock_skew_ps,42
+checks_revd,utilization_percent,23.2
+checks_revd,workload_swap_rounds_per_us,45.29
+checks_revd,workload_swap_rounds_per_us_mark_128,20.09
+checks_revd,workload_swap_rounds_per_us_mark_30,45.29
+checks_revd,workload_well_frames_per_us,5797.7
+checks_reve,flat_hold_slack_ps,7.7
+checks_reve,flat_setup_slack_ps,60.4
+checks_reve,lane_clock_pins_spread_ps,41.3
+checks_reve,own_mutants_caught,7
+checks_reve,reset_domain_failures,0
+checks_reve,scan_chains_passed,74
+checks_reve,slvt_percent,0
+checks_reve,top_clock_insertion_ps,731.4
+checks_reve,top_clock_skew_ps,41.6
+checks_reve,utilization_percent,23.2
+checks_reve,workload_swap_rounds_per_us,45.29
+checks_reve,workload_well_frames_per_us,5797.7
 eme_lane,bench_swap_rounds_per_us,45.29
 eme_lane,bench_well_frames_per_us,5797.7
 eme_lane,cell_area_um2,7328.56
@@ -107,29 +133,22 @@ eme_top_revd,setup_slack_ns,0.059904
 eme_top_revd,synth_cells,23953
 eme_top_revd,timed_endpoints,65038
 eme_top_revd,wire_length_um,489320
-checks_revd,flat_setup_slack_ps,60.5
-checks_revd,flat_hold_slack_ps,7.4
-checks_revd,top_clock_skew_ps,42.0
-checks_revd,top_clock_insertion_ps,731.4
-checks_revd,lane_clock_pins_spread_ps,41.3
-checks_revd,scan_chains_passed,74
-checks_revd,slvt_percent,0.0
-checks_revd,utilization_percent,23.2
-checks_revd,own_mutants_caught,16
-checks_revd,workload_swap_rounds_per_us,45.29
-checks_revd,workload_well_frames_per_us,5797.7
-checks_revd,workload_swap_rounds_per_us_mark_30,45.29
-checks_revd,workload_swap_rounds_per_us_mark_128,20.09
-checks_revd,reset_domain_failures,862
-checks_reve,flat_setup_slack_ps,60.4
-checks_reve,flat_hold_slack_ps,7.7
-checks_reve,top_clock_skew_ps,41.6
-checks_reve,top_clock_insertion_ps,731.4
-checks_reve,lane_clock_pins_spread_ps,41.3
-checks_reve,scan_chains_passed,74
-checks_reve,slvt_percent,0.0
-checks_reve,utilization_percent,23.2
-checks_reve,own_mutants_caught,7
-checks_reve,reset_domain_failures,0
-checks_reve,workload_swap_rounds_per_us,45.29
-checks_reve,workload_well_frames_per_us,5797.7
+eme_top_reve,bench_label_to_model_cycles,11
+eme_top_reve,bench_marks_unmatched,0
+eme_top_reve,bench_swap_cycle_percent,5.88
+eme_top_reve,bench_swap_rounds_per_us,45.29
+eme_top_reve,bench_well_frames_per_us,5797.7
+eme_top_reve,cell_area_um2,7381.23
+eme_top_reve,core_area_um2,189080
+eme_top_reve,die_area_um2,190554
+eme_top_reve,excepted_endpoints,3316
+eme_top_reve,exceptions,14
+eme_top_reve,hold_slack_ns,0.00735
+eme_top_reve,max_delays_ns,3.8961
+eme_top_reve,moved_pct,0.41303
+eme_top_reve,period_ns,1.2987
+eme_top_reve,power_mw,524.175
+eme_top_reve,setup_slack_ns,0.05997
+eme_top_reve,synth_cells,24030
+eme_top_reve,timed_endpoints,65022
+eme_top_reve,wire_length_um,490214
