@@ -354,30 +354,11 @@ test-bench-revd: bench-revd
 # package constants differ, and the workload with the front end's marks at the earliest point of revision D's rules.
 BENCH_RUNS_REVE = $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('designs/eme_top_reve.json'))['bench']['plusargs']))")
 BENCH_RUNS_REVE_WELLS = +test=slots +test=swaps +test=resets +test=reset_reads +test=recovery +test=workload
-REVE_WELLS = 48 96
 bench_run_reve = $(SIM_RUN) -v $(CLOCK_GATE_MODEL) -f $1/rtl/eme_top.f $(MACRO_MODELS) -f $1/tb/eme_tb.f \
   --top eme_tb --seed 1 $2 +period_ns=1.2987 > $(CHECKS)/bench-reve/$3.log 2>&1
 
-# This file is read before the Makefile sets B and flow/eco.mk the revision folders, so the copies' targets and
-# prerequisites name the build folder here.
-REVE_COPIES := $(or $(B),build)/reve
-REVE_COPY_SOURCES := $(REVE_COPIES)/rtl/eme_top.f \
-  $(addprefix $(REVE_COPIES)/tb/,eme_tb.f eme_tb.sv eme_tb_pkg.sv eme_tb_tests.svh)
-
-$(foreach wells,$(REVE_WELLS),$(REVE_COPIES)/w$(wells)/rtl/eme_top.f): $(REVE_COPIES)/w%/rtl/eme_top.f: \
-  $(REVE_COPY_SOURCES) rtl/eme_pkg.sv
-	@rm -rf $(REVE_COPIES)/w$*
-	@mkdir -p $(@D) $(REVE_COPIES)/w$*/tb
-	@sed 's/RESIDENT_WELLS = 64;/RESIDENT_WELLS = $*;/' rtl/eme_pkg.sv > $(@D)/eme_pkg.sv
-	@grep -q 'RESIDENT_WELLS = $*;' $(@D)/eme_pkg.sv
-	@sed 's|^rtl/eme_pkg.sv$$|$(@D)/eme_pkg.sv|' $(REVE_RTL)/eme_top.f > $@
-	@cp $(REVE_BENCH)/eme_tb.sv $(REVE_BENCH)/eme_tb_tests.svh $(REVE_COPIES)/w$*/tb/
-	@sed 's/WELLS = 64;/WELLS = $*;/' $(REVE_BENCH)/eme_tb_pkg.sv > $(REVE_COPIES)/w$*/tb/eme_tb_pkg.sv
-	@grep -q 'WELLS = $*;' $(REVE_COPIES)/w$*/tb/eme_tb_pkg.sv
-	@sed 's|$(REVE_BENCH)|$(REVE_COPIES)/w$*/tb|' $(REVE_BENCH)/eme_tb.f > $(REVE_COPIES)/w$*/tb/eme_tb.f
-
 .PHONY: test-bench-reve
-test-bench-reve: bench-reve $(foreach wells,$(REVE_WELLS),$(REVE_COPIES)/w$(wells)/rtl/eme_top.f)
+test-bench-reve: bench-reve bench-reve-wells
 	@mkdir -p $(CHECKS)/bench-reve
 	@failed=0; for run in $(BENCH_RUNS_REVE); do \
 	  $(call bench_run_reve,$(ECO_BUILD)/reve,$$(echo $$run | tr ',' ' '),$$run); \
@@ -415,11 +396,11 @@ SIGNOFF_CHECKS = check-scan-eme_lane check-scan-eme_top check-reset check-reset-
   check-reset-netlist-reve check-mutants-reve check-rdc-eme_lane check-rdc-eme_top check-rdc-revd check-rdc-reve
 signoff_make = $(MAKE) --no-print-directory THREADS=$(THREADS)
 
-.PHONY: signoff
 # A whole run writes about 30 GB into the build folder, and a disk that filled up in the middle of release 1.3's run
 # failed every step after it. The run refuses to start with less free space than this, in GB.
 SIGNOFF_FREE_GB ?= 60
 
+.PHONY: signoff
 signoff:
 	@mkdir -p $(B)
 	@free=$$(df -P -k $(B)/ | awk 'NR == 2 { print int($$4 / 1048576) }'); \

@@ -102,12 +102,12 @@ New checks and tests, from the specification:
      - ``workload``
      - the front end marks at the earliest point of rules 1 to 3; fails under one round per 17 core cycles or 5,500 well-frames/us, and prints the swap share of each lane's cycles, unmatched marks and the label-to-model latency
 
-``checks/mutants.py`` puts each of the 16 one-line mutants of ``checks/mutants_revd.txt`` of the changed logic into a copy of revision D's RTL and fails unless the ``marks`` run (and the workload for one of them) fails on every mutant and passes without one. The sign-off's own draw of mutants over the whole design rarely lands in a change of this size. Its no-op case (``tests/cases/mutants_revd_noop.txt``) shows the script failing on a survivor, and revision E's mutants run through the same script.
+``checks/mutants.py`` puts each of the 16 one-line mutants of the changed logic in ``checks/mutants_revd.txt`` into a copy of revision D's RTL and fails unless the ``marks`` run (and the workload for one of them) fails on every mutant and passes without one. The sign-off's own draw of mutants over the whole design rarely lands in a change of this size. Its no-op case (``tests/cases/mutants_revd_noop.txt``) shows the script failing on a survivor, and revision E's mutants run through the same script.
 
 Revision E's testbench
 ----------------------
 
-Revision E's testbench is revision D's with ``eco/revision_e_bench.patch`` on top, which make applies to a copy in ``build/reve/tb``, and its twelve runs are those of ``designs/eme_top_reve.json``. Two of revision D's runs are replaced by runs that start with the same sequence, so that the sign-off's limit of twelve runs holds: ``resets`` with latency 12 and seed 2 becomes ``reset_reads``, and ``stream`` with latency 2 and seed 2 becomes ``slots``. ``make test-bench-reve`` runs the twelve at W = 64, then ``slots``, ``swaps``, ``resets``, ``reset_reads``, ``recovery`` and the workload again at W = 48 and 96, from copies of the RTL and the testbench whose package constants make writes.
+Revision E's testbench is revision D's with ``eco/revision_e_bench.patch`` on top, which make applies to a copy in ``build/reve/tb``, and its twelve runs are those of ``designs/eme_top_reve.json``. Two of revision D's runs are replaced by runs that start with the same sequence, so that the sign-off's limit of twelve runs holds: ``resets`` with latency 12 and seed 2 becomes ``reset_reads``, and ``stream`` with latency 2 and seed 2 becomes ``slots``. ``make test-bench-reve`` runs the twelve at W = 64, then ``slots``, ``swaps``, ``resets``, ``reset_reads``, ``recovery`` and the workload again at W = 48 and 96, from copies of the RTL and the testbench that make writes with their package constants changed.
 
 .. list-table::
    :header-rows: 1

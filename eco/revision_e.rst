@@ -31,8 +31,8 @@ into ``build/reve/rtl`` together with a filelist that takes the other files from
      - The outbound FIFO is read under the registered ``state_any_rst_n`` alone, and the ``state_fifo_running`` input
        goes
    * - ``eme_reset_control.sv``
-     - The model stages at each lane's pins take the lanes' registered reset through two plain stages with no asynchronous clear.
-       ``core_running``, ``core_fifo_running`` and ``state_fifo_running`` are no longer outputs
+     - The model stages at each lane's pins take the lanes' registered reset through two plain stages with no
+       asynchronous clear. ``core_running``, ``core_fifo_running`` and ``state_fifo_running`` are no longer outputs
    * - ``eme_top.sv``
      - The connections of the removed ports go
 
@@ -48,8 +48,8 @@ and ``eco/revision_e_bench.patch``.
 Round
 -----
 
-``make eco-reve-eme_top`` runs revision D's round script on revision D's routed top, with three differences in how
-the change is found.
+``make eco-reve-eme_top`` runs revision D's round script on revision D's routed top. The change is found and checked
+in these steps.
 
 1. Revision E's RTL is synthesized with revision A's script and settings (``make synth-reve``), which keeps every
    register's name, so that each pairs with its twin in revision D's layout.

@@ -399,3 +399,21 @@ $(eval $(call bench_copy,$(REVE_BENCH),eco/revision_d_bench.patch eco/revision_e
 
 .PHONY: bench-reve
 bench-reve: $(REVE_BENCH_FILES) $(REVE_RTL_FILES) ;
+
+# Revision E's RTL and testbench again at W = 48 and 96, as copies whose package constants are changed
+REVE_WELLS := 48 96
+
+$(foreach wells,$(REVE_WELLS),$(ECO_BUILD)/reve/w$(wells)/rtl/eme_top.f): $(ECO_BUILD)/reve/w%/rtl/eme_top.f: \
+  $(REVE_RTL_FILES) $(REVE_BENCH_FILES) rtl/eme_pkg.sv
+	@rm -rf $(ECO_BUILD)/reve/w$*
+	@mkdir -p $(@D) $(ECO_BUILD)/reve/w$*/tb
+	@sed 's/RESIDENT_WELLS = 64;/RESIDENT_WELLS = $*;/' rtl/eme_pkg.sv > $(@D)/eme_pkg.sv
+	@grep -q 'RESIDENT_WELLS = $*;' $(@D)/eme_pkg.sv
+	@sed 's|^rtl/eme_pkg.sv$$|$(@D)/eme_pkg.sv|' $(REVE_RTL)/eme_top.f > $@
+	@cp $(REVE_BENCH)/eme_tb.sv $(REVE_BENCH)/eme_tb_tests.svh $(ECO_BUILD)/reve/w$*/tb/
+	@sed 's/WELLS = 64;/WELLS = $*;/' $(REVE_BENCH)/eme_tb_pkg.sv > $(ECO_BUILD)/reve/w$*/tb/eme_tb_pkg.sv
+	@grep -q 'WELLS = $*;' $(ECO_BUILD)/reve/w$*/tb/eme_tb_pkg.sv
+	@sed 's|$(REVE_BENCH)|$(ECO_BUILD)/reve/w$*/tb|' $(REVE_BENCH)/eme_tb.f > $(ECO_BUILD)/reve/w$*/tb/eme_tb.f
+
+.PHONY: bench-reve-wells
+bench-reve-wells: $(foreach wells,$(REVE_WELLS),$(ECO_BUILD)/reve/w$(wells)/rtl/eme_top.f) ;

@@ -664,10 +664,6 @@ class MarkWait(unittest.TestCase):
         self.assertEqual([lane.counters["swaps_done"] for lane in host.top.lanes], [2] * 8)
 
 
-if __name__ == "__main__":
-    unittest.main()
-
-
 class ResetEdge(unittest.TestCase):
     """Revision E: the first core edge of a reset still runs, and smp_tready is low after it."""
 
@@ -692,3 +688,6 @@ class ResetEdge(unittest.TestCase):
     def test_revision_e_keeps_revision_d_guard(self):
         self.assertTrue(Top(revision_e=True).revision_d)
 
+
+if __name__ == "__main__":
+    unittest.main()
