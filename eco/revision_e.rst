@@ -72,7 +72,7 @@ Changes
 -------
 
 The figures are the round's own report (``build/eme_top/reve/reports/eco.summary`` and ``cones.txt``) and change
-list, at commit f20836c. Revision D's column is timed on the sign-off's extraction of revision D's top, and revision
+list, at commit 8ff200d. Revision D's column is timed on the sign-off's extraction of revision D's top, and revision
 E's on the flow's extraction of the round's own routing.
 
 .. list-table::

@@ -3,7 +3,7 @@ Run 041: revision E's round and its partial sign-off
 
 Revision E checks a swap round's slot and takes every reset only through its registered copy (Interface
 specification, sections State stream and Resets in revision E). Its round ran on revision D's routed top at commit
-f20836c (``make eco-reve-eme_top``), and ``signoff run signoff/eme_top_reve.toml`` ran on it with ``--only``
+8ff200d (``make eco-reve-eme_top``), and ``signoff run signoff/eme_top_reve.toml`` ran on it with ``--only``
 ``lock,frozen,size,structure,design,equiv,crossings,placement,parasitics,corners,slack,electrical,exceptions,clocks,``
 ``constrained,sdc,routing,goals`` into a folder of its own, while the release run of release 1.3 held the machine's
 whole sign-off. The whole sign-off of revision E has not run.
@@ -35,7 +35,7 @@ Result
 
    * - Item
      - First round
-     - Round of f20836c
+     - Round of 8ff200d
    * - Pins moved, cones grafted, cells added, removed, moved
      - 7, 60, 124, 168, 3
      - 7, 60, 120, 167, 1
@@ -52,7 +52,7 @@ Result
      - 755741ce...
      - 51600cab..., the same on a second run
 
-Lines of the partial sign-off, on the round of f20836c::
+Lines of the partial sign-off, on the round of 8ff200d::
 
    PASS  equiv        6 of 6 items passed, 217 s
    PASS  frozen       7 of 7 items passed, 245 s

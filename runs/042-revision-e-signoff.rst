@@ -1,7 +1,7 @@
 Runs 042 and 043: revision E's whole sign-off
 =============================================
 
-Both runs are ``signoff run signoff/eme_top_reve.toml --record`` on the round of commit f20836c (DEF 51600cab...),
+Both runs are ``signoff run signoff/eme_top_reve.toml --record`` on the round of commit 8ff200d (DEF 51600cab...),
 with revision E's testbench of commit ebf3fb7, after release 1.3's run had stopped.
 
 Run 042

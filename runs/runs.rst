@@ -480,7 +480,7 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 40,675
      -
    * - 041
-     - f20836c
+     - 8ff200d
      - eme_top, revision E
      - functional round on revision D's top; partial sign-off without the testbench's, coverage, mutant, gate-level, power, drop, DRC and LVS checks, timing, equivalence and frozen layout pass
      - +60.0
@@ -491,7 +491,7 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 40,686
      - 7,381
    * - 042
-     - f20836c
+     - 8ff200d
      - eme_top, revision E
      - whole sign-off, SIGNOFF FAIL (levels: the lane's stream written again since its run 032)
      - +60.0
@@ -502,7 +502,7 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 40,686
      - 7,381
    * - 043
-     - f20836c
+     - 8ff200d
      - eme_top, revision E
      - whole sign-off on the lane's run 034, SIGNOFF PASS
      - +60.0
