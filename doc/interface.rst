@@ -21,7 +21,7 @@ Clocks and resets
    * - Port
      - Function
    * - ``clk_core``
-     - Core clock, 770 MHz (1.2987 ns), 800 MHz in revision B, 900 MHz in revision C. Times every port except the state stream.
+     - Core clock, 770 MHz (1.2987 ns), 800 MHz in revision B, 900 MHz (1.1111 ns) in revisions C and F. Times every port except the state stream.
    * - ``clk_state``
      - State stream clock, 667 MHz (1.4992 ns), asynchronous to ``clk_core``.
    * - ``rst_core_n``
@@ -629,6 +629,78 @@ At a state reset the decoder acts at core edge k on whatever the receive FIFO sh
 The commit beat of a round can therefore go out at the first, second or third core edge after ``rst_state_n`` falls. At a core reset the decoder also acts at edge k, and every core register is cleared from edge k + 1, committed rounds included. The three registered resets of the core domain sample the same synchronizer output separately, so an assertion close to an edge can reach them at different edges. Everything that they drive is cleared by the core reset, so the outcome does not change.
 
 A registered reset that samples an assertion inside its capture window can go metastable, and has the rest of the cycle, less the delay through its fan-out, to settle. The kit gives no metastability data, so no failure rate is stated.
+
+Revision F at 900 MHz
+---------------------
+
+Revision F is revision E's function with the core clock at 900 MHz (Tc = 1.1111 ns). Its ports, packets, marks and resets follow the sections above, including Marks in revision D and Resets in revision E, and every rule there counts in cycles of its own clock. The figures below are those that depend on the core period, with the state clock at Ts = 1.4992 ns.
+
+A round of eight lanes takes 13 beats on ``st_in``, 13 Ts = 19.49 ns, so the state stream carries at most 51.31 rounds/us. One boundary per 17 core cycles (18.89 ns) would be faster than that, so at 900 MHz the front end marks at most once every 18 core cycles (20.00 ns), which is the fastest whole-cycle spacing that the stream sustains. Each round then reaches the top 18 Tc − 13 Ts = 0.51 ns earlier, relative to its slot, than the one before, until the record buffers hold it back. With the buffers full, round n + 6 is sent to the lanes when round n's credits return, at most L + 37 core cycles after round n's boundary, and its last beat on ``st_in`` follows within 5 Tc + 5 Ts, as in Record buffers and rate. A waiting mark is taken 16 core cycles after its round's last beat (Marks in revision D), so round n + 6 could take its boundary (L + 58) Tc + 5 Ts = 89.72 ns after round n's at L = 16, and its slot comes 6 × 18 Tc = 120.00 ns after it. Every round is therefore committed, and its commit has passed lane 7, more than 30 ns before its mark, which is longer than the 20 ns between boundaries. A committed round thus always waits for its boundary, the guard of Marks in revision D never holds the sample stream, and no mark waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 900 MHz, L = 16, W = 64
+     - Value
+   * - Round rate with one mark every 18 core cycles
+     - 50.00 rounds/us
+   * - Samples taken, 17 beats in every 18 cycles, eight lanes
+     - 6,800 well-frames/us
+   * - Swap cycles of each lane, one in 18
+     - 5.56%
+   * - Marks that wait, unmatched marks
+     - 0, 0
+   * - Lead of a round over its slot at full buffers
+     - at least 30.28 ns
+
+A front end that marks every 17 cycles outruns the stream by 0.60 ns a round. The lead runs out after about 39 rounds, then the marks wait for their rounds, the guard holds the sample stream to one beat in two cycles while the next round is pending, and the rate falls below that of the table. Revisions A to C at 900 MHz keep the rule and rate of Record buffers and rate.
+
+The times of Model port and Resets in revision E, at 900 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycles
+     - Time at 900 MHz
+   * - Label taken to ``mdl_valid`` high
+     - 11 core
+     - 12.22 ns
+   * - Latency that the detector may rely on
+     - 13 core
+     - 14.44 ns
+   * - Old well's last label to the new well's model, and the detector's need
+     - 12 and 14 core
+     - 13.33 and 15.56 ns
+   * - ``rst_core_n`` falls to core edge k, at which ``smp_tready`` falls
+     - 1 or 2 core
+     - at most 2.22 ns
+   * - ``rst_core_n`` falls to core edge k + 1, at which the core registers and ``mdl_valid`` are cleared
+     - 2 or 3 core
+     - at most 3.33 ns
+   * - Either reset falls to ``clk_state`` edge k, at which ``st_in_tready`` falls
+     - 1 or 2 state
+     - at most 3.00 ns
+   * - Core side in reset before ``clk_state`` edge k at a core reset
+     - up to 1 state
+     - at most 1.50 ns
+   * - ``rst_state_n`` falls to the last commit beat that can go out
+     - 3 core
+     - at most 3.33 ns
+   * - ``rst_state_n`` falls to a waiting marked beat taking its boundary
+     - 13 core
+     - at most 14.44 ns
+   * - ``rst_core_n`` rises to ``smp_tready`` high
+     - up to 4 core
+     - at most 4.44 ns
+   * - Either reset rises to ``st_in_tready`` high
+     - up to 4 state
+     - at most 6.00 ns
+   * - Release synchronizers and the lanes' registered reset
+     - 3 state and 1 core
+     - 5.61 ns
+
+The minimum reset length of Clocks and resets, 10 ns, covers the last row, as it covers 5.80 ns at 770 MHz.
 
 Lane partition
 --------------
