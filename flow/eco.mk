@@ -337,7 +337,7 @@ $(REVE_eme_top)/start_spef.sha256: $(ECO_START_SPEF_reve_eme_top)/SS.spef
 # synthesized top and no other. Random patterns on the rewired routed netlist then find the cones that still differ,
 # the slot check's among them, and the equivalence proof of the round's netlist decides.
 $(REVE_eme_top)/named.txt: $(REVD_SYNTH)/synth.v checks/reset_domains.py
-	@mkdir -p $(@D)/reports
+	@mkdir -p $(@D)/reports $(CHECKS)
 	@$(call rdc_top,revd.named,$(REVD_SYNTH)/synth.v) --endpoints $@.new > $(@D)/reports/named.log || true
 	@grep -q '^reset domains: FAIL, [0-9]* register inputs' $(@D)/reports/named.log \
 	  || { cat $(@D)/reports/named.log; rm -f $@.new; exit 1; }
