@@ -325,3 +325,75 @@ Revision E closes D3 and D8 (Interface specification, sections State stream and 
      - revision E testbench, ``slots`` run, a bad slot while a mark waits
 
 The review also worked through the slot check in the header and commit states, back to back with good rounds, while a mark waits and at W of 48, 64 and 96, the remaining uses of the synchronizer outputs, the rise of each ready after a reset, the receive framing at a core reset, the header, payload and last-beat cases at a state reset, the credits and refunds, and the lanes' handling of an abort after a lone first beat, and found no fault in them.
+
+Revision F
+----------
+
+Revision F takes revision E's function to 900 MHz by a timing round on revision E's routed top, with revision C's lane (Interface specification, section Revision F at 900 MHz, and the design plan, section Vt and the ECO revisions). Before its round is run, its plan, the specification's revision F section, the constraints and an estimate of the worst paths at 1,111.1 ps were reviewed by a reviewer who had no part in them. Rows F1 to F11 are the faults shown there. The first draft of the specification had one mark every 18 core cycles, and rows F1 to F4 are against that draft.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - A front end held to one mark per 18 cycles cannot mark the workload's slots, which come 16 beats apart (5, 21, 37, 53). Slot 21 is offered 17 cycles after slot 5's boundary, and waits a rotation of 64 beats, so the rate falls to one round in 81 cycles, 11.1 rounds/us.
+     - serious
+     - The specification no longer holds marks back. With consecutive rotation groups and marks at the earliest point of rules 1 to 3, each marked beat waits for its round for at most one cycle, each boundary comes at most 18 cycles after the one before, and the average is one round per 13 Ts. It states that a front end that spaces its marks by 18 cycles must swap slots 17 apart.
+     - revision F testbench, workload at 1.1111 ns against at least 50.00 rounds/us
+   * - F2
+     - From reset, a front end that keeps rule 1 marks the first round about 28 cycles before its commit passes lane 7, so the mark waits, and the guard then holds the sample stream for a few cycles at the next two rounds. The same happens after either reset or a pause of the host, where the draft said that no mark waits and the guard never holds.
+     - serious
+     - The specification gives its figures for the steady state, states what the first rounds after a reset or a pause cost, and allows marks to wait, as Marks in revision D does.
+     - revision F testbench, workload from reset, with waits and guard cycles counted for the whole run and for the window
+   * - F3
+     - The draft's lead of a round over its slot at full buffers, 30.28 ns, counted 16 cycles from the last beat to the mark, which holds when the decoder waits on the stream. With the receive FIFO full the decoder finishes later, and the same count gives 28.9 ns.
+     - minor
+     - The lead at full buffers no longer enters the derivation, which rests on the stream's delivery of a round every 13 Ts and the wait of each marked beat.
+     - none needed
+   * - F4
+     - At the rounds' full rate ``st_out`` is busy nearly all the time. A status request for all lanes and the top takes 14 more beats, so polling more often than about every 41 rounds holds the lanes back, and the draft left out the host's conditions.
+     - minor
+     - The specification states the conditions (rounds back to back, ``st_out`` taken at once, no status request in the measured window) and what a status request costs.
+     - revision F testbench, workload with the status requests outside its window
+   * - F5
+     - The plan's class table gave 57 receive-side endpoints and 10 scan endpoints, where the estimate has 55 and 9, and left out two endpoints on the transmit FIFO's pointer synchronizer. It read output ports from the sign-off, which reads them 28 to 71 ps better than OpenSTA, so more ``scan_out`` ports, ``mdl_data[2170]`` and ``smp_tready`` may fail in flat timing.
+     - minor
+     - The table is corrected and says how output ports are read. The first timing run of the round replaces the estimate class by class, on OpenSTA's reading of the output ports.
+     - the round's first timing run at 1,111.1 ps
+   * - F6
+     - Two classes are harder than in revision C. Every cell on ``smp_tdata[24]`` to ``u_samples.since_boundary[4]`` is already LVT, and SLVT gains at most about 86 of the 101.7 ps needed. ``scan_in[48]`` to lane 6 lost 74 ps in revision D's round (165.9 ps in revision A, 91.7 ps in revision D at 1,298.7 ps), which the plan did not explain, and needs 109.7 ps at 900 MHz.
+     - serious
+     - The plan takes sizes and a buffer on the long wire for the sample path, and the first timing run traces revision D's loss on the scan path before the round changes it.
+     - the round's first timing run, with each path's cell and wire delays
+   * - F7
+     - The plan kept 20 ps on the strip's scan and lane-pin paths as revision C's gap on ``scan_out[56]``, which was 45.6 ps (+25.8 ps on the flow's extraction, -19.8 ps flat). A path left at +20 ps could end at -25.6 ps, and timing only the changed paths flat misses paths whose lane side changes from revision A's lane to revision C's.
+     - serious
+     - The round aims at 25 ps on the sign-off's extraction and at 46 ps on the flow's for those paths, and its layout is extracted by the sign-off and timed flat on every endpoint with revision C's lane before any whole sign-off.
+     - flat timing on the round's layout before sign-off; ``make check-flat`` for revision F
+   * - F8
+     - The development build's stream of revision C's lane is not the one that run 024 judged (same DEF, new dates), so revision F's levels check would fail as run 042's did.
+     - serious
+     - Streams are written without dates, and revision C's lane is signed off again on its new stream before revision F's sign-off.
+     - two streams of one DEF compared byte for byte; revision C's lane sign-off; revision F's levels check
+   * - F9
+     - The bound of two core periods on the reset ports rests on the synchronizers at the lanes' model pins, which revision E removed. A port delay of 1.2 ns meets the bound but puts core edge k 2.31 ns after the port falls, past the specification's 2.22 ns, and holds ``st_in_tready`` low for five state cycles after a reset instead of four.
+     - minor
+     - Revision F's constraints bound the reset ports by what the specification's reset times allow, with that reason. The present delay is small, because the synchronizers sit in the west block next to the pins.
+     - the sign-off's path report on both reset ports
+   * - F10
+     - The specification's revision F table gave 5.61 ns for the release chain, revisions A to D's. In revision E the state side adds its registered resets (four state edges, 6.00 ns) and the model pins two stages after ``lane_rst_n`` (six core edges, 6.67 ns).
+     - minor
+     - The table gives both rows. The 10 ns minimum covers them.
+     - revision E testbench, ``resets`` run at the minimum length
+   * - F11
+     - A registered reset that samples an assertion in its capture window has its path's slack to settle, 128.6 ps at 770 MHz on ``core_rst_n``'s worst fan-out path, and a round that aims at 25 ps would leave it a fifth of that.
+     - minor
+     - The plan keeps at least 100 ps on the paths from the three registered resets where the round reaches them. No failure rate is stated (E4).
+     - the sign-off's slack on those paths
+
+The review also checked and found holding: the arithmetic of the stream's limit, the reset rows of the specification's revision F table other than the release chain, the label-to-model times, the estimate's method (core paths and both crossing bounds lose 187.6 ps, state paths keep their slack), the crossing bound at 1,111.1 ps (the worst FIFO word path keeps +151.5 ps), that the receive class can close by threshold swaps (its worst path has about 240 ps to gain against 138 ps needed), that the 185 endpoints under 25 ps keep at least +27.8 ps of hold at the fast corner, revision C's lane views at the lane pins, the round's budget of 1,220 moved or removed cells, and the other constraints at 900 MHz.

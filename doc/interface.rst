@@ -635,25 +635,33 @@ Revision F at 900 MHz
 
 Revision F is revision E's function with the core clock at 900 MHz (Tc = 1.1111 ns). Its ports, packets, marks and resets follow the sections above, including Marks in revision D and Resets in revision E, and every rule there counts in cycles of its own clock. The figures below are those that depend on the core period, with the state clock at Ts = 1.4992 ns.
 
-A round of eight lanes takes 13 beats on ``st_in``, 13 Ts = 19.49 ns, so the state stream carries at most 51.31 rounds/us. One boundary per 17 core cycles (18.89 ns) would be faster than that, so at 900 MHz the front end marks at most once every 18 core cycles (20.00 ns), which is the fastest whole-cycle spacing that the stream sustains. Each round then reaches the top 18 Tc − 13 Ts = 0.51 ns earlier, relative to its slot, than the one before, until the record buffers hold it back. With the buffers full, round n + 6 is sent to the lanes when round n's credits return, at most L + 37 core cycles after round n's boundary, and its last beat on ``st_in`` follows within 5 Tc + 5 Ts, as in Record buffers and rate. A waiting mark is taken 16 core cycles after its round's last beat (Marks in revision D), so round n + 6 could take its boundary (L + 58) Tc + 5 Ts = 89.72 ns after round n's at L = 16, and its slot comes 6 × 18 Tc = 120.00 ns after it. Every round is therefore committed, and its commit has passed lane 7, more than 30 ns before its mark, which is longer than the 20 ns between boundaries. A committed round thus always waits for its boundary, the guard of Marks in revision D never holds the sample stream, and no mark waits.
+A round of eight lanes takes 13 beats on ``st_in`` and returns as 13 beats on ``st_out``, 13 Ts = 19.49 ns each way, so the state stream carries at most 51.31 rounds/us. One boundary per 17 core cycles (18.89 ns) would be faster than that. In revisions A to C a round that is late for its slot then waits a rotation of W slots (see Record buffers and rate). With the mark wait of Marks in revision D a late round costs only the wait of its marked beat, so revision F's round rate is set by the stream.
+
+The figures below hold in steady state, for a host that swaps the wells of consecutive rotation groups (slots 16 apart, such as 5, 21, 37 and 53), sends rounds of eight lanes back to back on ``st_in``, takes ``st_out`` at once and sends no status request, and for a front end that marks each round at the earliest point that rules 1 to 3 allow. The stream then delivers the last beat of each round 13 Ts after that of the round before, and the credits do not hold a round back, because a record buffer is held for at most 93 core cycles (see Record buffers and rate) and six rounds take at least 6 × 17 = 102. A waiting mark is taken 16 core cycles after its round's last beat (Marks in revision D), so each round can take its boundary 13 Ts = 17.54 Tc after the one before. The sample stream meanwhile reaches the next round's slot 17 cycles after the previous boundary, the guard holds at most one of those beats for one more cycle, and the marked beat waits for the rest. Each boundary therefore comes at most 18 core cycles after the one before, and on average 13 Ts after it.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure at 900 MHz, L = 16, W = 64
-     - Value
-   * - Round rate with one mark every 18 core cycles
-     - 50.00 rounds/us
-   * - Samples taken, 17 beats in every 18 cycles, eight lanes
-     - 6,800 well-frames/us
-   * - Swap cycles of each lane, one in 18
-     - 5.56%
-   * - Marks that wait, unmatched marks
-     - 0, 0
-   * - Lead of a round over its slot at full buffers
-     - at least 30.28 ns
+     - Bound
+     - Average in steady state
+   * - Round rate
+     - at least 50.00 rounds/us (one boundary per 18 cycles)
+     - 51.31 rounds/us (one per 13 Ts)
+   * - Samples taken, 16 beats a boundary, eight lanes
+     - at least 6,400 well-frames/us
+     - 6,568 well-frames/us
+   * - Swap cycles of each lane
+     - at most 5.88% (one in 17)
+     - 5.70%
+   * - Wait of a marked beat
+     - at most 1 cycle
+     - 0.54 cycles
+   * - Unmatched marks
+     - 0
+     - 0
 
-A front end that marks every 17 cycles outruns the stream by 0.60 ns a round. The lead runs out after about 39 rounds, then the marks wait for their rounds, the guard holds the sample stream to one beat in two cycles while the next round is pending, and the rate falls below that of the table. Revisions A to C at 900 MHz keep the rule and rate of Record buffers and rate.
+Both directions of the stream are then fully used. A status request costs its packet's beats on ``st_in`` and its records' on ``st_out`` (14 beats for all eight lanes and the top), and the rounds behind it lose that time, so the host polls between measured windows. The first rounds after a reset or a pause of the host are not yet in steady state. Their marks wait for each round's commit, up to about 28 cycles for the first, and the guard holds the sample stream to one beat in two cycles while the next round is pending, until the stream is busy again. A front end that holds its marks back to one in 18 cycles must swap slots 17 apart instead, or each round misses its slot and waits a rotation. Revisions A to C at 900 MHz keep the rule and rate of Record buffers and rate.
 
 The times of Model port and Resets in revision E, at 900 MHz:
 
@@ -696,11 +704,14 @@ The times of Model port and Resets in revision E, at 900 MHz:
    * - Either reset rises to ``st_in_tready`` high
      - up to 4 state
      - at most 6.00 ns
-   * - Release synchronizers and the lanes' registered reset
-     - 3 state and 1 core
-     - 5.61 ns
+   * - Release synchronizers and the registered state resets
+     - 4 state
+     - 6.00 ns
+   * - Release synchronizers, the lanes' registered reset and the model pins' two stages
+     - 6 core
+     - 6.67 ns
 
-The minimum reset length of Clocks and resets, 10 ns, covers the last row, as it covers 5.80 ns at 770 MHz.
+The minimum reset length of Clocks and resets, 10 ns, covers the last two rows.
 
 Lane partition
 --------------

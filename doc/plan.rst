@@ -603,7 +603,7 @@ The forward chain is exactly full at the top's limit of one boundary every 17 cy
 Throughput
 ~~~~~~~~~~
 
-At the highest round rate the sample stream keeps 16 of every 17 beats, so the block takes 8 × 770 MHz × 16/17 = 5.80 G well-frames/s against the 5.5 G required, a margin of 5.4%. Without swaps it takes 6.16 G. A 50-million-well sensor at 100 frames/s needs 5.0 G. Swaps cost 1/17 = 5.9% of each lane's cycles, under the 10% allowed. Revision B gives 8 × 800 MHz × 16/17 = 6.02 G against the 5.2 G that the faster sensor needs. The workload prints ``well_frames_per_us`` and its goal is 5,500. A round is 13 beats in each direction of the state stream, so the stream carries at most 51.31 rounds/us, and one round every 17 core cycles holds up to 872 MHz (1.1464 ns). Above that, rounds fall behind their slots by 13 Ts − 17 Tc a round, and a round that misses its slot waits a rotation of 64 cycles while the six record buffers of each lane fill and ``st_in_tready`` is held low. The least sustained rate then follows from the six record buffers, as the Interface specification derives it (section Record buffers and rate). At revision C's 900 MHz it is 43.78 rounds/us (18 rounds in 370 cycles). The workload measures 47.37 rounds/us there (96 rounds in 1,824 cycles, three rotations lost, ``make test-bench-revc``) and 6,821.1 well-frames/us (6.82 G well-frames/s), and swaps take 47.37/900 = 5.3% of each lane's cycles. Revision C's testbench checks the lesser of the derived rate and one round per 17 core cycles, and the locked testbench, which asks one round per 17 cycles at every period, fails there. In revisions A to C these rates assume a front end that marks 30 cycles after a round's last beat, which the Interface specification's 128-cycle rule does not allow; with that rule the rate is 20.09 rounds/us at 770 MHz. Revision D's front end keeps its rules and marks at the earliest point they allow, and its workload gives 45.29 rounds/us and 5,797.7 well-frames/us at 770 MHz, with swaps in 5.88% of each lane's cycles, no unmatched mark and 11 cycles from label to model (``make test-bench-revd``, run 033). Revision F runs revision E's function at 900 MHz. With revision D's mark wait a late round no longer loses a rotation, and a front end that marks once every 18 core cycles (20.0 ns, the fastest whole-cycle spacing that the stream's 19.49 ns a round allows) keeps every round committed more than 30 ns ahead of its mark, so no mark waits. That gives 50.00 rounds/us, 8 × 900 MHz × 17/18 = 6.80 G well-frames/s and swaps in 5.6% of each lane's cycles (Interface specification, section Revision F at 900 MHz), which revision F's testbench is to check.
+At the highest round rate the sample stream keeps 16 of every 17 beats, so the block takes 8 × 770 MHz × 16/17 = 5.80 G well-frames/s against the 5.5 G required, a margin of 5.4%. Without swaps it takes 6.16 G. A 50-million-well sensor at 100 frames/s needs 5.0 G. Swaps cost 1/17 = 5.9% of each lane's cycles, under the 10% allowed. Revision B gives 8 × 800 MHz × 16/17 = 6.02 G against the 5.2 G that the faster sensor needs. The workload prints ``well_frames_per_us`` and its goal is 5,500. A round is 13 beats in each direction of the state stream, so the stream carries at most 51.31 rounds/us, and one round every 17 core cycles holds up to 872 MHz (1.1464 ns). Above that, rounds fall behind their slots by 13 Ts − 17 Tc a round, and a round that misses its slot waits a rotation of 64 cycles while the six record buffers of each lane fill and ``st_in_tready`` is held low. The least sustained rate then follows from the six record buffers, as the Interface specification derives it (section Record buffers and rate). At revision C's 900 MHz it is 43.78 rounds/us (18 rounds in 370 cycles). The workload measures 47.37 rounds/us there (96 rounds in 1,824 cycles, three rotations lost, ``make test-bench-revc``) and 6,821.1 well-frames/us (6.82 G well-frames/s), and swaps take 47.37/900 = 5.3% of each lane's cycles. Revision C's testbench checks the lesser of the derived rate and one round per 17 core cycles, and the locked testbench, which asks one round per 17 cycles at every period, fails there. In revisions A to C these rates assume a front end that marks 30 cycles after a round's last beat, which the Interface specification's 128-cycle rule does not allow; with that rule the rate is 20.09 rounds/us at 770 MHz. Revision D's front end keeps its rules and marks at the earliest point they allow, and its workload gives 45.29 rounds/us and 5,797.7 well-frames/us at 770 MHz, with swaps in 5.88% of each lane's cycles, no unmatched mark and 11 cycles from label to model (``make test-bench-revd``, run 033). Revision F runs revision E's function at 900 MHz. With revision D's mark wait a round that is late for its slot costs only the wait of its marked beat, not a rotation, so the stream sets the rate. With the host swapping consecutive rotation groups and keeping both directions of the stream busy, each boundary comes at most 18 core cycles after the one before and on average one round time (13 Ts) after it. That gives at least 50.00 rounds/us and 8 × 900 MHz × 16/18 = 6.40 G well-frames/s, 51.31 rounds/us and 6.57 G on average, with swaps in at most 5.9% of each lane's cycles (Interface specification, section Revision F at 900 MHz), which revision F's testbench is to check.
 
 Latency
 ~~~~~~~
@@ -704,7 +704,7 @@ SLVT cells are at most 25% of each level's cells, and LVT is free. Revision A ai
 
 Revision C runs ``clk_core`` at 900 MHz (1,111.1 ps), 187.6 ps (14.4%) shorter than revision A, by the same kind of round. At 1,111.1 ps revision A's lane misses by 68.0 ps and its top by 86.2 ps (the rounds' own reports, flow's extraction), both within reach of threshold swaps, so revision C reads the kit's SLVT cells, which revisions A and B leave out. The state stream clock, the clock uncertainties, the derates and the die pins' budgets stay as in revision A. The clock crossing bound follows the core period (1,111.1 ps) and the reset release bound is two core periods (2,222.2 ps), as revision A derives them. The label to model latency of 11 cycles takes 12.2 ns. The state stream limits the round rate, as given under Throughput.
 
-Revision F takes revision E's routed top to 900 MHz by a timing round of the same kind as revision C's top round, with revision C's lane, whose RTL is revision A's and which is signed off at 1,111.1 ps (run 024). The top keeps revision C's constraints (``constraints/eme_top_revc.func.sdc``), in which only the core period and the two bounds that follow it differ from revision A's. The round starts from a read of revision E's paths at 1,111.1 ps. A first estimate takes the slow-corner setup slack of every core-clock endpoint in revision E's sign-off (run 043, at 1,298.7 ps with revision A's lane views) less the 187.6 ps by which the period shrinks. The die pins' budgets, the uncertainty and the clock tree stay, so every path inside the core clock loses exactly that, as do the crossings, whose bound is one core period, while paths inside the state clock lose nothing. It gives 87 failing endpoints on core-clock registers, lane pins and die ports:
+Revision F takes revision E's routed top to 900 MHz by a timing round of the same kind as revision C's top round, with revision C's lane, whose RTL is revision A's and which is signed off at 1,111.1 ps (run 024). The top keeps revision C's constraints (``constraints/eme_top_revc.func.sdc``), in which only the core period and the two bounds that follow it differ from revision A's. The round starts from a read of revision E's paths at 1,111.1 ps. A first estimate takes the slow-corner setup slack of every core-clock endpoint in revision E's sign-off (run 043, at 1,298.7 ps with revision A's lane views) less the 187.6 ps by which the period shrinks. The die pins' budgets, the uncertainty and the clock tree stay, so every path inside the core clock loses exactly that, as do the crossings, whose bound is one core period, while paths inside the state clock lose nothing. It gives 87 failing endpoints on core-clock registers, lane pins and die ports. Output ports are read here as the sign-off times them, which read them 28 to 71 ps better than OpenSTA on revision C's first top round (revision C's record, run 024), so four more ``scan_out`` ports, ``mdl_data[2170]`` and ``smp_tready`` may fail in flat timing too:
 
 .. list-table::
    :header-rows: 1
@@ -714,15 +714,19 @@ Revision F takes revision E's routed top to 900 MHz by a timing round of the sam
      - Revision A, same estimate
      - Revision C's top round
    * - Receive FIFO read side to its read pointer, the decoder and the round control's credits
-     - 57, -113.3 ps (``read_binary[1]`` to ``read_gray[2]``)
+     - 55, -113.3 ps (``read_binary[1]`` to ``read_gray[2]``)
      - 4, -15.9 ps
      - not failing after the round
    * - Die ports to the west block's sample control (``smp_tdata``)
      - 18, -101.7 ps
      - 18, -98.0 ps
      - threshold swaps and sizes, 858 changes on all port paths
+   * - Transmit FIFO's read pointer synchronizer to the return collector (``u_collector.lead``)
+     - 2, -1.6 ps
+     - none
+     - none
    * - Scan ports to and from the lanes along the strip (``scan_in``, ``scan_out``)
-     - 10, -89.7 ps
+     - 9, -89.7 ps
      - 8, -38.4 ps
      - sized along the strip; its first round missed flat timing by 19.8 ps on ``scan_out[56]``
    * - Registered resets' fan-out (``core_rst_n`` to the counters, ``lane_rst_n`` to lane 7)
@@ -736,8 +740,13 @@ Revision F takes revision E's routed top to 900 MHz by a timing round of the sam
 
 Revision E's change made the receive FIFO's read side 97 ps longer. The round grafted the decoder's new slot compare and the registered reset's gating onto the cones of ``read_gray[2]`` and of the decoder's head registers as cells placed at their sinks, without the sizing that synthesis and the flow's repair gave the rest, and at 770 MHz these paths still had 74 to 110 ps in hand. The lane pins are timed through revision A's views in this estimate, and revision C's lane is faster inside, so the lane classes are bounded above by it. The round's first step is therefore a timing run of revision E's top at 1,111.1 ps on the sign-off's extraction of revision E's top (``build/signoff/eme_top_reve.start``), with revision C's lane views, which replaces this estimate by class before any change is made.
 
-The round then works class by class, as revision C's top round did. Threshold swaps come first, from RVT to LVT and then SLVT, because ASAP7's flavours share footprints and a swap moves nothing. Sizing follows on the cells that swaps do not close, and buffers only on the long wires of the port and scan paths. The grafted cells of revision E's round are sized and swapped like any others. SLVT is held under 5% of the top's cells. The round aims at 25 ps of setup slack at the top on its own extraction, as revision C's top round does, since the estimate on global routes read the strip's wire 11 ps fast there. Flat timing is kept by timing every changed path also in the flat design with revision C's lane netlist and the sign-off's extraction of both levels before any sign-off run, and by leaving each scan and lane-pin path at least 20 ps above zero in the top's own timing, the gap that revision C's first round had on ``scan_out[56]`` between the flow's extraction and the sign-off's. Hold is repaired last, at the fast and slow corners, with the lanes' views written one corner a session.
+Two classes are harder than in revision C. On the path from ``smp_tdata[24]`` to ``u_samples.since_boundary[4]`` every cell is already LVT, and SLVT is 15 to 16% faster in the slow tables, so threshold swaps alone gain at most about 86 of the 101.7 ps needed, and the path needs sizes and a buffer on its long wire, as revision C's round gave it. The path from ``scan_in[48]`` to lane 6 had 165.9 ps at 1,298.7 ps in revision A's sign-off, 91.7 ps in revision D's (run 033) and 97.9 ps in revision E's (run 043), so the first timing run traces the loss in revision D's round before the round changes the path.
 
+The round then works class by class, as revision C's top round did. Threshold swaps come first, from RVT to LVT and then SLVT, because ASAP7's flavours share footprints and a swap moves nothing. Sizing follows on the cells that swaps do not close, and buffers only on the long wires of the port and scan paths. The grafted cells of revision E's round are sized and swapped like any others. SLVT is held under 5% of the top's cells. The paths from the three registered resets keep at least 100 ps where the round reaches them, because a registered reset that samples an assertion in its capture window has only that slack to settle, 128.6 ps at 770 MHz. Hold is repaired last, at the fast and slow corners.
+
+The flow's extraction and the sign-off's differ by -65 to +54 ps at the top's endpoints, and revision C's first round left ``scan_out[56]`` at +25.8 ps on the first and -19.8 ps on the second, a gap of 45.6 ps. So the round aims at 25 ps on the sign-off's extraction of the start and at least 46 ps on the flow's extraction for the strip's scan and lane-pin paths, and its routed layout is extracted by the sign-off (``--only parasitics``) and timed flat across both levels with revision C's lane, on every endpoint, before any whole sign-off run. The lane's stream is written without dates and revision C's lane signed off again on it first, because the lane stream of the development build is no longer the one that run 024 judged, and the top's levels check compares them.
+
+Revision F keeps revision C's bound of two core periods (2,222.2 ps) on the reset ports. Its reason in revision A, the synchronizers at the lanes' model pins, is gone in revision E, where those stages take ``lane_rst_n``, and the specification's reset times in ns count from the port as if the port reached the west block's synchronizers at once. Revision F's constraints therefore bound the reset ports by what those times allow, and the sign-off's path report on both ports gives the figure.
 
 Estimates and open figures
 --------------------------
