@@ -329,7 +329,7 @@ The review also worked through the slot check in the header and commit states, b
 Revision F
 ----------
 
-Revision F takes revision E's function to 900 MHz by a timing round on revision E's routed top, with revision C's lane (Interface specification, section Revision F at 900 MHz, and the design plan, section Vt and the ECO revisions). Before its round is run, its plan, the specification's revision F section, the constraints and an estimate of the worst paths at 1,111.1 ps were reviewed by a reviewer who had no part in them. Rows F1 to F11 are the faults shown there. The first draft of the specification had one mark every 18 core cycles, and rows F1 to F4 are against that draft.
+Revision F takes revision E's function to 900 MHz by a timing round on revision E's routed top, with revision C's lane (Interface specification, section Revision F at 900 MHz, and the design plan, section Vt and the ECO revisions). Before its round is run, its plan, the specification's revision F section, the constraints and an estimate of the worst paths at 1,111.1 ps were reviewed by a reviewer who had no part in them. Rows F1 to F11 are the faults shown there. The first draft of the specification had one mark every 18 core cycles, and rows F1 to F4 are against that draft. The derivation that replaced it has not been reviewed again, and revision F's testbench and round have not run yet, so the tests and runs in the last column are still to come.
 
 .. list-table::
    :header-rows: 1
