@@ -329,7 +329,7 @@ The review also worked through the slot check in the header and commit states, b
 Revision F
 ----------
 
-Revision F takes revision E's function to 900 MHz by a timing round on revision E's routed top, with revision C's lane (Interface specification, section Revision F at 900 MHz, and the design plan, section Vt and the ECO revisions). Before its round is run, its plan, the specification's revision F section, the constraints and an estimate of the worst paths at 1,111.1 ps were reviewed by a reviewer who had no part in them. Rows F1 to F11 are the faults shown there. The first draft of the specification had one mark every 18 core cycles, and rows F1 to F4 are against that draft. The derivation that replaced it has not been reviewed again, and revision F's testbench and round have not run yet, so the tests and runs in the last column are still to come.
+Revision F takes revision E's function to 900 MHz by a timing round on revision E's routed top, with revision C's lane (Interface specification, section Revision F at 900 MHz, and the design plan, section Vt and the ECO revisions). Before its round is run, its plan, the specification's revision F section, the constraints and an estimate of the worst paths at 1,111.1 ps were reviewed by a reviewer who had no part in them. Rows F1 to F11 are the faults shown there. The first draft of the specification had one mark every 18 core cycles with the slots of consecutive rotation groups, and rows F1 to F4 are against that draft. Its second draft marked consecutive rotation groups at the earliest point, and a second reviewer, with a cycle model of the receive FIFO, decoder, round control, sample control, return chain and outbound FIFO written from the RTL, found rows F12 to F17 in it. The present text, one mark every 18 cycles with slots 17 apart, follows F13's fix, and revision F's testbench is to check it. The testbench and the round have not run yet, so the tests and runs in the last column are still to come.
 
 .. list-table::
    :header-rows: 1
@@ -343,12 +343,12 @@ Revision F takes revision E's function to 900 MHz by a timing round on revision 
    * - F1
      - A front end held to one mark per 18 cycles cannot mark the workload's slots, which come 16 beats apart (5, 21, 37, 53). Slot 21 is offered 17 cycles after slot 5's boundary, and waits a rotation of 64 beats, so the rate falls to one round in 81 cycles, 11.1 rounds/us.
      - serious
-     - The specification no longer holds marks back. With consecutive rotation groups and marks at the earliest point of rules 1 to 3, each marked beat waits for its round for at most one cycle, each boundary comes at most 18 cycles after the one before, and the average is one round per 13 Ts. It states that a front end that spaces its marks by 18 cycles must swap slots 17 apart.
-     - revision F testbench, workload at 1.1111 ns against at least 50.00 rounds/us
+     - The host swaps slots 17 apart, so that a mark every 18 cycles finds its slot 17 beats after the last one. The specification states it, and that slots 16 apart with marks 18 cycles apart wait a rotation each.
+     - revision F testbench, workload at 1.1111 ns against 50.00 rounds/us
    * - F2
      - From reset, a front end that keeps rule 1 marks the first round about 28 cycles before its commit passes lane 7, so the mark waits, and the guard then holds the sample stream for a few cycles at the next two rounds. The same happens after either reset or a pause of the host, where the draft said that no mark waits and the guard never holds.
      - serious
-     - The specification gives its figures for the steady state, states what the first rounds after a reset or a pause cost, and allows marks to wait, as Marks in revision D does.
+     - The specification gives its figures from the 16th boundary, and states that the first marks after a reset or a pause wait for their rounds, as Marks in revision D allows.
      - revision F testbench, workload from reset, with waits and guard cycles counted for the whole run and for the window
    * - F3
      - The draft's lead of a round over its slot at full buffers, 30.28 ns, counted 16 cycles from the last beat to the mark, which holds when the decoder waits on the stream. With the receive FIFO full the decoder finishes later, and the same count gives 28.9 ns.
@@ -358,8 +358,8 @@ Revision F takes revision E's function to 900 MHz by a timing round on revision 
    * - F4
      - At the rounds' full rate ``st_out`` is busy nearly all the time. A status request for all lanes and the top takes 14 more beats, so polling more often than about every 41 rounds holds the lanes back, and the draft left out the host's conditions.
      - minor
-     - The specification states the conditions (rounds back to back, ``st_out`` taken at once, no status request in the measured window) and what a status request costs.
-     - revision F testbench, workload with the status requests outside its window
+     - The specification states the conditions (rounds back to back, ``st_out`` taken at once), and with one mark every 18 cycles the 2.5% in hand on ``st_out`` drains a status request's backlog (see F12).
+     - revision F testbench, workload with status requests
    * - F5
      - The plan's class table gave 57 receive-side endpoints and 10 scan endpoints, where the estimate has 55 and 9, and left out two endpoints on the transmit FIFO's pointer synchronizer. It read output ports from the sign-off, which reads them 28 to 71 ps better than OpenSTA, so more ``scan_out`` ports, ``mdl_data[2170]`` and ``smp_tready`` may fail in flat timing.
      - minor
@@ -396,4 +396,35 @@ Revision F takes revision E's function to 900 MHz by a timing round on revision 
      - The plan keeps at least 100 ps on the paths from the three registered resets where the round reaches them. No failure rate is stated (E4).
      - the sign-off's slack on those paths
 
-The review also checked and found holding: the arithmetic of the stream's limit, the reset rows of the specification's revision F table other than the release chain, the label-to-model times, the estimate's method (core paths and both crossing bounds lose 187.6 ps, state paths keep their slack), the crossing bound at 1,111.1 ps (the worst FIFO word path keeps +151.5 ps), that the receive class can close by threshold swaps (its worst path has about 240 ps to gain against 138 ps needed), that the 185 endpoints under 25 ps keep at least +27.8 ps of hold at the fast corner, revision C's lane views at the lane pins, the round's budget of 1,220 moved or removed cells, and the other constraints at 900 MHz.
+   * - F12
+     - With consecutive rotation groups marked at the earliest point, each direction of the stream is fully used. One status request leaves the outbound FIFO about 13 beats fuller for good, and a second one 200 rounds later holds lane 0's credit for 108 cycles, longer than six rounds take (105.2), so the decoder waits, ``st_in`` stalls, boundaries come 19 to 30 cycles apart and the rate falls to 50.80 rounds/us, where the draft said a poll costs its time once.
+     - serious
+     - The rate is given for one mark every 18 cycles with slots 17 apart, which leaves 2.5% of each direction in hand, so a backlog drains. The specification states the fully used case without a least rate.
+     - revision F testbench, workload with two status requests before its window
+   * - F13
+     - From reset, a first slot offered before rule 1 allows its mark is marked a rotation later, 61.7 cycles after its round's last beat. The rounds behind it, already committed, catch up at one boundary per 17 cycles, faster than the stream, and leave a backlog on ``st_out`` that holds boundaries 19 to 26 cycles apart for about 175 rounds (3.5 us).
+     - serious
+     - One mark every 18 cycles with slots 17 apart, for which the model gives boundaries exactly 18 cycles apart from any start slot and with status requests. The specification says that the figures hold from the 16th boundary.
+     - revision F testbench, workload from reset, with its window after 16 boundaries
+   * - F14
+     - Revision E's workload ends its warm-up at slot 63 and marks slot 5 next, 6 beats later, so rule 3 pushes that mark a rotation, and its window falls into the catch-up of F13. Its check of one round per 17 cycles would also fail any correct revision F run.
+     - serious
+     - Revision F's testbench marks every 18 cycles with slots 17 apart, keeps rule 3 in its warm-up and checks the figures of the specification's revision F table.
+     - revision F testbench, workload
+   * - F15
+     - The draft took the 16 cycles from a round's last beat to its waiting mark from revision D's testbench at 770 MHz. At 900 MHz the mark is taken at the fifteenth core edge after the beat, 14 to 15 cycles, so the first mark waits about 26 cycles, not 28.
+     - minor
+     - The specification gives the fifteenth edge and about 26 cycles.
+     - revision F testbench, trace of the first round's last beat to its boundary
+   * - F16
+     - The draft's swap share counted only the withheld cycle. With consecutive rotation groups 8.78% of each lane's cycles carry no sample, which is what the testbench's swap figure reads.
+     - minor
+     - The specification's table gives the cycles without a sample, 5.56% at one boundary in 18 cycles.
+     - revision F testbench, workload swap figure
+   * - F17
+     - The conditions did not ask for a sample beat in every cycle. One idle cycle in a rotation group lets the guard hold an unmarked beat, and a boundary then comes 19 or 20 cycles after the one before.
+     - minor
+     - The specification asks for a beat in every cycle.
+     - revision F testbench, workload
+
+The two reviews also checked and found holding: the arithmetic of the stream's limit, the reset rows of the specification's revision F table other than the release chain, the label-to-model times, the estimate's method (core paths and both crossing bounds lose 187.6 ps, state paths keep their slack), the crossing bound at 1,111.1 ps (the worst FIFO word path keeps +151.5 ps), that the receive class can close by threshold swaps (its worst path has about 240 ps to gain against 138 ps needed), that the 185 endpoints under 25 ps keep at least +27.8 ps of hold at the fast corner, revision C's lane views at the lane pins, the round's budget of 1,220 moved or removed cells, and the other constraints at 900 MHz.

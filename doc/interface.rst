@@ -635,33 +635,29 @@ Revision F at 900 MHz
 
 Revision F is revision E's function with the core clock at 900 MHz (Tc = 1.1111 ns). Its ports, packets, marks and resets follow the sections above, including Marks in revision D and Resets in revision E, and every rule there counts in cycles of its own clock. The figures below are those that depend on the core period, with the state clock at Ts = 1.4992 ns.
 
-A round of eight lanes takes 13 beats on ``st_in`` and returns as 13 beats on ``st_out``, 13 Ts = 19.49 ns each way, so the state stream carries at most 51.31 rounds/us. One boundary per 17 core cycles (18.89 ns) would be faster than that. In revisions A to C a round that is late for its slot then waits a rotation of W slots (see Record buffers and rate). With the mark wait of Marks in revision D a late round costs only the wait of its marked beat, so revision F's round rate is set by the stream.
+A round of eight lanes takes 13 beats on ``st_in`` and returns as 13 beats on ``st_out``, 13 Ts = 19.49 ns each way, so the state stream carries at most 51.31 rounds/us. One boundary per 17 core cycles (18.89 ns) is faster than that, so at 900 MHz the front end marks one round every 18 core cycles (20.00 ns), and the host swaps slots 17 apart (s, s + 17, s + 34 and so on, modulo W), so that each marked slot comes 17 beats after the one before. Rounds of eight lanes are sent back to back, ``st_out`` is taken at once and the front end offers a sample beat in every cycle.
 
-The figures below hold in steady state, for a host that swaps the wells of consecutive rotation groups (slots 16 apart, such as 5, 21, 37 and 53), sends rounds of eight lanes back to back on ``st_in``, takes ``st_out`` at once and sends no status request, and for a front end that marks each round at the earliest point that rules 1 to 3 allow. The stream then delivers the last beat of each round 13 Ts after that of the round before, and the credits do not hold a round back, because a record buffer is held for at most 93 core cycles (see Record buffers and rate) and six rounds take at least 6 × 17 = 102. A waiting mark is taken 16 core cycles after its round's last beat (Marks in revision D), so each round can take its boundary 13 Ts = 17.54 Tc after the one before. The sample stream meanwhile reaches the next round's slot 17 cycles after the previous boundary, the guard holds at most one of those beats for one more cycle, and the marked beat waits for the rest. Each boundary therefore comes at most 18 core cycles after the one before, and on average 13 Ts after it.
+Each direction of the stream then has 18 Tc − 13 Ts = 0.51 ns in hand a round. Rounds run ahead of their slots until the record buffers hold them back, so every round is committed, and its commit has passed lane 7, before the front end marks it. No mark waits, the guard of Marks in revision D does not hold the sample stream, and a backlog that a status request leaves on ``st_out`` drains at 0.51 ns a round.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure at 900 MHz, L = 16, W = 64
-     - Bound
-     - Average in steady state
-   * - Round rate
-     - at least 50.00 rounds/us (one boundary per 18 cycles)
-     - 51.31 rounds/us (one per 13 Ts)
-   * - Samples taken, 16 beats a boundary, eight lanes
-     - at least 6,400 well-frames/us
-     - 6,568 well-frames/us
-   * - Swap cycles of each lane
-     - at most 5.88% (one in 17)
-     - 5.70%
-   * - Wait of a marked beat
-     - at most 1 cycle
-     - 0.54 cycles
-   * - Unmatched marks
-     - 0
-     - 0
+     - Value
+   * - Round rate, one boundary every 18 cycles
+     - 50.00 rounds/us
+   * - Samples taken, 17 beats in every 18 cycles, eight lanes
+     - 6,800 well-frames/us
+   * - Cycles of each lane without a sample (the withheld beat)
+     - 5.56%
+   * - Marks that wait, unmatched marks
+     - 0, 0, after the first rounds
+   * - Share of ``st_out`` used by the rounds
+     - 97.5%
 
-Both directions of the stream are then fully used. A status request costs its packet's beats on ``st_in`` and its records' on ``st_out`` (14 beats for all eight lanes and the top), and the rounds behind it lose that time, so the host polls between measured windows. The first rounds after a reset or a pause of the host are not yet in steady state. Their marks wait for each round's commit, up to about 28 cycles for the first, and the guard holds the sample stream to one beat in two cycles while the next round is pending, until the stream is busy again. A front end that holds its marks back to one in 18 cycles must swap slots 17 apart instead, or each round misses its slot and waits a rotation. Revisions A to C at 900 MHz keep the rule and rate of Record buffers and rate.
+The first rounds after a reset or a pause of the host are not yet ahead of their slots. A waiting mark is taken at the fifteenth core edge after its round's last beat on ``st_in`` (14 to 15 cycles), so the first mark can wait about 26 cycles from the earliest point of rule 1. Within 16 boundaries the rounds are ahead, and the figures above hold from there on.
+
+A front end that marks consecutive rotation groups (slots 16 apart) at the earliest point of rules 1 to 3 gets boundaries 17 or 18 cycles apart, on average one round per 13 Ts (51.31 rounds/us) in a clean steady state, with 8.78% of each lane's cycles without a sample. Both directions of the stream are then fully used, so the start-up or a status request leaves a backlog on ``st_out`` that never drains, holds a lane's credit back later and spaces boundaries up to 30 cycles apart, and no least rate is given for that order. A front end held to one mark in 18 cycles with slots 16 apart misses each slot and waits a rotation (one round in about 82 cycles). Revisions A to C at 900 MHz keep the rule and rate of Record buffers and rate.
 
 The times of Model port and Resets in revision E, at 900 MHz:
 

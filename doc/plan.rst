@@ -603,7 +603,7 @@ The forward chain is exactly full at the top's limit of one boundary every 17 cy
 Throughput
 ~~~~~~~~~~
 
-At the highest round rate the sample stream keeps 16 of every 17 beats, so the block takes 8 × 770 MHz × 16/17 = 5.80 G well-frames/s against the 5.5 G required, a margin of 5.4%. Without swaps it takes 6.16 G. A 50-million-well sensor at 100 frames/s needs 5.0 G. Swaps cost 1/17 = 5.9% of each lane's cycles, under the 10% allowed. Revision B gives 8 × 800 MHz × 16/17 = 6.02 G against the 5.2 G that the faster sensor needs. The workload prints ``well_frames_per_us`` and its goal is 5,500. A round is 13 beats in each direction of the state stream, so the stream carries at most 51.31 rounds/us, and one round every 17 core cycles holds up to 872 MHz (1.1464 ns). Above that, rounds fall behind their slots by 13 Ts − 17 Tc a round, and a round that misses its slot waits a rotation of 64 cycles while the six record buffers of each lane fill and ``st_in_tready`` is held low. The least sustained rate then follows from the six record buffers, as the Interface specification derives it (section Record buffers and rate). At revision C's 900 MHz it is 43.78 rounds/us (18 rounds in 370 cycles). The workload measures 47.37 rounds/us there (96 rounds in 1,824 cycles, three rotations lost, ``make test-bench-revc``) and 6,821.1 well-frames/us (6.82 G well-frames/s), and swaps take 47.37/900 = 5.3% of each lane's cycles. Revision C's testbench checks the lesser of the derived rate and one round per 17 core cycles, and the locked testbench, which asks one round per 17 cycles at every period, fails there. In revisions A to C these rates assume a front end that marks 30 cycles after a round's last beat, which the Interface specification's 128-cycle rule does not allow; with that rule the rate is 20.09 rounds/us at 770 MHz. Revision D's front end keeps its rules and marks at the earliest point they allow, and its workload gives 45.29 rounds/us and 5,797.7 well-frames/us at 770 MHz, with swaps in 5.88% of each lane's cycles, no unmatched mark and 11 cycles from label to model (``make test-bench-revd``, run 033). Revision F runs revision E's function at 900 MHz. With revision D's mark wait a round that is late for its slot costs only the wait of its marked beat, not a rotation, so the stream sets the rate. With the host swapping consecutive rotation groups and keeping both directions of the stream busy, each boundary comes at most 18 core cycles after the one before and on average one round time (13 Ts) after it. That gives at least 50.00 rounds/us and 8 × 900 MHz × 16/18 = 6.40 G well-frames/s, 51.31 rounds/us and 6.57 G on average, with swaps in at most 5.9% of each lane's cycles (Interface specification, section Revision F at 900 MHz), which revision F's testbench is to check.
+At the highest round rate the sample stream keeps 16 of every 17 beats, so the block takes 8 × 770 MHz × 16/17 = 5.80 G well-frames/s against the 5.5 G required, a margin of 5.4%. Without swaps it takes 6.16 G. A 50-million-well sensor at 100 frames/s needs 5.0 G. Swaps cost 1/17 = 5.9% of each lane's cycles, under the 10% allowed. Revision B gives 8 × 800 MHz × 16/17 = 6.02 G against the 5.2 G that the faster sensor needs. The workload prints ``well_frames_per_us`` and its goal is 5,500. A round is 13 beats in each direction of the state stream, so the stream carries at most 51.31 rounds/us, and one round every 17 core cycles holds up to 872 MHz (1.1464 ns). Above that, rounds fall behind their slots by 13 Ts − 17 Tc a round, and a round that misses its slot waits a rotation of 64 cycles while the six record buffers of each lane fill and ``st_in_tready`` is held low. The least sustained rate then follows from the six record buffers, as the Interface specification derives it (section Record buffers and rate). At revision C's 900 MHz it is 43.78 rounds/us (18 rounds in 370 cycles). The workload measures 47.37 rounds/us there (96 rounds in 1,824 cycles, three rotations lost, ``make test-bench-revc``) and 6,821.1 well-frames/us (6.82 G well-frames/s), and swaps take 47.37/900 = 5.3% of each lane's cycles. Revision C's testbench checks the lesser of the derived rate and one round per 17 core cycles, and the locked testbench, which asks one round per 17 cycles at every period, fails there. In revisions A to C these rates assume a front end that marks 30 cycles after a round's last beat, which the Interface specification's 128-cycle rule does not allow; with that rule the rate is 20.09 rounds/us at 770 MHz. Revision D's front end keeps its rules and marks at the earliest point they allow, and its workload gives 45.29 rounds/us and 5,797.7 well-frames/us at 770 MHz, with swaps in 5.88% of each lane's cycles, no unmatched mark and 11 cycles from label to model (``make test-bench-revd``, run 033). Revision F runs revision E's function at 900 MHz, where one round per 17 core cycles outruns the stream. Its front end marks one round every 18 core cycles, and the host swaps slots 17 apart, so that each marked slot comes 17 beats after the last. Each direction of the stream then has 2.5% in hand, rounds run ahead of their slots and no mark waits, which gives 50.00 rounds/us, 8 × 900 MHz × 17/18 = 6.80 G well-frames/s and 5.6% of each lane's cycles without a sample (Interface specification, section Revision F at 900 MHz). Marking consecutive rotation groups at the earliest point would average the stream's 51.31 rounds/us, but with no time in hand on ``st_out`` a status request or the start-up leaves a backlog that never drains. Revision F's testbench is to check the 18-cycle figures.
 
 Latency
 ~~~~~~~
