@@ -512,3 +512,91 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 40,686
      - 7,381
+   * - 044
+     - 110fa9f
+     - eme_lane
+     - revision A, whole sign-off with --release (release run of release 1.4), SIGNOFF PASS
+     - +128.6 / not timed
+     - 0
+     - +2.2
+     - 4 edges
+     - 0
+     - 43,364
+     - 7,329
+   * - 045
+     - 110fa9f
+     - eme_top
+     - revision A, whole sign-off with --release (release run of release 1.4), SIGNOFF PASS
+     - +59.9 / not timed
+     - 0
+     - +7.9
+     - 57 edges
+     - 0
+     - 40,587
+     - 7,373
+   * - 046
+     - 110fa9f
+     - eme_lane, revision B
+     - whole sign-off with --release (release run of release 1.4), SIGNOFF FAIL (frozen, goals: tool rows)
+     - +79.9 at 1.25 ns
+     - 0
+     - +2.2
+     - 4 edges
+     - 0
+     - 43,364
+     - 7,329
+   * - 047
+     - 110fa9f
+     - eme_top, revision B
+     - whole sign-off with --release (release run of release 1.4), SIGNOFF FAIL (frozen, levels, goals: tool rows)
+     - +40.9 at 1.25 ns
+     - 0
+     - +7.9
+     - 57 edges
+     - 0
+     - 40,587
+     - 7,373
+   * - 048
+     - 110fa9f
+     - eme_lane, revision C
+     - whole sign-off with --release (release run of release 1.4), SIGNOFF PASS
+     - +13.0 at 1.1111 ns
+     - 0
+     - +1.5
+     - 4 edges (revision A's)
+     - 0
+     - 43,364
+     - 7,329
+   * - 049
+     - 110fa9f
+     - eme_top, revision C
+     - whole sign-off with --release (release run of release 1.4), SIGNOFF PASS
+     - +12.0 at 1.1111 ns
+     - 0
+     - +7.4
+     - 57 edges (revision A's)
+     - 0
+     - 40,587
+     - 7,371
+   * - 050
+     - 110fa9f
+     - eme_top, revision D
+     - whole sign-off with --release (release run of release 1.4), SIGNOFF PASS
+     - +59.9
+     - 0
+     - +7.9
+     - 57 edges (revision A's)
+     - 0
+     - 40,675
+     - 7,380
+   * - 051
+     - 110fa9f
+     - eme_top, revision E
+     - whole sign-off with --release (release run of release 1.4), SIGNOFF PASS
+     - +60.0
+     - 0
+     - +7.35
+     - 57 edges (revision A's)
+     - 0
+     - 40,686
+     - 7,381
