@@ -6,7 +6,7 @@ Release 1.4 is revisions A, C, D and E, signed off, with revision B as the timin
 The release run
 ---------------
 
-``make signoff SIGNOFF_FLAGS=--release`` ran once, in one go, on a clean clone of commit 110fa9f, with its build folder a link to an empty folder under ``/var/cache``. It started at 07:42:36 UTC with 74 GB free on the build folder's disk, and ended at 12:38:48 UTC, after 4 hours 56 minutes. Nothing else built or ran on the machine during it. Synthesis and place-and-route ran at 8 threads, the ECO rounds and their equivalence checks at 4, as the make files pin them, and the sign-off command at its default core count. The eight sign-offs ran one after the other, since the sign-off command is run one whole run at a time on this machine. They took 4 hours 7 minutes together, the builds 28 minutes, the equivalence checks 8 and the project's checks and hand-off 13. The run exited with status 2, naming as failed exactly the eight steps that the README gives:
+``make signoff SIGNOFF_FLAGS=--release`` ran once, in one go, on a clean clone of commit 110fa9f, with its build folder a link to an empty folder under ``/var/cache``. It started at 07:42:36 UTC with 74 GB free on the build folder's disk, and ended at 12:38:48 UTC, after 4 hours 56 minutes. No other build, flow, simulation or sign-off ran on the machine during it. Two reviews of revision F's documents ran beside it, which read files and ran a small Python model. Synthesis and place-and-route ran at 8 threads, the ECO rounds and their equivalence checks at 4, as the make files pin them, and the sign-off command at its default core count. The eight sign-offs ran one after the other, since the sign-off command is run one whole run at a time on this machine. They took 4 hours 7 minutes together, the builds 28 minutes, the equivalence checks 8 and the project's checks and hand-off 13. The run exited with status 2, naming as failed exactly the eight steps that the README gives:
 
 ::
 
@@ -79,7 +79,7 @@ Against the README
 
 Every sign-off gave the verdict that the README gives. Revisions A, C, D and E passed with ``--release`` at every level (runs 044, 045 and 048 to 051), and revision B's two runs (046 and 047) failed only on their ``tool:`` rows, which ``--release`` does not allow to stay open. That was the retry of those rows on sign-off 1.6d, and the frozen check still stops on an unchanged layout.
 
-Every figure that ``runs/signoff.csv`` holds for the eight configurations equals the release run's (127 figures, compared at a relative tolerance of 5e-6), and so every figure of the README's table that comes from a sign-off. The project's checks give the README's figures too:
+Every figure that ``runs/signoff.csv`` holds for the eight configurations equals the release run's (127 figures, compared at a relative tolerance of 5e-6), and the README's sign-off figures are these recorded ones (setup and hold of every level and revision read against them). The project's checks give the README's figures too:
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +118,7 @@ Every figure that ``runs/signoff.csv`` holds for the eight configurations equals
      - fail, 862 inputs and ports
      - not run
      - not run
-     - fail, 862
+     - fail (its count was not read in this run)
      - pass, also on the routed netlist
 
 Scan shift passed through all 74 chains of every top that it ran on (A, C, D and E) and all 8 of the lanes (A and C), the four-state reset check passed on the RTL of revisions A, D and E and on the netlists of A, C, D and E, the own mutants of revisions D and E were all caught (16 and 7), the lanes' clock trees passed, and the reset-domain check passed on the lane. The hand-off views were written for every revision.
