@@ -7,7 +7,7 @@ import sys
 DATED = {0x0102, 0x0502}
 
 
-def records(path):
+def records(path, keep_dates=False):
     with open(path, "rb") as stream:
         data = stream.read()
     offset = 0
@@ -18,7 +18,7 @@ def records(path):
         if length < 4 or offset + length > len(data):
             raise ValueError(f"{path}: record of {length} bytes at byte {offset} runs past the end")
         body = data[offset + 4:offset + length]
-        if kind in DATED:
+        if kind in DATED and not keep_dates:
             body = bytes(len(body))
         yield kind, body
         offset += length
@@ -31,18 +31,30 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("first")
     parser.add_argument("second")
+    parser.add_argument("--bytes", action="store_true",
+                        help="compare the date fields too, and the files byte for byte")
     arguments = parser.parse_args()
     try:
         count = 0
-        for index, (left, right) in enumerate(zip_strict(records(arguments.first), records(arguments.second))):
+        pairs = zip_strict(records(arguments.first, arguments.bytes), records(arguments.second, arguments.bytes))
+        for index, (left, right) in enumerate(pairs):
             if left != right:
-                print(f"GDS DIFFER at record {index}: kinds {left[0]:#06x} and {right[0]:#06x}")
+                what = "dates" if left[0] == right[0] and left[0] in DATED else "record"
+                print(f"GDS DIFFER at record {index} ({what}): kinds {left[0]:#06x} and {right[0]:#06x}")
                 return 1
             count += 1
+        if arguments.bytes:
+            with open(arguments.first, "rb") as first, open(arguments.second, "rb") as second:
+                if first.read() != second.read():
+                    print("GDS DIFFER after the end record")
+                    return 1
     except ValueError as error:
         print(f"GDS ERROR {error}")
         return 1
-    print(f"GDS SAME {count} records, dates left out")
+    if arguments.bytes:
+        print(f"GDS BYTES SAME {count} records, dates included")
+    else:
+        print(f"GDS SAME {count} records, dates left out")
     return 0
 
 

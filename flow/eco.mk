@@ -85,6 +85,12 @@ ECO_RESETS_eme_lane := lane_rst_n=0
 ECO_CLOCKS_eme_top := clk_core clk_state
 ECO_RESETS_eme_top := rst_core_n=0 rst_state_n=0
 
+# the stream of revision $1's level $2 from its DEF, written to $3
+eco_stream = $(STREAM) -rd def=$(call eco_folder,$1,$2)/final.def -rd out=$3 -rd blocks="$(call eco_block_gds_$2,$1)" \
+  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(ECO_LEFS_$1) $(MACRO_LEFS) $(call eco_block_lef_$2,$1)" \
+  -rd gds="$(CELL_GDS) $(ECO_GDS_$1)" -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd empty="$(MEMORIES)" \
+  -r flow/lib/stream.py
+
 # round, stream and equivalence of revision $1 at level $2
 define eco_level
 $(call eco_folder,$1,$2)/eco.key: FORCE $(REVA_$2)/final.odb $(if $(filter eme_top,$2),$(call eco_lane_views,$1)) \
@@ -111,10 +117,7 @@ $(call eco_folder,$1,$2)/stream.key: FORCE $(call eco_folder,$1,$2)/final.odb $(
 
 $(call eco_folder,$1,$2)/final.gds: $(call eco_folder,$1,$2)/stream.key
 	@echo "$2 revision $(ECO_LETTER_$1) stream"
-	@$$(STREAM) -rd def=$$(@D)/final.def -rd out=$$@ -rd blocks="$(call eco_block_gds_$2,$1)" \
-	  -rd lefs="$$(TECH_LEF) $$(CELL_LEFS) $(ECO_LEFS_$1) $$(MACRO_LEFS) $(call eco_block_lef_$2,$1)" \
-	  -rd gds="$$(CELL_GDS) $(ECO_GDS_$1)" -rd tech=$$(PLATFORM)/KLayout/asap7.lyt -rd empty="$$(MEMORIES)" \
-	  -r flow/lib/stream.py > $$(@D)/logs/stream.log 2>&1 || { tail -n 30 $$(@D)/logs/stream.log; exit 1; }
+	@$$(call eco_stream,$1,$2,$$@) > $$(@D)/logs/stream.log 2>&1 || { tail -n 30 $$(@D)/logs/stream.log; exit 1; }
 
 $(call eco_folder,$1,$2)/lec.pass: $(call eco_folder,$1,$2)/final.odb $(FILELIST_$2) $(call rtl_files,$(FILELIST_$2)) \
   $(LEC_RUN)
@@ -152,6 +155,18 @@ $(foreach revision,$(ECO_REVISIONS),\
   $(eval $(call eco_level,$(revision),eme_lane))\
   $(eval $(call eco_level,$(revision),eme_top))\
   $(eval $(call eco_views,$(revision))))
+
+# A stream carries no dates, so a second stream of the same DEF equals the built one byte for byte, and a sign-off run
+# of a level stays the run of its rebuilt stream.
+define stream_check
+check-stream-$1-$2: $$(call eco_folder,$1,$2)/final.gds
+	$$(call run_check,stream.$1.$2,{ $$(call eco_stream,$1,$2,$$(CHECKS)/stream.$1.$2.gds) > $$(CHECKS)/stream.$1.$2.log 2>&1 \
+	  || { tail -n 20 $$(CHECKS)/stream.$1.$2.log; exit 1; }; } \
+	  && python3 checks/gds_same.py --bytes $$(call eco_folder,$1,$2)/final.gds $$(CHECKS)/stream.$1.$2.gds)
+
+.PHONY: check-stream-$1-$2
+endef
+$(eval $(call stream_check,revc,eme_lane))
 
 # revision B's targets keep their names
 .PHONY: eco-eme_lane eco-eme_top lec-revb-eme_lane lec-revb-eme_top

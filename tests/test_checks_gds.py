@@ -20,12 +20,12 @@ def stream(date, width=100, end=True):
     return data + (record(0x0400) if end else b"")
 
 
-def compare(first, second):
+def compare(first, second, *flags):
     with tempfile.TemporaryDirectory() as folder:
         left, right = Path(folder) / "a.gds", Path(folder) / "b.gds"
         left.write_bytes(first)
         right.write_bytes(second)
-        result = subprocess.run([sys.executable, str(SCRIPT), str(left), str(right)], capture_output=True, text=True)
+        result = subprocess.run([sys.executable, str(SCRIPT), *flags, str(left), str(right)], capture_output=True, text=True)
     return result.returncode, result.stdout
 
 
@@ -44,6 +44,21 @@ class GdsSame(unittest.TestCase):
         code, out = compare(stream(2025), stream(2025, end=False))
         self.assertEqual(code, 1)
         self.assertIn("ERROR", out)
+
+    def test_bytes_dated_pair(self):
+        code, out = compare(stream(2025), stream(2026), "--bytes")
+        self.assertEqual(code, 1)
+        self.assertIn("DIFFER at record 1 (dates)", out)
+
+    def test_bytes_same(self):
+        code, out = compare(stream(0), stream(0), "--bytes")
+        self.assertEqual(code, 0, out)
+        self.assertIn("GDS BYTES SAME", out)
+
+    def test_bytes_trailing(self):
+        code, out = compare(stream(0), stream(0) + b"\0\0", "--bytes")
+        self.assertEqual(code, 1)
+        self.assertIn("after the end", out)
 
 
 if __name__ == "__main__":

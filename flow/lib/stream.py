@@ -45,5 +45,8 @@ for info in list(layout.layer_infos()):
     drawn = layout.layer(info.layer, 0)
     top.shapes(drawn).insert(top.shapes(layout.layer(info)))
 
-layout.write(out_file)
+# no dates in the library and structure headers, so that one DEF always gives the same bytes
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out_file, save)
 print(f"stream: {out_file}, top cell {top.name}, {layout.cells()} cells")
