@@ -382,6 +382,38 @@ test-bench-reve: bench-reve bench-reve-wells
 	done; \
 	exit $$failed
 
+# Revision F's runs on revision E's RTL with revision F's testbench, at 1.1111 ns, and those that depend on W again at
+# 48 and 96
+BENCH_RUNS_REVF = $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('designs/eme_top_revf.json'))['bench']['plusargs']))")
+BENCH_RUNS_REVF_WELLS = $(BENCH_RUNS_REVE_WELLS)
+bench_run_revf = $(SIM_RUN) -v $(CLOCK_GATE_MODEL) -f $1/eme_top.f $(MACRO_MODELS) -f $2/eme_tb.f \
+  --top eme_tb --seed 1 $3 > $(CHECKS)/bench-revf/$4.log 2>&1
+
+.PHONY: test-bench-revf
+test-bench-revf: bench-revf bench-reve-wells bench-revf-wells
+	@mkdir -p $(CHECKS)/bench-revf
+	@failed=0; for run in $(BENCH_RUNS_REVF); do \
+	  $(call bench_run_revf,$(REVE_RTL),$(REVF_BENCH),$$(echo $$run | tr ',' ' '),$$run); \
+	  result=$$(grep -h 'BENCH' $(CHECKS)/bench-revf/$$run.log | tail -n 1); \
+	  echo "$$run: $${result:-no verdict}"; \
+	  case "$$result" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	done; \
+	for wells in $(REVF_WELLS); do for run in $(BENCH_RUNS_REVF_WELLS); do \
+	  $(call bench_run_revf,$(ECO_BUILD)/reve/w$$wells/rtl,$(ECO_BUILD)/revf/w$$wells/tb,$$run,w$$wells$$run); \
+	  result=$$(grep -h 'BENCH' $(CHECKS)/bench-revf/w$$wells$$run.log | tail -n 1); \
+	  echo "W=$$wells $$run: $${result:-no verdict}"; \
+	  case "$$result" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	done; done; \
+	printf '%-22s %10s %10s %8s %10s %8s  %s\n' "run" frames/us rounds/us swap% unmatched latency verdict; \
+	for run in +test=workload w48+test=workload w96+test=workload; do \
+	  log=$(CHECKS)/bench-revf/$$run.log; \
+	  figure() { sed -n "s/^FIGURE $$1 //p" $$log | tail -n 1; }; \
+	  printf '%-22s %10s %10s %8s %10s %8s  %s\n' $$run "$$(figure well_frames_per_us)" "$$(figure swap_rounds_per_us)" \
+	    "$$(figure swap_cycle_percent)" "$$(figure marks_unmatched)" "$$(figure label_to_model_cycles)" \
+	    "$$(grep -h '^BENCH' $$log | tail -n 1)"; \
+	done; \
+	exit $$failed
+
 # every revision of every level from RTL to GDS, the sign-off of each, the project's own checks and the hand-off
 # views. Every step runs whatever the ones before gave, and the run fails at its end, naming the steps that failed.
 # SIGNOFF_FLAGS=--release makes it the release run.

@@ -432,3 +432,27 @@ $(foreach wells,$(REVE_WELLS),$(ECO_BUILD)/reve/w$(wells)/rtl/eme_top.f): $(ECO_
 
 .PHONY: bench-reve-wells
 bench-reve-wells: $(foreach wells,$(REVE_WELLS),$(ECO_BUILD)/reve/w$(wells)/rtl/eme_top.f) ;
+
+# Revision F is revision E's function at 900 MHz. Its testbench is revision E's with eco/revision_f_bench.patch on top,
+# whose workload follows Revision F at 900 MHz in the specification, and every run is timed at 1.1111 ns.
+REVF_BENCH := $(ECO_BUILD)/revf/tb
+REVF_BENCH_FILES := $(call bench_files,$(REVF_BENCH))
+$(eval $(call bench_copy,$(REVF_BENCH),eco/revision_d_bench.patch eco/revision_e_bench.patch eco/revision_f_bench.patch))
+
+.PHONY: bench-revf
+bench-revf: $(REVF_BENCH_FILES) $(REVE_RTL_FILES) ;
+
+# revision E's RTL with revision F's testbench at W = 48 and 96
+REVF_WELLS := 48 96
+
+$(foreach wells,$(REVF_WELLS),$(ECO_BUILD)/revf/w$(wells)/tb/eme_tb.f): $(ECO_BUILD)/revf/w%/tb/eme_tb.f: \
+  $(ECO_BUILD)/reve/w%/rtl/eme_top.f $(REVF_BENCH_FILES)
+	@rm -rf $(ECO_BUILD)/revf/w$*
+	@mkdir -p $(@D)
+	@cp $(REVF_BENCH)/eme_tb.sv $(REVF_BENCH)/eme_tb_tests.svh $(@D)/
+	@sed 's/WELLS = 64;/WELLS = $*;/' $(REVF_BENCH)/eme_tb_pkg.sv > $(@D)/eme_tb_pkg.sv
+	@grep -q 'WELLS = $*;' $(@D)/eme_tb_pkg.sv
+	@sed 's|$(REVF_BENCH)|$(@D)|' $(REVF_BENCH)/eme_tb.f > $@
+
+.PHONY: bench-revf-wells
+bench-revf-wells: $(foreach wells,$(REVF_WELLS),$(ECO_BUILD)/revf/w$(wells)/tb/eme_tb.f) ;
