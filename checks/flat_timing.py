@@ -16,11 +16,13 @@ FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
 UNANNOTATED_SHARE = 0.01
 FIGURE = re.compile(r"^figure (\S+) (\S+) (-?[\d.]+|-?inf|nan)$")
 PATH = re.compile(r"^path (\S+) (setup|hold) (-?[\d.]+) (\S+) (\S+)$")
+FROM = re.compile(r"^from (\S+) (\S+) (-?[\d.]+|none|untimed)(?: (\S+))?$")
 DRIVER = re.compile(r"^driver (\S+) (\S+) (\S+) (\S+) (\S+) (\d+)$")
 
 
-def parse(corner, lines, copies):
+def parse(corner, lines, copies, groups=()):
     figures, paths, drivers, problems = {}, [], [], []
+    starts = {}
     finished = False
     for line in lines:
         if line.startswith("figure "):
@@ -35,6 +37,12 @@ def parse(corner, lines, copies):
                 problems.append(f"unparsed line '{line[:80]}'")
                 continue
             paths.append(match.groups()[1:])
+        elif line.startswith("from "):
+            match = FROM.match(line)
+            if not match or match.group(1) != corner:
+                problems.append(f"unparsed line '{line[:80]}'")
+                continue
+            starts[match.group(2)] = (match.group(3), match.group(4))
         elif line.startswith("driver "):
             match = DRIVER.match(line)
             if not match or match.group(1) != corner:
@@ -61,6 +69,18 @@ def parse(corner, lines, copies):
         problems.append(f"parasitics read for {figures['copies']:.0f} block copies, {copies} expected")
     if not finished:
         problems.append("the report stops before its end")
+    for name, pattern, least in groups:
+        if name not in starts:
+            problems.append(f"no slack from {name} in the report")
+            continue
+        slack, endpoint = starts[name]
+        if slack in ("none", "untimed"):
+            problems.append(f"from {name} ({pattern}): {'no such register' if slack == 'none' else 'no timed path'}")
+            continue
+        figures[f"from_{name}"] = float(slack)
+        figures[f"from_{name}_end"] = endpoint
+        if corner == "slow" and float(slack) < least:
+            problems.append(f"from {name}: setup slack {float(slack):.1f} ps, under {least:.1f} ps, to {endpoint}")
     return figures, paths, drivers, problems
 
 
@@ -99,6 +119,8 @@ def main():
     parser.add_argument("--block-lef", action="append", default=[])
     parser.add_argument("--block-lib", action="append", default=[], help="CORNER=FILE, for the top's database")
     parser.add_argument("--log", action="append", default=[], help="CORNER=FILE: judge a report already written")
+    parser.add_argument("--from-slack", action="append", default=[],
+                        help="NAME=CELLS:PS: setup slack at the slow corner from the registers CELLS, at least PS")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -106,6 +128,15 @@ def main():
 
     started = time.time()
     lines, failures = [], []
+    groups = []
+    for entry in arguments.from_slack:
+        match = re.match(r"^(\w+)=(\S+):(-?[\d.]+)$", entry)
+        if not match:
+            print(f"FAIL --from-slack '{entry}' is not NAME=CELLS:PS")
+            print(f"{NAME} FAIL")
+            return 1
+        groups.append((match.group(1), match.group(2), float(match.group(3))))
+    arguments.groups = groups
     try:
         logs = {corner: paths[0] for corner, paths in session.pairs(arguments.log).items()}
         for corner in arguments.corner:
@@ -114,7 +145,7 @@ def main():
             else:
                 report, notes = timing_session(arguments, corner)
                 lines += notes
-            figures, paths, drivers, problems = parse(corner, report, arguments.copies)
+            figures, paths, drivers, problems = parse(corner, report, arguments.copies, groups)
             failures += [f"{corner}: {problem}" for problem in problems]
             if "unannotated" in figures:
                 listing, kinds = list_drivers(arguments, corner, drivers)
@@ -126,6 +157,11 @@ def main():
                     lines.append(f"{corner:<8}{name:<12}{figures[name]:>10.1f} ps")
                     if figures[name] < 0:
                         failures.append(f"{corner}: {name} {figures[name]:.1f} ps")
+            for name, pattern, least in groups:
+                if f"from_{name}" in figures:
+                    bar = f", at least {least:.1f} ps" if corner == "slow" else ""
+                    lines.append(f"{corner:<8}from {name:<12}{figures[f'from_{name}']:>8.1f} ps to "
+                                 f"{figures[f'from_{name}_end']}{bar}")
             worst = [path for path in paths if path[0] == "setup"][:3] + [path for path in paths if path[0] == "hold"][:3]
             for kind, slack, start, end in worst:
                 lines.append(f"{corner:<8}{kind:<6}{float(slack):>9.1f} ps  {start} to {end}")
@@ -200,6 +236,7 @@ def timing_session(arguments, corner):
         "BLOCK_SPEF": block_spef,
         "SDC": arguments.sdc,
         "PATHS": os.path.abspath(os.path.join(arguments.work, f"flat.{corner}")),
+        "FROM_GROUPS": " ".join(f"{name} {pattern}" for name, pattern, least in arguments.groups),
         "CHECK_THREADS": str(arguments.threads),
     }
     log = os.path.join(arguments.work, f"flat.{corner}.log")

@@ -64,6 +64,21 @@ foreach {kind delay} {setup max hold min} {
     puts "path $corner $kind [format %.1f [get_property $path slack]] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
   }
 }
+# worst setup slack from each named group of start registers, if any are named
+foreach {name pattern} $::env(FROM_GROUPS) {
+  set cells [get_cells -quiet $pattern]
+  if {![llength $cells]} {
+    puts "from $corner $name none"
+    continue
+  }
+  set paths [find_timing_paths -path_delay max -from $cells -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    puts "from $corner $name untimed"
+    continue
+  }
+  set path [lindex $paths 0]
+  puts "from $corner $name [format %.1f [get_property $path slack]] [get_full_name [get_property $path endpoint]]"
+}
 report_checks -path_delay max -group_path_count 10 -digits 1 > $::env(PATHS).setup
 report_checks -path_delay min -group_path_count 10 -digits 1 > $::env(PATHS).hold
 puts "done"

@@ -43,6 +43,19 @@ class FlatTiming(unittest.TestCase):
         self.assertEqual(len(listed), 4)
         self.assertTrue(result.stdout.rstrip().endswith("FLAT TIMING FAIL"))
 
+    def test_short_and_missing_start_groups_fail(self):
+        result = run("flat_timing.py", "--top", "eme_top", "--hard-block", "eme_lane", "--copies", "8",
+                     "--sdc", os.path.join(ROOT, "constraints", "eme_top.func.sdc"), "--corner", "slow",
+                     "--from-slack", "core=u_reset.core_rst_n*:100", "--from-slack", "lane=u_reset.lane_rst_n*:100",
+                     "--from-slack", "state=u_reset.state_rst_n*:100", "--from-slack", "spare=u_reset.spare*:100",
+                     "--log", "slow=" + os.path.join(CASES, "flat_timing_from_short.txt"))
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        for expected in ("FAIL slow: from core: setup slack 84.2 ps, under 100.0 ps",
+                         "FAIL slow: from state (u_reset.state_rst_n*): no such register",
+                         "FAIL slow: no slack from spare in the report", "from lane           131.0 ps"):
+            self.assertIn(expected, result.stdout)
+        self.assertNotIn("FAIL slow: from lane", result.stdout)
+
     def test_tool_that_cannot_run_fails(self):
         result = run("flat_timing.py", "--top", "eme_top", "--hard-block", "eme_lane", "--copies", "8",
                      "--sdc", os.path.join(ROOT, "constraints", "eme_top.func.sdc"), "--corner", "slow")
