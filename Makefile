@@ -233,10 +233,12 @@ ci: ci-flow ci-floorplan ci-early
 	$(MAKE) test-bench-revc
 	$(MAKE) test-bench-revd
 	$(MAKE) test-bench-reve
+	$(MAKE) test-bench-revf
 	signoff run signoff/eme_lane.toml --only lock,design,bench,coverage,mutants --out $(B)/signoff/ci-eme_lane
 	signoff run signoff/eme_top.toml --only lock,design,bench,coverage,mutants --out $(B)/signoff/ci-eme_top
 	signoff run signoff/eme_top_revd.toml --only lock,design,bench --out $(B)/signoff/ci-eme_top_revd
 	signoff run signoff/eme_top_reve.toml --only lock,design,bench --out $(B)/signoff/ci-eme_top_reve
+	signoff run signoff/eme_top_revf.toml --only lock,design,bench --out $(B)/signoff/ci-eme_top_revf
 
 # timing ECO rounds on revision A's routed databases
 include flow/eco.mk

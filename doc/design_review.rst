@@ -426,5 +426,10 @@ Revision F takes revision E's function to 900 MHz by a timing round on revision 
      - minor
      - The specification asks for a beat in every cycle.
      - revision F testbench, workload
+   * - F18
+     - Found by revision F's testbench, not by a review. A status request that includes the top's record holds the return chain until the chain is quiet and the record is sent (``ret_hold`` while ``status_pending``, 16 quiet cycles), so while the rounds are held by the record buffers each lane's credit comes back up to 17 cycles late. The decoder waits for credits, ``st_in`` stalls, the rounds lose up to about 22 cycles of lead, and the records' backlog then holds the lanes again. In a trace at W = 64 with the request at boundary 54, boundaries came 21 and 30 cycles apart some 20 rounds later and 2 marks waited; 8 of 84 steady-state runs had a boundary over 18 cycles. The text said that a status request's backlog drains at 0.51 ns a round.
+     - serious
+     - The specification states the cost of a request for the top's record during rounds, gives its figures for a host that asks for that record only while no round is in flight, and gives no least rate after such a request. A request for lane records alone drains without cost.
+     - revision F testbench, workload: the top's record before the first round, lane records at boundary 12 under load. The cost of a request for the top's record under load is not checked by any committed run.
 
 The two reviews also checked and found holding: the arithmetic of the stream's limit, the reset rows of the specification's revision F table other than the release chain, the label-to-model times, the estimate's method (core paths and both crossing bounds lose 187.6 ps, state paths keep their slack), the crossing bound at 1,111.1 ps (the worst FIFO word path keeps +151.5 ps), that the receive class can close by threshold swaps (its worst path has about 240 ps to gain against 138 ps needed), that the 185 endpoints under 25 ps keep at least +27.8 ps of hold at the fast corner, revision C's lane views at the lane pins, the round's budget of 1,220 moved or removed cells, and the other constraints at 900 MHz.

@@ -637,7 +637,9 @@ Revision F is revision E's function with the core clock at 900 MHz (Tc = 1.1111 
 
 A round of eight lanes takes 13 beats on ``st_in`` and returns as 13 beats on ``st_out``, 13 Ts = 19.49 ns each way, so the state stream carries at most 51.31 rounds/us. One boundary per 17 core cycles (18.89 ns) is faster than that, so at 900 MHz the front end marks one round every 18 core cycles (20.00 ns), and the host swaps slots 17 apart (s, s + 17, s + 34 and so on, modulo W), so that each marked slot comes 17 beats after the one before. Rounds of eight lanes are sent back to back, ``st_out`` is taken at once and the front end offers a sample beat in every cycle.
 
-Each direction of the stream then has 18 Tc − 13 Ts = 0.51 ns in hand a round. Rounds run ahead of their slots until the record buffers hold them back, so every round is committed, and its commit has passed lane 7, before the front end marks it. No mark waits, the guard of Marks in revision D does not hold the sample stream, and a backlog that a status request leaves on ``st_out`` drains at 0.51 ns a round.
+Each direction of the stream then has 18 Tc − 13 Ts = 0.51 ns in hand a round. Rounds gain that much lead over their slots each round (0.46 core cycles, about 7 cycles by the 16th boundary) until the record buffers hold them back, so every round is committed, and its commit has passed lane 7, before the front end marks it. No mark waits and the guard of Marks in revision D does not hold the sample stream. A backlog that a status request for lane records alone leaves on ``st_out`` drains at 0.51 ns a round and costs no boundary.
+
+A status request that includes the top's record costs more while rounds are in flight. The top holds the return chain until the chain is quiet and its record is sent (Status records), 17 cycles, so each lane's credit comes back up to that much later. The decoder then waits for credits before a round's header, ``st_in`` stalls, the rounds lose up to about 22 cycles of lead, and the backlog of the records on ``st_out`` holds the lanes again when the outbound FIFO runs short of room. For about 30 rounds after such a request, boundaries can come 19 to 37 cycles apart and marks can wait. The figures below therefore hold from the 16th boundary for a host that asks for the top's record only while no round is in flight; after a request for the top's record during rounds, no least rate is given.
 
 .. list-table::
    :header-rows: 1
@@ -655,7 +657,7 @@ Each direction of the stream then has 18 Tc − 13 Ts = 0.51 ns in hand a round.
    * - Share of ``st_out`` used by the rounds
      - 97.5%
 
-The first rounds after a reset or a pause of the host are not yet ahead of their slots. A waiting mark is taken at the fifteenth core edge after its round's last beat on ``st_in`` (14 to 15 cycles), so the first mark can wait about 26 cycles from the earliest point of rule 1. Within 16 boundaries the rounds are ahead, and the figures above hold from there on.
+The first rounds after a reset or a pause of the host are not yet ahead of their slots. A waiting mark is taken at the fifteenth core edge after its round's last beat on ``st_in`` (14 to 15 cycles), so the first mark waits 26 or 27 cycles from the earliest point of rule 1, by the clocks' phase. Within 16 boundaries the rounds are ahead, and the figures above hold from there on.
 
 A front end that marks consecutive rotation groups (slots 16 apart) at the earliest point of rules 1 to 3 gets boundaries 17 or 18 cycles apart, on average one round per 13 Ts (51.31 rounds/us) in a clean steady state, with 8.78% of each lane's cycles without a sample. Both directions of the stream are then fully used, so the start-up or a status request leaves a backlog on ``st_out`` that never drains, holds a lane's credit back later and spaces boundaries up to 30 cycles apart, and no least rate is given for that order. A front end held to one mark in 18 cycles with slots 16 apart misses each slot and waits a rotation (one round in about 82 cycles). Revisions A to C at 900 MHz keep the rule and rate of Record buffers and rate.
 
