@@ -101,23 +101,37 @@ REV_TOP_SDC_revb = constraints/eme_top_revb.func.sdc
 REV_TOP_SDC_revc = constraints/eme_top_revc.func.sdc
 REV_TOP_SDC_revd = constraints/eme_top.func.sdc
 REV_TOP_SDC_reve = constraints/eme_top.func.sdc
+REV_TOP_SDC_revf = constraints/eme_top_revf.func.sdc
 REV_LANE_revb = $(B)/eme_lane/revb
 REV_LANE_revc = $(B)/eme_lane/revc
 REV_LANE_revd = $(B)/eme_lane
 REV_LANE_reve = $(B)/eme_lane
+REV_LANE_revf = $(B)/eme_lane/revc
 REV_LANE_RUN_revb = eme_lane_revb
 REV_LANE_RUN_revc = eme_lane_revc
 REV_LANE_RUN_revd = eme_lane
 REV_LANE_RUN_reve = eme_lane
+REV_LANE_RUN_revf = eme_lane_revc
+# the top's sign-off run that a revision's checks read; REV_TOP_RUN_revf=eme_top_revf.probe, say, takes a run of the
+# parasitics step alone on a round's layout before its whole sign-off
+REV_TOP_RUN_revb ?= eme_top_revb
+REV_TOP_RUN_revc ?= eme_top_revc
+REV_TOP_RUN_revd ?= eme_top_revd
+REV_TOP_RUN_reve ?= eme_top_reve
+REV_TOP_RUN_revf ?= eme_top_revf
+# setup slack at the slow corner from the registered resets, which the plan keeps at 100 ps or more in revision F
+REV_FLAT_FROM_revf = --from-slack 'core=u_reset.core_rst_n$$_DFF_P_:100' --from-slack 'lane=u_reset.lane_rst_n$$_DFF_P_:100' \
+  --from-slack 'state=u_reset.state_rst_n$$_DFF_P_:100'
 
 define revision_checks
 check-flat-$1:
 	$$(call run_check,flat.$1,$$(ECO_CHECK_KIT_$1) python3 checks/flat_timing.py --tool "$$(PNR)" --threads $$(CHECK_THREADS) \
 	  --top eme_top --hard-block eme_lane --copies 8 --sdc $$(REV_TOP_SDC_$1) --corner slow --corner fast \
-	  --netlist $$(call SIGNOFF_OUT,eme_top_$1)/layout/final.v --netlist $$(call SIGNOFF_OUT,$$(REV_LANE_RUN_$1))/layout/final.v \
+	  --netlist $$(call SIGNOFF_OUT,$$(REV_TOP_RUN_$1))/layout/final.v --netlist $$(call SIGNOFF_OUT,$$(REV_LANE_RUN_$1))/layout/final.v \
 	  $$(foreach corner,slow=SS fast=FF,\
-	    --top-spef $$(subst =,=$$(call SIGNOFF_OUT,eme_top_$1)/parasitics/,$$(corner)).spef \
-	    --block-spef $$(subst =,=$$(call SIGNOFF_OUT,$$(REV_LANE_RUN_$1))/parasitics/,$$(corner)).spef) --work $$(CHECKS)/flat-$1)
+	    --top-spef $$(subst =,=$$(call SIGNOFF_OUT,$$(REV_TOP_RUN_$1))/parasitics/,$$(corner)).spef \
+	    --block-spef $$(subst =,=$$(call SIGNOFF_OUT,$$(REV_LANE_RUN_$1))/parasitics/,$$(corner)).spef) \
+	  $$(REV_FLAT_FROM_$1) --work $$(CHECKS)/flat-$1)
 
 check-vt-$1:
 	$$(call run_check,vt.$1.eme_top,$$(ECO_CHECK_KIT_$1) python3 checks/cells.py --level eme_top --def $$(B)/eme_top/$1/final.def \
@@ -127,7 +141,7 @@ check-vt-$1:
 check-clocks-$1-eme_top:
 	$$(call run_check,clocks.$1.eme_top,$$(ECO_CHECK_KIT_$1) python3 checks/clock_tree.py --level eme_top --corner typical --corner slow \
 	  --tool "$$(PNR)" --threads $$(CHECK_THREADS) --def $$(B)/eme_top/$1/final.def --sdc $$(REV_TOP_SDC_$1) \
-	  --spef typical=$$(call SIGNOFF_OUT,eme_top_$1)/parasitics/TT.spef --spef slow=$$(call SIGNOFF_OUT,eme_top_$1)/parasitics/SS.spef \
+	  --spef typical=$$(call SIGNOFF_OUT,$$(REV_TOP_RUN_$1))/parasitics/TT.spef --spef slow=$$(call SIGNOFF_OUT,$$(REV_TOP_RUN_$1))/parasitics/SS.spef \
 	  --routing-layers "$$(shell sed -n 's/^set signal_layers //p;s/^set clock_layers //p' flow/eme_top/setup.tcl)" \
 	  --hard-block eme_lane --block-lef $$(REV_LANE_$1)/views/eme_lane.lef \
 	  --block-lib typical=$$(REV_LANE_$1)/views/eme_lane.typical.lib --block-lib slow=$$(REV_LANE_$1)/views/eme_lane.slow.lib \
@@ -169,7 +183,7 @@ check-scan-$1-eme_lane:
 
 .PHONY: check-vt-$1-eme_lane check-clocks-$1-eme_lane check-scan-$1-eme_lane
 endef
-$(foreach revision,revb revc revd reve,$(eval $(call revision_checks,$(revision))))
+$(foreach revision,revb revc revd reve revf,$(eval $(call revision_checks,$(revision))))
 $(foreach revision,revb revc,$(eval $(call revision_lane_checks,$(revision))))
 
 # revision D's RTL under the four-state reset check

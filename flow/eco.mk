@@ -30,6 +30,9 @@ ECO_KIT_revc := SLOW_LIBS="$(SLOW_LIBS) $(call slvt_libs,SS)" FAST_LIBS="$(FAST_
   TYPICAL_LIBS="$(TYPICAL_LIBS) $(call slvt_libs,TT)" ECO_LEFS="$(ECO_LEFS_revc)"
 ECO_CHECK_KIT_revb :=
 ECO_CHECK_KIT_revc := $(ECO_KIT_revc) CELL_LEFS="$(CELL_LEFS) $(ECO_LEFS_revc)"
+# revision F keeps revision C's kit, SLVT cells included
+ECO_KIT_revf = $(ECO_KIT_revc)
+ECO_CHECK_KIT_revf = $(ECO_CHECK_KIT_revc)
 ECO_KIT_FILES_revb :=
 ECO_KIT_FILES_revc := $(call slvt_libs,SS) $(call slvt_libs,FF) $(call slvt_libs,TT) $(ECO_LEFS_revc)
 
@@ -456,3 +459,72 @@ $(foreach wells,$(REVF_WELLS),$(ECO_BUILD)/revf/w$(wells)/tb/eme_tb.f): $(ECO_BU
 
 .PHONY: bench-revf-wells
 bench-revf-wells: $(foreach wells,$(REVF_WELLS),$(ECO_BUILD)/revf/w$(wells)/tb/eme_tb.f) ;
+
+# Revision F's round starts from revision E's routed top, timed at 900 MHz on revision C's lane views and on the
+# sign-off's extraction of revision E's top, which a run of the parasitics step alone writes into a folder of its own.
+REVF_eme_top ?= $(ECO_BUILD)/eme_top/revf
+ECO_START_SPEF_revf_eme_top := $(ECO_BUILD)/signoff/eme_top_reve.start/parasitics
+
+$(ECO_START_SPEF_revf_eme_top)/SS.spef: $(REVE_eme_top)/final.gds $(REVE_eme_top)/final.odb signoff/eme_top_reve.toml
+	@echo "eme_top revision E extraction by the sign-off"
+	@mkdir -p $(ECO_BUILD)/signoff
+	@signoff run signoff/eme_top_reve.toml --only parasitics --out $(ECO_BUILD)/signoff/eme_top_reve.start \
+	  > $(ECO_BUILD)/signoff/eme_top_reve.start.log 2>&1 || { tail -n 20 $(ECO_BUILD)/signoff/eme_top_reve.start.log; exit 1; }
+	@grep -q '^PASS  parasitics' $(ECO_BUILD)/signoff/eme_top_reve.start.log \
+	  || { tail -n 20 $(ECO_BUILD)/signoff/eme_top_reve.start.log; exit 1; }
+	@test -s $(@D)/FF.spef
+
+$(REVF_eme_top)/start_spef.sha256: $(ECO_START_SPEF_revf_eme_top)/SS.spef
+	@mkdir -p $(@D)
+	@for corner in SS FF; do sed '/^\*DATE /d' $(ECO_START_SPEF_revf_eme_top)/$$corner.spef | sha256sum; done > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+REVF_CONTEXT = $(FLOW_LIB) flow/lib/eco.tcl flow/lib/eco_paths.tcl flow/eme_top/setup.tcl flow/eme_top/timing_eco.tcl $(PNR_HOOKS)/eco/setup_repair.tcl \
+  constraints/eme_top.func.sdc constraints/eme_top_revc.func.sdc constraints/eme_top_revf.func.sdc
+
+$(REVF_eme_top)/eco.key: FORCE $(REVE_eme_top)/final.odb $(call eco_lane_views,revc) $(REVF_CONTEXT) \
+  $(REVF_eme_top)/start_spef.sha256
+	$(call stage_key,$^ $(ECO_KIT_FILES_revc),$(ECO_THREADS) $(DONT_USE))
+
+$(REVF_eme_top)/final.odb: $(REVF_eme_top)/eco.key
+	@mkdir -p $(@D)/logs
+	@echo "eme_top revision F round"
+	@BLOCK=eme_top BUILD=$(REVF_eme_top) ECO_START=$(REVE_eme_top) ECO_REVISION=F ECO_START_REVISION=E \
+	  ECO_SDC=constraints/eme_top_revf.func.sdc ECO_START_SPEF=$(ECO_START_SPEF_revf_eme_top) THREADS=$(ECO_THREADS) \
+	  $(call eco_blocks_eme_top,revc) $(ECO_KIT_revc) \
+	  $(ECO_PNR) flow/eme_top/timing_eco.tcl > $(@D)/logs/eco.log 2>&1 || { tail -n 30 $(@D)/logs/eco.log; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED_MESSAGES)' $(@D)/logs/eco.log; then \
+	  echo "eme_top revision F round: a constraint matches nothing"; exit 1; fi
+	@grep -E '^(revision|hold|changes|moved|SLVT|clock tree|router|antenna|nets)' $(@D)/reports/eco.summary
+
+$(REVF_eme_top)/stream.key: FORCE $(REVF_eme_top)/final.odb $(call eco_folder,revc,eme_lane)/final.gds flow/lib/stream.py
+	$(call stage_key,$(REVF_eme_top)/final.def flow/lib/stream.py $(call eco_folder,revc,eme_lane)/final.gds,)
+
+# the stream takes revision C's lane and its SLVT cells
+revf_stream = $(STREAM) -rd def=$(REVF_eme_top)/final.def -rd out=$1 -rd blocks="$(call eco_block_gds_eme_top,revc)" \
+  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(ECO_LEFS_revc) $(MACRO_LEFS) $(call eco_block_lef_eme_top,revc)" \
+  -rd gds="$(CELL_GDS) $(ECO_GDS_revc)" -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd empty="$(MEMORIES)" \
+  -r flow/lib/stream.py
+
+$(REVF_eme_top)/final.gds: $(REVF_eme_top)/stream.key
+	@echo "eme_top revision F stream"
+	@$(call revf_stream,$@) > $(@D)/logs/stream.log 2>&1 || { tail -n 30 $(@D)/logs/stream.log; exit 1; }
+
+check-stream-revf-eme_top: $(REVF_eme_top)/final.gds
+	$(call run_check,stream.revf.eme_top,{ $(call revf_stream,$(CHECKS)/stream.revf.eme_top.gds) \
+	  > $(CHECKS)/stream.revf.eme_top.log 2>&1 || { tail -n 20 $(CHECKS)/stream.revf.eme_top.log; exit 1; }; } \
+	  && python3 checks/gds_same.py --bytes $(REVF_eme_top)/final.gds $(CHECKS)/stream.revf.eme_top.gds)
+
+# equivalence with revision E's RTL, with the hints of revision A's synthesis, whose registers every revision keeps;
+# the lanes are compared at their pins by revision C's view
+$(REVF_eme_top)/lec.pass: $(REVF_eme_top)/final.odb $(REVE_RTL_FILES) $(call rtl_files,rtl/eme_top.f) $(LEC_RUN)
+	@echo "eme_top equivalence of the revision F netlist"
+	@$(ECO_KIT_revc) MACRO_LIBS="$(MACRO_LIBS) $(call eco_lec_libs_eme_top,revc)" THREADS=$(ECO_THREADS) $(LEC_RUN) eme_top \
+	  $(REVE_RTL)/eme_top.f $(@D)/final.check.v $(REVA_eme_top)/stages "$(ECO_CLOCKS_eme_top)" \
+	  "$(ECO_RESETS_eme_top)" $(@D)/lec > $(@D)/logs/lec.log 2>&1 || { tail -n 30 $(@D)/logs/lec.log; exit 1; }
+	@tail -n 3 $(@D)/logs/lec.log
+	@touch $@
+
+.PHONY: eco-revf-eme_top lec-revf-eme_top check-stream-revf-eme_top
+eco-revf-eme_top: $(REVF_eme_top)/final.odb $(REVF_eme_top)/final.gds ;
+lec-revf-eme_top: $(REVF_eme_top)/lec.pass ;
