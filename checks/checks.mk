@@ -228,7 +228,11 @@ check-rdc-reve: synth-reve
 	$(call run_check,rdc.reve,$(call rdc_top,reve,$(REVE_SYNTH)/synth.v))
 	$(call run_check,rdc.reve.routed,$(call rdc_top,reve.routed,$(REVE_eme_top)/final.v) --ignore-pins SI SE)
 
-.PHONY: check-rdc-eme_lane check-rdc-eme_top check-rdc-revd check-rdc-reve
+# revision F's routed top keeps revision E's function, so it must pass too
+check-rdc-revf:
+	$(call run_check,rdc.revf.routed,$(call rdc_check,revf.routed,$(REVF_eme_top)/final.v,$(BLOCK_LEFS_eme_top) $(ECO_LEFS_revc),$(SLOW_BLOCK_LIBS_eme_top) $(call slvt_libs,SS) --reset-ports rst_core_n rst_state_n) --ignore-pins SI SE)
+
+.PHONY: check-rdc-eme_lane check-rdc-eme_top check-rdc-revd check-rdc-reve check-rdc-revf
 
 # threshold flavours and utilization of each level's layout
 VT_LEFS = $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
@@ -281,6 +285,24 @@ view-gap:
 
 view-gap-revb view-gap-revc: view-gap-%:
 	$(call run_check,gap.$*,$(ECO_CHECK_KIT_$*) $(call view_gap,_$*,$*/) --work $(CHECKS)/gap-$*)
+
+# revision F's top on revision C's lane: the lane budgets on the round's layouts, and the gap between the lane views
+# and flat timing at every lane pin on the sign-off's netlists and parasitics
+.PHONY: lane-budgets-revf view-gap-revf
+lane-budgets-revf:
+	$(call run_check,budgets.revf,$(ECO_CHECK_KIT_revf) python3 checks/lane_budgets.py --tool "$(PNR)" --threads $(CHECK_THREADS) \
+	  --top eme_top --hard-block eme_lane --copies 8 --corner slow \
+	  --netlist $(B)/eme_top/revf/final.v --netlist $(B)/eme_lane/revc/final.v \
+	  --top-spef $(B)/eme_top/revf/final.spef --block-spef $(B)/eme_lane/revc/final.spef \
+	  --sdc constraints/eme_top_revf.func.sdc --lane-sdc constraints/eme_lane_revc.func.sdc --work $(CHECKS)/budgets-revf)
+
+view-gap-revf:
+	$(call run_check,gap.revf,$(ECO_CHECK_KIT_revf) python3 checks/view_gap.py --tool "$(PNR)" --threads $(CHECK_THREADS) \
+	  --top eme_top --copies 8 --corner slow \
+	  --netlist $(call SIGNOFF_OUT,$(REV_TOP_RUN_revf))/layout/final.v --netlist $(call SIGNOFF_OUT,eme_lane_revc)/layout/final.v \
+	  --top-spef $(call SIGNOFF_OUT,$(REV_TOP_RUN_revf))/parasitics/SS.spef \
+	  --block-spef $(call SIGNOFF_OUT,eme_lane_revc)/parasitics/SS.spef \
+	  --block-lib $(B)/eme_lane/revc/views/eme_lane.slow.lib --sdc constraints/eme_top_revf.func.sdc --work $(CHECKS)/gap-revf)
 
 # each check seen to fail on a bad input
 check-selftest:
