@@ -361,6 +361,9 @@ $(REVE_eme_top)/named.txt: $(REVD_SYNTH)/synth.v checks/reset_domains.py
 	  || { cat $(@D)/reports/named.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
+# the round writes its netlist beside its database, which make learns only from a rule
+$(REVD_eme_top)/final.v: $(REVD_eme_top)/final.odb ;
+
 $(REVE_eme_top)/cones.tcl: $(REVD_eme_top)/final.v $(REVE_SYNTH)/synth.v $(REVE_eme_top)/named.txt \
   eco/revision_e.rewire flow/lib/eco_cones.py $(BLOCK_LEFS_eme_top)
 	@mkdir -p $(@D)/reports

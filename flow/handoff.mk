@@ -14,13 +14,13 @@ view_level = $(firstword $(subst /, ,$1))
 view_revision = $(word 2,$(subst /, ,$1))
 view_kind = $(subst .,,$(suffix $1))
 
-# revision A is the flow's routed database, and revisions B to E are the ECO rounds', in the folders that the ECO
-# names where it sets them (REVA_<level>, REVB_<level>, REVC_<level>, REVD_eme_top, REVE_eme_top)
-eco_revision = $(filter b c d e,$(call view_revision,$1))
+# revision A is the flow's routed database, and revisions B to F are the ECO rounds', in the folders that the ECO
+# names where it sets them (REVA_<level>, REVB_<level>, REVC_<level>, REVD_eme_top, REVE_eme_top, REVF_eme_top)
+eco_revision = $(filter b c d e f,$(call view_revision,$1))
 view_source = $(strip $(if $(call eco_revision,$1),\
   $(or $(REV$(call upper,$(call view_revision,$1))_$(call view_level,$1)),$(B)/$(call view_level,$1)/rev$(call view_revision,$1)),\
   $(or $(REVA_$(call view_level,$1)),$(B)/$(call view_level,$1))))
-upper = $(subst b,B,$(subst c,C,$(subst d,D,$(subst e,E,$1))))
+upper = $(subst b,B,$(subst c,C,$(subst d,D,$(subst e,E,$(subst f,F,$1)))))
 
 # An ECO revision's databases must exist before its hand-off. A missing one is replaced by the check below, which
 # fails, rather than built from here.
@@ -28,13 +28,14 @@ view_input = $(strip $(if $(call eco_revision,$1),\
   $(or $(wildcard $(call view_source,$1)/$2),handoff-inputs-$(call view_revision,$1)),$(call view_source,$1)/$2))
 
 # the ECO revisions have functional constraints of their own, and scan shift is the same in all
-view_constraints = constraints/$(call view_level,$1)$(if $(filter b.func c.func,$(call view_revision,$1).$2),_rev$(call view_revision,$1)).$2.sdc
+view_constraints = constraints/$(call view_level,$1)$(if $(filter b.func c.func f.func,$(call view_revision,$1).$2),_rev$(call view_revision,$1)).$2.sdc
 
-# revision C's cells include the kit's SLVT flavour
-view_kit = $(if $(filter c,$(call view_revision,$1)),$(ECO_CHECK_KIT_revc))
+# revision C's and F's cells include the kit's SLVT flavour
+view_kit = $(if $(filter c f,$(call view_revision,$1)),$(ECO_CHECK_KIT_revc))
 
-# the top is timed with the lane views of its own revision, and revisions D and E with revision A's lanes
-lane_revision = $(if $(filter d e,$1),a,$1)
+# the top is timed with the lane views of its own revision, revisions D and E with revision A's lanes and revision F
+# with revision C's
+lane_revision = $(if $(filter d e,$1),a,$(if $(filter f,$1),c,$1))
 view_blocks = $(if $(filter eme_top,$(call view_level,$1)),$(addprefix $(HANDOFF)/eme_lane/$(call lane_revision,$(call view_revision,$1))/eme_lane.,lef $(addsuffix .lib,$(HANDOFF_CORNERS))))
 
 view_inputs = $(call view_input,$1,final.odb) flow/lib/views.tcl flow/$(call view_level,$1)/setup.tcl $(call view_blocks,$1)
@@ -82,19 +83,21 @@ $(HANDOFF)/%.sdc: $$(call view_inputs,$$*) $$(call view_constraints,$$*,$$(call 
 define handoff_inputs
 handoff-inputs-$1:
 	@status=0; \
-	for file in $$(foreach level,$$(if $$(filter d e,$1),eme_top,$$(HANDOFF_LEVELS)),$$(addprefix $$(call view_source,$$(level)/$1)/final.,odb spef gds)); do \
+	for file in $$(foreach level,$$(if $$(filter d e f,$1),eme_top,$$(HANDOFF_LEVELS)),$$(addprefix $$(call view_source,$$(level)/$1)/final.,odb spef gds)); do \
 	  if [ ! -e $$$$file ]; then echo "revision $1: $$$$file does not exist, so its views cannot be written; run the ECO first"; status=1; fi; \
 	done; \
 	exit $$$$status
 endef
-$(foreach revision,b c d e,$(eval $(call handoff_inputs,$(revision))))
+$(foreach revision,b c d e f,$(eval $(call handoff_inputs,$(revision))))
 
-.PHONY: handoff handoff-a handoff-b handoff-c handoff-d handoff-e handoff-inputs-b handoff-inputs-c handoff-inputs-d \
-  handoff-inputs-e
-handoff: handoff-a handoff-b handoff-c handoff-d handoff-e
+.PHONY: handoff handoff-a handoff-b handoff-c handoff-d handoff-e handoff-f handoff-inputs-b handoff-inputs-c \
+  handoff-inputs-d handoff-inputs-e handoff-inputs-f
+handoff: handoff-a handoff-b handoff-c handoff-d handoff-e handoff-f
 handoff-a: $(call handoff_views,a)
 handoff-b: handoff-inputs-b $(call handoff_views,b)
 handoff-c: handoff-inputs-c $(call handoff_views,c)
 # revisions D and E change the top alone, whose views go beside revision A's lane views
 handoff-d: handoff-a handoff-inputs-d $(filter $(HANDOFF)/eme_top/%,$(call handoff_views,d))
 handoff-e: handoff-a handoff-inputs-e $(filter $(HANDOFF)/eme_top/%,$(call handoff_views,e))
+# revision F changes the top alone, whose views go beside revision C's lane views
+handoff-f: handoff-c handoff-inputs-f $(filter $(HANDOFF)/eme_top/%,$(call handoff_views,f))
