@@ -329,7 +329,7 @@ The review also worked through the slot check in the header and commit states, b
 Revision F
 ----------
 
-Revision F takes revision E's function to 900 MHz by a timing round on revision E's routed top, with revision C's lane (Interface specification, section Revision F at 900 MHz, and the design plan, section Vt and the ECO revisions). Before its round is run, its plan, the specification's revision F section, the constraints and an estimate of the worst paths at 1,111.1 ps were reviewed by a reviewer who had no part in them. Rows F1 to F11 are the faults shown there. The first draft of the specification had one mark every 18 core cycles with the slots of consecutive rotation groups, and rows F1 to F4 are against that draft. Its second draft marked consecutive rotation groups at the earliest point, and a second reviewer, with a cycle model of the receive FIFO, decoder, round control, sample control, return chain and outbound FIFO written from the RTL, found rows F12 to F17 in it. The present text, one mark every 18 cycles with slots 17 apart, follows F13's fix, and revision F's testbench is to check it. The testbench and the round have not run yet, so the tests and runs in the last column are still to come.
+Revision F takes revision E's function to 900 MHz by a timing round on revision E's routed top, with revision C's lane (Interface specification, section Revision F at 900 MHz, and the design plan, section Vt and the ECO revisions). Before its round is run, its plan, the specification's revision F section, the constraints and an estimate of the worst paths at 1,111.1 ps were reviewed by a reviewer who had no part in them. Rows F1 to F11 are the faults shown there. The first draft of the specification had one mark every 18 core cycles with the slots of consecutive rotation groups, and rows F1 to F4 are against that draft. Its second draft marked consecutive rotation groups at the earliest point, and a second reviewer, with a cycle model of the receive FIFO, decoder, round control, sample control, return chain and outbound FIFO written from the RTL, found rows F12 to F17 in it. The present text, one mark every 18 cycles with slots 17 apart, follows F13's fix, and revision F's testbench is to check it. Revision F's testbench (``make test-bench-revf``), the round's attempts (run 053) and its whole sign-off (run 054) cover the rows as the last column gives, and row F18 was found by the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -344,12 +344,12 @@ Revision F takes revision E's function to 900 MHz by a timing round on revision 
      - A front end held to one mark per 18 cycles cannot mark the workload's slots, which come 16 beats apart (5, 21, 37, 53). Slot 21 is offered 17 cycles after slot 5's boundary, and waits a rotation of 64 beats, so the rate falls to one round in 81 cycles, 11.1 rounds/us.
      - serious
      - The host swaps slots 17 apart, so that a mark every 18 cycles finds its slot 17 beats after the last one. The specification states it, and that slots 16 apart with marks 18 cycles apart wait a rotation each.
-     - revision F testbench, workload at 1.1111 ns against 50.00 rounds/us
+     - revision F testbench, workload at 1.1111 ns: 50.00 rounds/us with every boundary of the window 18 cycles apart, at W = 48, 64 and 96
    * - F2
      - From reset, a front end that keeps rule 1 marks the first round about 28 cycles before its commit passes lane 7, so the mark waits, and the guard then holds the sample stream for a few cycles at the next two rounds. The same happens after either reset or a pause of the host, where the draft said that no mark waits and the guard never holds.
      - serious
      - The specification gives its figures from the 16th boundary, and states that the first marks after a reset or a pause wait for their rounds, as Marks in revision D allows.
-     - revision F testbench, workload from reset, with waits and guard cycles counted for the whole run and for the window
+     - revision F testbench, workload from reset: 1 mark waits (23 cycles) and 4 guard cycles in the whole run, none in the window
    * - F3
      - The draft's lead of a round over its slot at full buffers, 30.28 ns, counted 16 cycles from the last beat to the mark, which holds when the decoder waits on the stream. With the receive FIFO full the decoder finishes later, and the same count gives 28.9 ns.
      - minor
@@ -359,32 +359,32 @@ Revision F takes revision E's function to 900 MHz by a timing round on revision 
      - At the rounds' full rate ``st_out`` is busy nearly all the time. A status request for all lanes and the top takes 14 more beats, so polling more often than about every 41 rounds holds the lanes back, and the draft left out the host's conditions.
      - minor
      - The specification states the conditions (rounds back to back, ``st_out`` taken at once), and with one mark every 18 cycles the 2.5% in hand on ``st_out`` drains a status request's backlog (see F12).
-     - revision F testbench, workload with status requests
+     - revision F testbench, workload: a request for every lane and the top before the first round and one for every lane at boundary 12, both drained before the window; a request for the top's record under load is row F18
    * - F5
      - The plan's class table gave 57 receive-side endpoints and 10 scan endpoints, where the estimate has 55 and 9, and left out two endpoints on the transmit FIFO's pointer synchronizer. It read output ports from the sign-off, which reads them 28 to 71 ps better than OpenSTA, so more ``scan_out`` ports, ``mdl_data[2170]`` and ``smp_tready`` may fail in flat timing.
      - minor
      - The table is corrected and says how output ports are read. The first timing run of the round replaces the estimate class by class, on OpenSTA's reading of the output ports.
-     - the round's first timing run at 1,111.1 ps
+     - the round's first timing run at 1,111.1 ps: 103 failing endpoints, 41 port, 1 lane and 61 internal (revision F's record, run 053)
    * - F6
      - Two classes are harder than in revision C. Every cell on ``smp_tdata[24]`` to ``u_samples.since_boundary[4]`` is already LVT, and SLVT gains at most about 86 of the 101.7 ps needed. ``scan_in[48]`` to lane 6 lost 74 ps in revision D's round (165.9 ps in revision A, 91.7 ps in revision D at 1,298.7 ps), which the plan did not explain, and needs 109.7 ps at 900 MHz.
      - serious
      - The plan takes sizes and a buffer on the long wire for the sample path, and the first timing run traces revision D's loss on the scan path before the round changes it.
-     - the round's first timing run, with each path's cell and wire delays
+     - traces of ``scan_in[48]`` on revisions A and D and the round's first timing run (revision F's record): revision D's wire-length repair put an RVT BUFx3 on the strip's wire and left its driver at BUFx3, 69.9 ps more; the round sized and swapped both, and the sample path ends at +29.5 ps through the lane views
    * - F7
      - The plan kept 20 ps on the strip's scan and lane-pin paths as revision C's gap on ``scan_out[56]``, which was 45.6 ps (+25.8 ps on the flow's extraction, -19.8 ps flat). A path left at +20 ps could end at -25.6 ps, and timing only the changed paths flat misses paths whose lane side changes from revision A's lane to revision C's.
      - serious
      - The round aims at 25 ps on the sign-off's extraction and at 46 ps on the flow's for those paths, and its layout is extracted by the sign-off and timed flat on every endpoint with revision C's lane before any whole sign-off.
-     - flat timing on the round's layout before sign-off; ``make check-flat`` for revision F
+     - flat timing with revision C's lane on the sign-off's extraction of each attempt before the whole sign-off (run 053, ``make check-flat-revf``): +17.9 ps on the round
    * - F8
      - The development build's stream of revision C's lane is not the one that run 024 judged (same DEF, new dates), so revision F's levels check would fail as run 042's did.
      - serious
      - Streams are written without dates, and revision C's lane is signed off again on its new stream before revision F's sign-off.
-     - two streams of one DEF compared byte for byte; revision C's lane sign-off; revision F's levels check
+     - ``make check-stream-revc-eme_lane`` and ``check-stream-revf-eme_top`` (byte-equal streams, and ``checks/gds_same.py --bytes`` fails a dated pair in its test); revision C's lane sign-off on its new stream (run 052); revision F's levels check (run 054)
    * - F9
      - The bound of two core periods on the reset ports rests on the synchronizers at the lanes' model pins, which revision E removed. A port delay of 1.2 ns meets the bound but puts core edge k 2.31 ns after the port falls, past the specification's 2.22 ns, and holds ``st_in_tready`` low for five state cycles after a reset instead of four.
      - minor
      - Revision F's constraints bound the reset ports by what the specification's reset times allow, with that reason. The present delay is small, because the synchronizers sit in the west block next to the pins.
-     - the sign-off's path report on both reset ports
+     - the sign-off's path report on both reset ports (run 054)
    * - F10
      - The specification's revision F table gave 5.61 ns for the release chain, revisions A to D's. In revision E the state side adds its registered resets (four state edges, 6.00 ns) and the model pins two stages after ``lane_rst_n`` (six core edges, 6.67 ns).
      - minor
@@ -394,38 +394,38 @@ Revision F takes revision E's function to 900 MHz by a timing round on revision 
      - A registered reset that samples an assertion in its capture window has its path's slack to settle, 128.6 ps at 770 MHz on ``core_rst_n``'s worst fan-out path, and a round that aims at 25 ps would leave it a fifth of that.
      - minor
      - The plan keeps at least 100 ps on the paths from the three registered resets where the round reaches them. No failure rate is stated (E4).
-     - the sign-off's slack on those paths
+     - flat timing from the three registered resets (``make check-flat-revf``, at least 100 ps): 127.8, 131.2 and 964.7 ps
 
    * - F12
      - With consecutive rotation groups marked at the earliest point, each direction of the stream is fully used. One status request leaves the outbound FIFO about 13 beats fuller for good, and a second one 200 rounds later holds lane 0's credit for 108 cycles, longer than six rounds take (105.2), so the decoder waits, ``st_in`` stalls, boundaries come 19 to 30 cycles apart and the rate falls to 50.80 rounds/us, where the draft said a poll costs its time once.
      - serious
      - The rate is given for one mark every 18 cycles with slots 17 apart, which leaves 2.5% of each direction in hand, so a backlog drains. The specification states the fully used case without a least rate.
-     - revision F testbench, workload with two status requests before its window
+     - revision F testbench, workload with two status requests before its window: the window's boundaries are all 18 cycles apart
    * - F13
      - From reset, a first slot offered before rule 1 allows its mark is marked a rotation later, 61.7 cycles after its round's last beat. The rounds behind it, already committed, catch up at one boundary per 17 cycles, faster than the stream, and leave a backlog on ``st_out`` that holds boundaries 19 to 26 cycles apart for about 175 rounds (3.5 us).
      - serious
      - One mark every 18 cycles with slots 17 apart, for which the model gives boundaries exactly 18 cycles apart from any start slot and with status requests. The specification says that the figures hold from the 16th boundary.
-     - revision F testbench, workload from reset, with its window after 16 boundaries
+     - revision F testbench, workload from reset with its window from the 16th boundary: no mark waits and no guard cycle in the window
    * - F14
      - Revision E's workload ends its warm-up at slot 63 and marks slot 5 next, 6 beats later, so rule 3 pushes that mark a rotation, and its window falls into the catch-up of F13. Its check of one round per 17 cycles would also fail any correct revision F run.
      - serious
      - Revision F's testbench marks every 18 cycles with slots 17 apart, keeps rule 3 in its warm-up and checks the figures of the specification's revision F table.
-     - revision F testbench, workload
+     - revision F testbench, workload: rule 3 kept in the warm-up, 0 unmatched marks, the table's figures checked in place of one round per 17 cycles
    * - F15
      - The draft took the 16 cycles from a round's last beat to its waiting mark from revision D's testbench at 770 MHz. At 900 MHz the mark is taken at the fifteenth core edge after the beat, 14 to 15 cycles, so the first mark waits about 26 cycles, not 28.
      - minor
      - The specification gives the fifteenth edge and about 26 cycles.
-     - revision F testbench, trace of the first round's last beat to its boundary
+     - revision F testbench, trace of the first round: its boundary at the 15th core edge after its last beat, its mark waiting 26 cycles (26 or 27 over 16 phases)
    * - F16
      - The draft's swap share counted only the withheld cycle. With consecutive rotation groups 8.78% of each lane's cycles carry no sample, which is what the testbench's swap figure reads.
      - minor
      - The specification's table gives the cycles without a sample, 5.56% at one boundary in 18 cycles.
-     - revision F testbench, workload swap figure
+     - revision F testbench, workload: 5.56% of each lane's cycles without a sample
    * - F17
      - The conditions did not ask for a sample beat in every cycle. One idle cycle in a rotation group lets the guard hold an unmarked beat, and a boundary then comes 19 or 20 cycles after the one before.
      - minor
      - The specification asks for a beat in every cycle.
-     - revision F testbench, workload
+     - revision F testbench, workload: a beat offered in every cycle, checked
    * - F18
      - Found by revision F's testbench, not by a review. A status request that includes the top's record holds the return chain until the chain is quiet and the record is sent (``ret_hold`` while ``status_pending``, 16 quiet cycles), so while the rounds are held by the record buffers each lane's credit comes back up to 17 cycles late. The decoder waits for credits, ``st_in`` stalls, the rounds lose up to about 22 cycles of lead, and the records' backlog then holds the lanes again. In a trace at W = 64 with the request at boundary 54, boundaries came 21 and 30 cycles apart some 20 rounds later and 2 marks waited; 8 of 84 steady-state runs had a boundary over 18 cycles. The text said that a status request's backlog drains at 0.51 ns a round.
      - serious

@@ -512,6 +512,46 @@ Revision E is revision D with the decoder's check of a swap round's slot and wit
 
 A receiver of ``mdl_valid`` no longer sees it fall inside a cycle. A host or front end that relied on ``tready`` falling at once when it asserts a reset must allow one more edge. The detector and the front end keep revision D's rules for marks.
 
+Revision F
+----------
+
+Revision F is revision E's function at 900 MHz (1,111.1 ps), a timing round on revision E's routed top with revision
+C's lanes (``eco/revision_f.rst``). Outline, pins, macros, floorplan and clock tree are revision E's, which are
+revision A's, so the LEF abstracts equal revision A's apart from the cell masters behind them. The top's netlist,
+timing views and GDS come from ``build/handoff/eme_top/f/`` and the lanes' from ``build/handoff/eme_lane/c/``, and
+``make handoff-f`` fails while revision F's round has not run. The views carry the SLVT flavour's masters, so the
+chip's LEF and GDS set must include the kit's SLVT library.
+
+Which revision to take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core clock
+     - Revision
+     - What it keeps open
+   * - 770 MHz
+     - E
+     - the top's clock skew (41.6 ps against 30 ps, revision A's tree)
+   * - 800 MHz
+     - B
+     - its sign-off's ``tool:`` rows; revisions A to C's faults D3 and D8 and their 128-cycle mark rule, which revision
+       E closes only at 770 and 900 MHz; revision F is not timed at 1.25 ns
+   * - 900 MHz
+     - F
+     - the top's clock skew; a status request for the top's record during rounds costs boundaries for about 30
+       rounds (Interface specification, section Revision F at 900 MHz)
+
+Revision C's top, which keeps revisions A to C's faults, stays buildable and signed off, but revision F replaces it
+at 900 MHz.
+
+At 900 MHz the front end marks one round every 18 core cycles and the host swaps slots 17 apart, which gives 50.00
+rounds/us and 6,800 well-frames/us from the 16th boundary, with 5.56% of each lane's cycles without a sample. The host
+asks for the top's status record only between rounds. Every rule of Marks in revision D and Resets in revision E
+holds in cycles of 900 MHz, and the reset times in ns are those of the specification's revision F table. Revision F's
+constraints bound each reset port to half a core period inside the block (555.6 ps), where revisions A to E allowed
+two core periods, so a chip that times the block's reset inputs must keep them within that.
+
 Open items
 ----------
 

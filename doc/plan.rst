@@ -603,7 +603,7 @@ The forward chain is exactly full at the top's limit of one boundary every 17 cy
 Throughput
 ~~~~~~~~~~
 
-At the highest round rate the sample stream keeps 16 of every 17 beats, so the block takes 8 × 770 MHz × 16/17 = 5.80 G well-frames/s against the 5.5 G required, a margin of 5.4%. Without swaps it takes 6.16 G. A 50-million-well sensor at 100 frames/s needs 5.0 G. Swaps cost 1/17 = 5.9% of each lane's cycles, under the 10% allowed. Revision B gives 8 × 800 MHz × 16/17 = 6.02 G against the 5.2 G that the faster sensor needs. The workload prints ``well_frames_per_us`` and its goal is 5,500. A round is 13 beats in each direction of the state stream, so the stream carries at most 51.31 rounds/us, and one round every 17 core cycles holds up to 872 MHz (1.1464 ns). Above that, rounds fall behind their slots by 13 Ts − 17 Tc a round, and a round that misses its slot waits a rotation of 64 cycles while the six record buffers of each lane fill and ``st_in_tready`` is held low. The least sustained rate then follows from the six record buffers, as the Interface specification derives it (section Record buffers and rate). At revision C's 900 MHz it is 43.78 rounds/us (18 rounds in 370 cycles). The workload measures 47.37 rounds/us there (96 rounds in 1,824 cycles, three rotations lost, ``make test-bench-revc``) and 6,821.1 well-frames/us (6.82 G well-frames/s), and swaps take 47.37/900 = 5.3% of each lane's cycles. Revision C's testbench checks the lesser of the derived rate and one round per 17 core cycles, and the locked testbench, which asks one round per 17 cycles at every period, fails there. In revisions A to C these rates assume a front end that marks 30 cycles after a round's last beat, which the Interface specification's 128-cycle rule does not allow; with that rule the rate is 20.09 rounds/us at 770 MHz. Revision D's front end keeps its rules and marks at the earliest point they allow, and its workload gives 45.29 rounds/us and 5,797.7 well-frames/us at 770 MHz, with swaps in 5.88% of each lane's cycles, no unmatched mark and 11 cycles from label to model (``make test-bench-revd``, run 033). Revision F runs revision E's function at 900 MHz, where one round per 17 core cycles outruns the stream. Its front end marks one round every 18 core cycles, and the host swaps slots 17 apart, so that each marked slot comes 17 beats after the last. Each direction of the stream then has 2.5% in hand, rounds run ahead of their slots and no mark waits, which gives 50.00 rounds/us, 8 × 900 MHz × 17/18 = 6.80 G well-frames/s and 5.6% of each lane's cycles without a sample (Interface specification, section Revision F at 900 MHz). Marking consecutive rotation groups at the earliest point would average the stream's 51.31 rounds/us, but with no time in hand on ``st_out`` a status request or the start-up leaves a backlog that never drains. Revision F's testbench is to check the 18-cycle figures.
+At the highest round rate the sample stream keeps 16 of every 17 beats, so the block takes 8 × 770 MHz × 16/17 = 5.80 G well-frames/s against the 5.5 G required, a margin of 5.4%. Without swaps it takes 6.16 G. A 50-million-well sensor at 100 frames/s needs 5.0 G. Swaps cost 1/17 = 5.9% of each lane's cycles, under the 10% allowed. Revision B gives 8 × 800 MHz × 16/17 = 6.02 G against the 5.2 G that the faster sensor needs. The workload prints ``well_frames_per_us`` and its goal is 5,500. A round is 13 beats in each direction of the state stream, so the stream carries at most 51.31 rounds/us, and one round every 17 core cycles holds up to 872 MHz (1.1464 ns). Above that, rounds fall behind their slots by 13 Ts − 17 Tc a round, and a round that misses its slot waits a rotation of 64 cycles while the six record buffers of each lane fill and ``st_in_tready`` is held low. The least sustained rate then follows from the six record buffers, as the Interface specification derives it (section Record buffers and rate). At revision C's 900 MHz it is 43.78 rounds/us (18 rounds in 370 cycles). The workload measures 47.37 rounds/us there (96 rounds in 1,824 cycles, three rotations lost, ``make test-bench-revc``) and 6,821.1 well-frames/us (6.82 G well-frames/s), and swaps take 47.37/900 = 5.3% of each lane's cycles. Revision C's testbench checks the lesser of the derived rate and one round per 17 core cycles, and the locked testbench, which asks one round per 17 cycles at every period, fails there. In revisions A to C these rates assume a front end that marks 30 cycles after a round's last beat, which the Interface specification's 128-cycle rule does not allow; with that rule the rate is 20.09 rounds/us at 770 MHz. Revision D's front end keeps its rules and marks at the earliest point they allow, and its workload gives 45.29 rounds/us and 5,797.7 well-frames/us at 770 MHz, with swaps in 5.88% of each lane's cycles, no unmatched mark and 11 cycles from label to model (``make test-bench-revd``, run 033). Revision F runs revision E's function at 900 MHz, where one round per 17 core cycles outruns the stream. Its front end marks one round every 18 core cycles, and the host swaps slots 17 apart, so that each marked slot comes 17 beats after the last. Each direction of the stream then has 2.5% in hand, rounds run ahead of their slots and no mark waits, which gives 50.00 rounds/us, 8 × 900 MHz × 17/18 = 6.80 G well-frames/s and 5.6% of each lane's cycles without a sample (Interface specification, section Revision F at 900 MHz). Marking consecutive rotation groups at the earliest point would average the stream's 51.31 rounds/us, but with no time in hand on ``st_out`` a status request or the start-up leaves a backlog that never drains. Revision F's testbench checks the 18-cycle figures and measures 50.00 rounds/us and 6,800.1 well-frames/us, with boundaries exactly 18 cycles apart from the 16th boundary at W = 48, 64 and 96 (``make test-bench-revf``). A status request for the top's record costs boundaries while rounds are in flight (design review, F18), so the figures hold for a host that asks for that record between rounds.
 
 Latency
 ~~~~~~~
@@ -746,7 +746,9 @@ The round then works class by class, as revision C's top round did. Threshold sw
 
 The flow's extraction and the sign-off's differ by -65 to +54 ps at the top's endpoints, and revision C's first round left ``scan_out[56]`` at +25.8 ps on the first and -19.8 ps on the second, a gap of 45.6 ps. So the round aims at 25 ps on the sign-off's extraction of the start and at least 46 ps on the flow's extraction for the strip's scan and lane-pin paths, and its routed layout is extracted by the sign-off (``--only parasitics``) and timed flat across both levels with revision C's lane, on every endpoint, before any whole sign-off run. The lane's stream is written without dates and revision C's lane signed off again on it first, because the lane stream of the development build is no longer the one that run 024 judged, and the top's levels check compares them.
 
-Revision F keeps revision C's bound of two core periods (2,222.2 ps) on the reset ports. Its reason in revision A, the synchronizers at the lanes' model pins, is gone in revision E, where those stages take ``lane_rst_n``, and the specification's reset times in ns count from the port as if the port reached the west block's synchronizers at once. Revision F's constraints therefore bound the reset ports by what those times allow, and the sign-off's path report on both ports gives the figure.
+Revision C's bound of two core periods (2,222.2 ps) on the reset ports rests on the synchronizers at the lanes' model pins, which revision E removed, and the specification's reset times in ns count from the port as if the port reached the west block's synchronizers at once. Revision F's constraints (``constraints/eme_top_revf.func.sdc``) therefore bound the reset ports to half a core period, 555.6 ps, so that a clear lands and the synchronizer's output reaches its registered copy within the core period that those times allow, and the sign-off's path report on both ports gives the figure.
+
+What ran is in revision F's record (``eco/revision_f.rst``, runs 053 and 054). The first timing run found 103 failing endpoints, not 87, with the port class at -110.2 ps and the internal class at -113.6 ps. Revision D's loss on ``scan_in[48]`` came from its wire-length repair, which split the strip's wire with an RVT BUFx3 and left the driver at BUFx3. The setup repair with a 50 ps margin stopped on the whole design at ``scan_out[57]``, whose 21 buffers were all BUFx12f SLVT already, so the round adds SLVT swaps cell by cell along every path under 45 ps, holds the registered resets' paths 75 ps tighter during the repair, lets the scan flops change threshold, and keeps the wires of cells that only change threshold. Eight attempts were judged on the sign-off's extraction and flat timing before the whole sign-off. The round's layout gives +17.9 ps flat (the lanes' own paths), +5.9 ps of hold at FF, 127.8 ps and 131.2 ps after ``core_rst_n`` and ``lane_rst_n``, and 2.63% SLVT. The aim of 25 ps is missed on ``scan_out[57]`` and ``scan_out[59]`` through the lane views (+15.0 and +22.4 ps), which no threshold or size can raise further.
 
 Estimates and open figures
 --------------------------

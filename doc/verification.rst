@@ -148,6 +148,54 @@ The reference model has a revision E setting, in which the first edge of a reset
 
 ``checks/mutants_reve.txt`` holds 7 one-line mutants of revision E's changed lines (the slot check, both ``tready`` gates and the transmitter's read), and ``make check-mutants-reve`` catches all 7. Three more were tried and dropped because no test from the specification can tell them apart: the gate of the decoder's FIFO head by its registered reset, which the decoder's own reset, the FIFO's reset and the round control's gate already cover, and ``ready`` resting at 0 instead of 1 in reset in the sample control and in the receive side, which moves the rise of ``tready`` one edge later, still within the four cycles that the specification allows.
 
+Revision F's testbench
+----------------------
+
+Revision F's testbench is revision E's with ``eco/revision_f_bench.patch`` on top, which make applies to a copy in
+``build/revf/tb``, and runs on revision E's RTL. Its twelve runs are those of ``designs/eme_top_revf.json``, the same as
+revision E's, and every run is timed at 1.1111 ns unless ``+period_ns`` says otherwise. ``make test-bench-revf`` runs
+the twelve at W = 64 and the runs that depend on W again at 48 and 96.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Run
+     - What it checks
+   * - Rate at 900 MHz
+     - ``workload``
+     - one mark every 18 core cycles at the earliest point of rules 1 to 3, warm-up included, with the host swapping
+       slots 17 apart and a sample beat in every cycle; from the 16th boundary to the 176th, every boundary 18 cycles
+       after the one before, 17 samples a lane between boundaries, 50.00 rounds/us, 6,800 well-frames/us and 5.56% of
+       each lane's cycles without a sample, against the specification's revision F table; the requirements' 5,500
+       well-frames/us with swaps under 10%
+   * - Waits and guard
+     - ``workload``
+     - marks that wait, the cycles they wait and the cycles in which the guard holds an unmarked beat, counted for the
+       whole run and for the window, none in the window
+   * - First round
+     - ``workload``
+     - the first mark waits, its boundary comes at the 15th core edge after the round's last beat on ``st_in``, and the
+       wait from rule 1's earliest point is 26 or 27 cycles
+   * - Status requests
+     - ``workload``
+     - a request for every lane and the top before the first round, and one for every lane at boundary 12 under load,
+       both answered in full before the window
+   * - Reads at a reset
+     - ``reset_reads``
+     - revision E's sweep, which now runs to core edge 23, two edges past the commit beat at 900 MHz, and waits between
+       passes until the swap's gap has come and its records are back
+
+The checks of revision E's testbench that 900 MHz makes wrong are changed only in the copy: the default period, the
+workload's check of one round per 17 cycles, which the state stream cannot carry at 900 MHz (review table, F14), the
+end of the ``reset_reads`` sweep and its wait between passes. Reset edges are placed from the clock periods measured in
+the run, since the sign-off's simulator rounds the half periods to 1 ps.
+
+The workload asks for the top's status record only before the first round. A request for it while rounds are held by
+the record buffers holds the return chain and costs boundaries for about 30 rounds (review table, F18), which the
+specification now states; no committed run checks that cost. ``st_out``'s share, 97.5% in the specification, is not
+measured.
+
 Other checks
 ------------
 
@@ -163,9 +211,9 @@ Other checks
    * - Scan shift
      - A pseudo-random pattern through every chain of the routed netlists in shift mode, with each chain's own inversions. Runs on revision A's netlists, on revision C's, whose rounds change cell masters, and on revision D's top netlist.
    * - Flat timing
-     - Setup and hold at the slow and fast corners, with the top's and the lane's sign-off netlists linked and the lane's parasitics read into each of the eight copies. It fails on negative slack, on a lane copy without parasitics, on drivers without parasitics above 1% of the instances, and on any such driver whose net has loads. The drivers without parasitics are listed in ``unannotated.<corner>.txt`` in the check's folder.
+     - Setup and hold at the slow and fast corners, with the top's and the lane's sign-off netlists linked and the lane's parasitics read into each of the eight copies. It fails on negative slack, on a lane copy without parasitics, on drivers without parasitics above 1% of the instances, and on any such driver whose net has loads. The drivers without parasitics are listed in ``unannotated.<corner>.txt`` in the check's folder. With ``--from-slack`` it also reports the worst setup slack from named start registers and fails where it is under the bar at the slow corner, where the register does not exist or where no path from it is timed; revision F's check holds ``core_rst_n``, ``lane_rst_n`` and ``state_rst_n`` to 100 ps, as the design plan asks, and its test fails a short group and a missing register.
    * - GDS comparison
-     - ``checks/gds_same.py`` compares two streams record by record with the date fields of the library and structure headers left out, and fails on the first record that differs, on a cut stream and on a missing end record. It shows that a rebuilt layout equals the one that was signed off.
+     - ``checks/gds_same.py`` compares two streams record by record with the date fields of the library and structure headers left out, and fails on the first record that differs, on a cut stream and on a missing end record. It shows that a rebuilt layout equals the one that was signed off. Streams are written without dates, and with ``--bytes`` it compares every byte, dates included: ``make check-stream-revc-eme_lane`` and ``check-stream-revf-eme_top`` write a level's stream a second time from its DEF and find it byte-equal to the built one, and the script's test fails a pair that differs only in its dates.
    * - Lane port budgets
      - The outside time of every pin of the eight lane copies, at the slow corner in the flat design built from the final layouts and their own parasitics, against the budget that the lane's constraints give the pin's group. For an input it is the arrival at the lane pin less the copy's mean late clock arrival at its registers, and for an output the period plus the copy's mean early clock arrival, less the setup uncertainty and the required time at the pin. It is a report, and it fails only when it cannot run or its log is incomplete.
    * - Revision C's workload

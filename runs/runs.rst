@@ -600,3 +600,25 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 40,686
      - 7,381
+   * - 052
+     - 64c3ea6
+     - eme_lane, revision C
+     - whole sign-off on its stream written without dates, SIGNOFF PASS
+     - +13.0 at 1.1111 ns
+     - 0
+     - +1.5
+     - 4 edges (revision A's)
+     - 0
+     - 43,364
+     - 7,329
+   * - 053
+     - bd754e2
+     - eme_top, revision F
+     - timing round on revision E's top, eight attempts, each judged on the sign-off's extraction (parasitics step alone) and flat timing; attempt 8 is the round
+     - +17.9 at 1.1111 ns (flat, the lanes' own paths)
+     - 0
+     - +5.9 (flat)
+     - 57 edges (revision A's)
+     - 0
+     - 40,686
+     - 7,383
