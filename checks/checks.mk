@@ -21,7 +21,9 @@ checks: check-scan-eme_lane check-scan-eme_top check-reset check-reset-netlist c
   check-scan-revc-eme_lane check-scan-revc-eme_top check-reset-netlist-revc check-flat-revd check-vt-revd \
   check-clocks-revd-eme_top check-scan-revd-eme_top check-reset-revd check-reset-netlist-revd check-mutants-revd \
   check-flat-reve check-vt-reve check-clocks-reve-eme_top check-scan-reve-eme_top check-reset-reve \
-  check-reset-netlist-reve check-mutants-reve check-rdc-eme_lane check-rdc-eme_top check-rdc-revd check-rdc-reve
+  check-reset-netlist-reve check-mutants-reve check-rdc-eme_lane check-rdc-eme_top check-rdc-revd check-rdc-reve \
+  check-flat-revf check-vt-revf check-clocks-revf-eme_top check-scan-revf-eme_top check-reset-netlist-revf \
+  check-rdc-revf check-stream-revc-eme_lane check-stream-revf-eme_top
 
 # scan shift through every chain, the top with the lanes' netlists linked in
 scan_inputs = $(foreach model,$(MACRO_MODELS),--model $(model)) $(foreach model,$(CELL_MODELS),--cells $(model)) \
@@ -454,14 +456,17 @@ test-bench-revf: bench-revf bench-reve-wells bench-revf-wells
 # views. Every step runs whatever the ones before gave, and the run fails at its end, naming the steps that failed.
 # SIGNOFF_FLAGS=--release makes it the release run.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS = eme_lane eme_top eme_lane_revb eme_top_revb eme_lane_revc eme_top_revc eme_top_revd eme_top_reve
+# Release 1.5 carries revisions A, B, E and F. Revision C's lane is the one that revision F uses, and revision D's
+# round is built because revision E's starts from it. The tops of revisions C and D, which F and E replace, keep their
+# own targets (eco-revc-eme_top, eco-revd-eme_top and their sign-off configurations) and leave this run.
+SIGNOFF_CONFIGS = eme_lane eme_top eme_lane_revb eme_top_revb eme_lane_revc eme_top_reve eme_top_revf
 SIGNOFF_CHECKS = check-scan-eme_lane check-scan-eme_top check-reset check-reset-netlist check-flat \
   check-clocks-eme_lane check-clocks-eme_top check-vt-eme_lane check-vt-eme_top \
-  check-flat-revb check-vt-revb check-flat-revc check-vt-revc check-clocks-revc-eme_lane check-clocks-revc-eme_top \
-  check-scan-revc-eme_lane check-scan-revc-eme_top check-reset-netlist-revc check-flat-revd check-vt-revd \
-  check-clocks-revd-eme_top check-scan-revd-eme_top check-reset-revd check-reset-netlist-revd check-mutants-revd \
-  check-flat-reve check-vt-reve check-clocks-reve-eme_top check-scan-reve-eme_top check-reset-reve \
-  check-reset-netlist-reve check-mutants-reve check-rdc-eme_lane check-rdc-eme_top check-rdc-revd check-rdc-reve
+  check-flat-revb check-vt-revb check-vt-revc-eme_lane check-clocks-revc-eme_lane check-scan-revc-eme_lane \
+  check-stream-revc-eme_lane check-flat-reve check-vt-reve check-clocks-reve-eme_top check-scan-reve-eme_top \
+  check-reset-reve check-reset-netlist-reve check-mutants-reve check-flat-revf check-vt-revf check-clocks-revf-eme_top \
+  check-scan-revf-eme_top check-reset-netlist-revf check-stream-revf-eme_top check-rdc-eme_lane check-rdc-eme_top \
+  check-rdc-reve check-rdc-revf
 signoff_make = $(MAKE) --no-print-directory THREADS=$(THREADS)
 
 # A whole run writes about 30 GB into the build folder, and a disk that filled up in the middle of release 1.3's run
@@ -477,12 +482,15 @@ signoff:
 	flow/steps.sh $(B)/steps \
 	  "build-reva=$(signoff_make) final-eme_lane views-eme_lane final-eme_top" \
 	  "build-revb=$(signoff_make) eco-revb-eme_lane eco-revb-eme_top" \
-	  "build-revc=$(signoff_make) eco-revc-eme_lane eco-revc-eme_top bench-revc" \
-	  "build-revd=$(signoff_make) eco-revd-eme_top bench-revd" \
+	  "build-revc=$(signoff_make) eco-revc-eme_lane" \
+	  "build-revd=$(signoff_make) eco-revd-eme_top" \
 	  "build-reve=$(signoff_make) eco-reve-eme_top bench-reve" \
-	  $(foreach rev,revb revc,$(foreach level,eme_lane eme_top,"lec-$(rev)-$(level)=$(signoff_make) lec-$(rev)-$(level)")) \
-	  "lec-revd-eme_top=$(signoff_make) lec-revd-eme_top" \
+	  "build-revf=$(signoff_make) eco-revf-eme_top bench-revf" \
+	  "lec-revb-eme_lane=$(signoff_make) lec-revb-eme_lane" \
+	  "lec-revb-eme_top=$(signoff_make) lec-revb-eme_top" \
+	  "lec-revc-eme_lane=$(signoff_make) lec-revc-eme_lane" \
 	  "lec-reve-eme_top=$(signoff_make) lec-reve-eme_top" \
+	  "lec-revf-eme_top=$(signoff_make) lec-revf-eme_top" \
 	  $(foreach config,$(SIGNOFF_CONFIGS),"$(config)=signoff run signoff/$(config).toml $(SIGNOFF_FLAGS)") \
 	  $(foreach check,$(SIGNOFF_CHECKS),"$(check)=$(signoff_make) $(check)") \
-	  "handoff=$(signoff_make) handoff"
+	  "handoff=$(signoff_make) handoff-a handoff-b handoff-e handoff-f"

@@ -100,4 +100,5 @@ handoff-c: handoff-inputs-c $(call handoff_views,c)
 handoff-d: handoff-a handoff-inputs-d $(filter $(HANDOFF)/eme_top/%,$(call handoff_views,d))
 handoff-e: handoff-a handoff-inputs-e $(filter $(HANDOFF)/eme_top/%,$(call handoff_views,e))
 # revision F changes the top alone, whose views go beside revision C's lane views
-handoff-f: handoff-c handoff-inputs-f $(filter $(HANDOFF)/eme_top/%,$(call handoff_views,f))
+handoff-f: handoff-inputs-f $(filter $(HANDOFF)/eme_lane/%,$(call handoff_views,c)) \
+  $(filter $(HANDOFF)/eme_top/%,$(call handoff_views,f))
