@@ -5,7 +5,7 @@ include tools/tools.mk
 # every revision of each level, to GDS
 .DEFAULT_GOAL := all
 .PHONY: all
-all: final-eme_top eco-eme_lane eco-eme_top eco-revc-eme_lane eco-revc-eme_top eco-revd-eme_top eco-reve-eme_top
+all: final-eme_top eco-eme_lane eco-eme_top eco-revc-eme_lane eco-revc-eme_top eco-revd-eme_top eco-reve-eme_top eco-revf-eme_top
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:

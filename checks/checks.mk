@@ -317,7 +317,7 @@ check-selftest:
 BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('designs/eme_top.json'))['bench']['plusargs']))")
 
 .PHONY: test test-bench
-test: test-bench test-bench-revc test-bench-revd test-bench-reve check-reset
+test: test-bench test-bench-revc test-bench-revd test-bench-reve test-bench-revf check-reset
 	python3 -m unittest discover -s tests -p 'test_*.py'
 
 test-bench:

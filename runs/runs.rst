@@ -622,3 +622,14 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 40,686
      - 7,383
+   * - 054
+     - bd754e2
+     - eme_top, revision F
+     - whole sign-off on revision C's lane run 052, SIGNOFF PASS
+     - +27.8 at 1.1111 ns
+     - 0
+     - +5.9
+     - 57 edges (revision A's)
+     - 0
+     - 40,686
+     - 7,383

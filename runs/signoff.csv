@@ -25,6 +25,20 @@ checks_reve,top_clock_skew_ps,41.6
 checks_reve,utilization_percent,23.2
 checks_reve,workload_swap_rounds_per_us,45.29
 checks_reve,workload_well_frames_per_us,5797.7
+checks_revf,flat_hold_slack_ps,5.9
+checks_revf,flat_setup_slack_ps,17.9
+checks_revf,flat_slack_after_core_rst_n_ps,127.8
+checks_revf,flat_slack_after_lane_rst_n_ps,131.2
+checks_revf,flat_slack_after_state_rst_n_ps,964.7
+checks_revf,lane_clock_pins_spread_ps,41.4
+checks_revf,reset_domain_failures,0
+checks_revf,scan_chains_passed,74
+checks_revf,slvt_percent,2.6
+checks_revf,top_clock_insertion_ps,731.0
+checks_revf,top_clock_skew_ps,41.3
+checks_revf,utilization_percent,23.2
+checks_revf,workload_swap_rounds_per_us,50.00
+checks_revf,workload_well_frames_per_us,6800.1
 eme_lane,bench_swap_rounds_per_us,45.29
 eme_lane,bench_well_frames_per_us,5797.7
 eme_lane,cell_area_um2,7328.56
@@ -152,3 +166,31 @@ eme_top_reve,setup_slack_ns,0.05997
 eme_top_reve,synth_cells,24030
 eme_top_reve,timed_endpoints,65022
 eme_top_reve,wire_length_um,490214
+eme_top_revf,bench_boundary_spacing_max_cycles,18
+eme_top_revf,bench_boundary_spacing_min_cycles,18
+eme_top_revf,bench_first_mark_wait_cycles,26
+eme_top_revf,bench_first_round_edges,15
+eme_top_revf,bench_guard_cycles,4
+eme_top_revf,bench_guard_cycles_window,0
+eme_top_revf,bench_label_to_model_cycles,11
+eme_top_revf,bench_mark_wait_cycles,23
+eme_top_revf,bench_marks_unmatched,0
+eme_top_revf,bench_marks_waiting,1
+eme_top_revf,bench_marks_waiting_window,0
+eme_top_revf,bench_swap_cycle_percent,5.56
+eme_top_revf,bench_swap_rounds_per_us,50
+eme_top_revf,bench_well_frames_per_us,6800.1
+eme_top_revf,cell_area_um2,7382.99
+eme_top_revf,core_area_um2,189080
+eme_top_revf,die_area_um2,190554
+eme_top_revf,excepted_endpoints,4153
+eme_top_revf,exceptions,18
+eme_top_revf,hold_slack_ns,0.005896
+eme_top_revf,max_delays_ns,5.5628
+eme_top_revf,moved_pct,0.0196628
+eme_top_revf,period_ns,1.1111
+eme_top_revf,power_mw,589.339
+eme_top_revf,setup_slack_ns,0.027774
+eme_top_revf,synth_cells,24030
+eme_top_revf,timed_endpoints,65022
+eme_top_revf,wire_length_um,490217
