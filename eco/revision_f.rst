@@ -192,3 +192,19 @@ Result
 
 The top's paths through the lane views that stay under the plan's 25 ps are ``scan_out[57]`` (+15.0 ps) and
 ``scan_out[59]`` (+22.4 ps), lane 7's scan outputs in the functional mode, whose buffers are all BUFx12f SLVT.
+
+Sign-off
+--------
+
+``signoff run signoff/eme_top_revf.toml --record`` gave SIGNOFF PASS on this layout (run 054, ``runs/052-revision-f.rst``),
+with setup +27.8 ps and hold +5.9 ps at 1.1111 ns, the frozen check's 0 changes to logic, pins, outline and clock tree,
+moved_pct 0.0197, 589.3 mW and 0.87% / 0.90% of static drop on the workload at 1.1111 ns. The sign-off reads the top's
+output ports more optimistically than OpenSTA (integration notes, Revision C), so its setup figure is above the
+project's flat figure.
+
+The sign-off times the reset ports against the 555.6 ps bound with the synchronizers' clock latency, as
+``set_max_delay`` without ``-ignore_clock_latency`` does, and gives +595.2 ps (``rst_state_n``) and +617.7 ps
+(``rst_core_n``) of recovery slack at the slow corner. The ports reach the clears 97.3 and 74.9 ps after the pins, so
+the half period is kept with room, but the bound as written allows up to the clock latency more than half a period
+(about 150 ps at the slow corner).
+
