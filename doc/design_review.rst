@@ -384,7 +384,7 @@ Revision F takes revision E's function to 900 MHz by a timing round on revision 
      - The bound of two core periods on the reset ports rests on the synchronizers at the lanes' model pins, which revision E removed. A port delay of 1.2 ns meets the bound but puts core edge k 2.31 ns after the port falls, past the specification's 2.22 ns, and holds ``st_in_tready`` low for five state cycles after a reset instead of four.
      - minor
      - Revision F's constraints bound the reset ports by what the specification's reset times allow, with that reason. The present delay is small, because the synchronizers sit in the west block next to the pins.
-     - the sign-off's path report on both reset ports (run 054): +595.2 and +617.7 ps of recovery slack against the 555.6 ps bound at SS, with the ports reaching the clears 97.3 and 74.9 ps after the pins; the bound counts the synchronizers' clock latency, so it allows about 150 ps more than half a period (listed in revision F's record)
+     - the sign-off's path report on both reset ports (run 054): +595.2 and +617.7 ps of recovery slack against the 555.6 ps bound at SS, with the ports reaching the clears 97.3 and 74.9 ps after the pins; the bound counts from the synchronizers' clock edge, which the specification's edge k reaches one clock latency after the block's pin
    * - F10
      - The specification's revision F table gave 5.61 ns for the release chain, revisions A to D's. In revision E the state side adds its registered resets (four state edges, 6.00 ns) and the model pins two stages after ``lane_rst_n`` (six core edges, 6.67 ns).
      - minor

@@ -204,7 +204,8 @@ project's flat figure.
 
 The sign-off times the reset ports against the 555.6 ps bound with the synchronizers' clock latency, as
 ``set_max_delay`` without ``-ignore_clock_latency`` does, and gives +595.2 ps (``rst_state_n``) and +617.7 ps
-(``rst_core_n``) of recovery slack at the slow corner. The ports reach the clears 97.3 and 74.9 ps after the pins, so
-the half period is kept with room, but the bound as written allows up to the clock latency more than half a period
-(about 150 ps at the slow corner).
+(``rst_core_n``) of recovery slack at the slow corner. The ports reach the clears 97.3 and 74.9 ps after the pins. The
+specification counts core edge k at the block's clock pin, and a synchronizer sees that edge one clock latency later,
+so the bound measured from the synchronizer's edge is the one that the reset times need: it leaves the other half of
+the period to the clear-to-output delay, the wire to the registered copy and its setup.
 
