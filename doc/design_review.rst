@@ -427,7 +427,7 @@ Revision F takes revision E's function to 900 MHz by a timing round on revision 
      - The specification asks for a beat in every cycle.
      - revision F testbench, workload: a beat offered in every cycle, checked
    * - F18
-     - Found by revision F's testbench, not by a review. A status request that includes the top's record holds the return chain until the chain is quiet and the record is sent (``ret_hold`` while ``status_pending``, 16 quiet cycles), so while the rounds are held by the record buffers each lane's credit comes back up to 17 cycles late. The decoder waits for credits, ``st_in`` stalls, the rounds lose up to about 22 cycles of lead, and the records' backlog then holds the lanes again. In a trace at W = 64 with the request at boundary 54, boundaries came 21 and 30 cycles apart some 20 rounds later and 2 marks waited; 8 of 84 steady-state runs had a boundary over 18 cycles. The text said that a status request's backlog drains at 0.51 ns a round.
+     - Found by revision F's testbench, not by a review. A status request that includes the top's record holds the return chain until the chain is quiet and the record is sent (``ret_hold`` while ``status_pending``, 16 quiet cycles), so while the rounds are held by the record buffers each lane's credit comes back up to 17 cycles late. The decoder waits for credits, ``st_in`` stalls, the rounds lose up to about 22 cycles of lead, and the records' backlog then holds the lanes again. In a trace at W = 64 with the request at boundary 54, boundaries came 21 and 30 cycles apart some 20 rounds later and 2 marks waited; 8 of 84 steady-state runs had a boundary over 18 cycles (development runs of the testbench at 4 phases and 21 request points, not committed). The text said that a status request's backlog drains at 0.51 ns a round.
      - serious
      - The specification states the cost of a request for the top's record during rounds, gives its figures for a host that asks for that record only while no round is in flight, and gives no least rate after such a request. A request for lane records alone drains without cost.
      - revision F testbench, workload: the top's record before the first round, lane records at boundary 12 under load. The cost of a request for the top's record under load is not checked by any committed run.
