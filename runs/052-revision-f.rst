@@ -17,8 +17,9 @@ Its figures equal runs 024 and 048: setup +12.96 ps at 1.1111 ns, hold +1.5 ps, 
 step wrote the same 15 figures to ``runs/signoff.csv``, which did not change. Revision F's levels check reads this run.
 
 The lanes of revisions A and B are streamed without dates too, so their bytes differ from the dated streams that
-their runs judged (010, 012, 034, 044 and 046). In the development build the levels checks of revisions A, D and E
-would therefore fail until those lanes are signed off again, which release 1.5's run does for every level.
+their runs judged (010, 012, 034, 044 and 046). Revision A's lane was therefore signed off again on its new stream
+(run 055, below), so that the levels checks of revisions A, D and E read a run of the stream that they use. Revision
+B's lane run (046) still judged a dated stream; release 1.5's run signs every level again.
 
 Run 053: revision F's round, eight attempts
 -------------------------------------------
@@ -101,3 +102,17 @@ insertion 731.0 ps with 41.3 ps of skew and the lanes' clock pins 41.4 ps apart 
 and lane budgets pass; scan shift through all 74 chains; the four-state reset check on the netlist; the reset-domain
 check on the routed netlist with 0 register inputs reached; SLVT 2.6%, utilization 23.2%; a second stream of the DEF
 byte-equal to the built one.
+
+Run 055: revision A's lane on its stream without dates
+------------------------------------------------------
+
+``signoff run signoff/eme_lane.toml --record`` on commit eb931f6 (DEF f70892fa..., unchanged) ran from 16:48:05 to
+17:07:31 UTC, after revision F's sign-off and CI:
+
+::
+
+   SIGNOFF PASS eme_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal runs 010 and 044: setup +128.6 ps, hold +2.2 ps, 64.2 mW; ``runs/signoff.csv`` did not change in
+the lane's rows.
+

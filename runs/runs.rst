@@ -633,3 +633,14 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 40,686
      - 7,383
+   * - 055
+     - eb931f6
+     - eme_lane
+     - revision A, whole sign-off on its stream written without dates, SIGNOFF PASS
+     - +128.6 / not timed
+     - 0
+     - +2.2
+     - 4 edges
+     - 0
+     - 43,364
+     - 7,329

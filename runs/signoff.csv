@@ -34,10 +34,10 @@ checks_revf,lane_clock_pins_spread_ps,41.4
 checks_revf,reset_domain_failures,0
 checks_revf,scan_chains_passed,74
 checks_revf,slvt_percent,2.6
-checks_revf,top_clock_insertion_ps,731.0
+checks_revf,top_clock_insertion_ps,731
 checks_revf,top_clock_skew_ps,41.3
 checks_revf,utilization_percent,23.2
-checks_revf,workload_swap_rounds_per_us,50.00
+checks_revf,workload_swap_rounds_per_us,50
 checks_revf,workload_well_frames_per_us,6800.1
 eme_lane,bench_swap_rounds_per_us,45.29
 eme_lane,bench_well_frames_per_us,5797.7
