@@ -116,3 +116,17 @@ Run 055: revision A's lane on its stream without dates
 Its figures equal runs 010 and 044: setup +128.6 ps, hold +2.2 ps, 64.2 mW; ``runs/signoff.csv`` did not change in
 the lane's rows.
 
+Run 056: revision E's top on streams without dates
+--------------------------------------------------
+
+``signoff run signoff/eme_top_reve.toml --record`` on commit d83b01d (DEF 51600cab..., unchanged, its stream and its
+lanes' written without dates) ran from 17:08:06 to 17:32:04 UTC, with the levels check reading run 055:
+
+::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS eme_top_reve: 31 passed; not applicable: antenna, faults, record
+
+Its figures equal runs 043 and 051: setup +60.0 ps, hold +7.35 ps, 524.2 mW, 5,797.7 well-frames/us;
+``runs/signoff.csv`` did not change.
+

@@ -644,3 +644,14 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 43,364
      - 7,329
+   * - 056
+     - d83b01d
+     - eme_top, revision E
+     - whole sign-off on revision A's lane run 055 and its own stream without dates, SIGNOFF PASS
+     - +60.0
+     - 0
+     - +7.35
+     - 57 edges (revision A's)
+     - 0
+     - 40,686
+     - 7,381
