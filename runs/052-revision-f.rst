@@ -130,3 +130,18 @@ lanes' written without dates) ran from 17:08:06 to 17:32:04 UTC, with the levels
 Its figures equal runs 043 and 051: setup +60.0 ps, hold +7.35 ps, 524.2 mW, 5,797.7 well-frames/us;
 ``runs/signoff.csv`` did not change.
 
+Run 057: revision A's top on streams without dates
+--------------------------------------------------
+
+``signoff run signoff/eme_top.toml --record`` on commit ff03b97 (DEF b23dd4fd..., unchanged) ran from 17:32:09 to
+17:53:54 UTC, with the levels check reading run 055:
+
+::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS eme_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+Its figures equal runs 011 and 045: setup +59.9 ps, hold +7.9 ps, 524.2 mW; ``runs/signoff.csv`` did not change.
+Revisions B, C and D were not signed off again on streams without dates; release 1.5's run signs B again, and C's and
+D's tops keep their runs of release 1.4.
+

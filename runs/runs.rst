@@ -655,3 +655,14 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 40,686
      - 7,381
+   * - 057
+     - ff03b97
+     - eme_top
+     - revision A, whole sign-off on lane run 055 and its own stream without dates, SIGNOFF PASS
+     - +59.9 / not timed
+     - 0
+     - +7.9
+     - 57 edges
+     - 0
+     - 40,587
+     - 7,373
