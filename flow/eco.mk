@@ -336,19 +336,23 @@ synth-reve: $(REVE_SYNTH)/synth.v ;
 # the parasitics step alone writes into a folder of its own.
 ECO_START_SPEF_reve_eme_top := $(ECO_BUILD)/signoff/eme_top_revd.start/parasitics
 
-$(ECO_START_SPEF_reve_eme_top)/SS.spef: $(REVD_eme_top)/final.gds $(REVD_eme_top)/final.odb signoff/eme_top_revd.toml
-	@echo "eme_top revision D extraction by the sign-off"
+# the sign-off's extraction of a routed top, $1 its configuration and $2 the folder that the run writes, from the
+# database $3, and its digest $4 without the date lines, which the round's key counts
+define start_extraction
+$(ECO_BUILD)/signoff/$2/parasitics/SS.spef: $3/final.gds $3/final.odb signoff/$1.toml
+	@echo "$1 extraction by the sign-off"
 	@mkdir -p $(ECO_BUILD)/signoff
-	@signoff run signoff/eme_top_revd.toml --only parasitics --out $(ECO_BUILD)/signoff/eme_top_revd.start \
-	  > $(ECO_BUILD)/signoff/eme_top_revd.start.log 2>&1 || { tail -n 20 $(ECO_BUILD)/signoff/eme_top_revd.start.log; exit 1; }
-	@grep -q '^PASS  parasitics' $(ECO_BUILD)/signoff/eme_top_revd.start.log \
-	  || { tail -n 20 $(ECO_BUILD)/signoff/eme_top_revd.start.log; exit 1; }
-	@test -s $(@D)/FF.spef
+	@signoff run signoff/$1.toml --only parasitics --out $(ECO_BUILD)/signoff/$2 \
+	  > $(ECO_BUILD)/signoff/$2.log 2>&1 || { tail -n 20 $(ECO_BUILD)/signoff/$2.log; exit 1; }
+	@grep -q '^PASS  parasitics' $(ECO_BUILD)/signoff/$2.log || { tail -n 20 $(ECO_BUILD)/signoff/$2.log; exit 1; }
+	@test -s $$(@D)/FF.spef
 
-$(REVE_eme_top)/start_spef.sha256: $(ECO_START_SPEF_reve_eme_top)/SS.spef
-	@mkdir -p $(@D)
-	@for corner in SS FF; do sed '/^\*DATE /d' $(ECO_START_SPEF_reve_eme_top)/$$corner.spef | sha256sum; done > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$4: $(ECO_BUILD)/signoff/$2/parasitics/SS.spef
+	@mkdir -p $$(@D)
+	@for corner in SS FF; do sed '/^\*DATE /d' $(ECO_BUILD)/signoff/$2/parasitics/$$$$corner.spef | sha256sum; done > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call start_extraction,eme_top_revd,eme_top_revd.start,$(REVD_eme_top),$(REVE_eme_top)/start_spef.sha256))
 
 # The round moves every pin that reads a function of the release synchronizers to the registered reset that holds
 # it (eco/revision_e.rewire), which must reach each register input that the reset-domain check finds on revision D's
@@ -466,21 +470,14 @@ bench-revf-wells: $(foreach wells,$(REVF_WELLS),$(ECO_BUILD)/revf/w$(wells)/tb/e
 # Revision F's round starts from revision E's routed top, timed at 900 MHz on revision C's lane views and on the
 # sign-off's extraction of revision E's top, which a run of the parasitics step alone writes into a folder of its own.
 REVF_eme_top ?= $(ECO_BUILD)/eme_top/revf
+# revision F's lane is revision C's, with its SLVT cells, so the shared stream and lane functions serve it too
+ECO_LETTER_revf := F
+REVF_eme_lane = $(REVC_eme_lane)
+ECO_LEFS_revf := $(ECO_LEFS_revc)
+ECO_GDS_revf := $(ECO_GDS_revc)
 ECO_START_SPEF_revf_eme_top := $(ECO_BUILD)/signoff/eme_top_reve.start/parasitics
 
-$(ECO_START_SPEF_revf_eme_top)/SS.spef: $(REVE_eme_top)/final.gds $(REVE_eme_top)/final.odb signoff/eme_top_reve.toml
-	@echo "eme_top revision E extraction by the sign-off"
-	@mkdir -p $(ECO_BUILD)/signoff
-	@signoff run signoff/eme_top_reve.toml --only parasitics --out $(ECO_BUILD)/signoff/eme_top_reve.start \
-	  > $(ECO_BUILD)/signoff/eme_top_reve.start.log 2>&1 || { tail -n 20 $(ECO_BUILD)/signoff/eme_top_reve.start.log; exit 1; }
-	@grep -q '^PASS  parasitics' $(ECO_BUILD)/signoff/eme_top_reve.start.log \
-	  || { tail -n 20 $(ECO_BUILD)/signoff/eme_top_reve.start.log; exit 1; }
-	@test -s $(@D)/FF.spef
-
-$(REVF_eme_top)/start_spef.sha256: $(ECO_START_SPEF_revf_eme_top)/SS.spef
-	@mkdir -p $(@D)
-	@for corner in SS FF; do sed '/^\*DATE /d' $(ECO_START_SPEF_revf_eme_top)/$$corner.spef | sha256sum; done > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(eval $(call start_extraction,eme_top_reve,eme_top_reve.start,$(REVE_eme_top),$(REVF_eme_top)/start_spef.sha256))
 
 REVF_CONTEXT = $(FLOW_LIB) flow/lib/eco.tcl flow/lib/eco_paths.tcl flow/eme_top/setup.tcl flow/eme_top/timing_eco.tcl $(PNR_HOOKS)/eco/setup_repair.tcl \
   constraints/eme_top.func.sdc constraints/eme_top_revc.func.sdc constraints/eme_top_revf.func.sdc
@@ -500,23 +497,14 @@ $(REVF_eme_top)/final.odb: $(REVF_eme_top)/eco.key
 	  echo "eme_top revision F round: a constraint matches nothing"; exit 1; fi
 	@grep -E '^(revision|hold|changes|moved|SLVT|clock tree|router|antenna|nets)' $(@D)/reports/eco.summary
 
-$(REVF_eme_top)/stream.key: FORCE $(REVF_eme_top)/final.odb $(call eco_folder,revc,eme_lane)/final.gds flow/lib/stream.py
-	$(call stage_key,$(REVF_eme_top)/final.def flow/lib/stream.py $(call eco_folder,revc,eme_lane)/final.gds,)
-
-# the stream takes revision C's lane and its SLVT cells
-revf_stream = $(STREAM) -rd def=$(REVF_eme_top)/final.def -rd out=$1 -rd blocks="$(call eco_block_gds_eme_top,revc)" \
-  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(ECO_LEFS_revc) $(MACRO_LEFS) $(call eco_block_lef_eme_top,revc)" \
-  -rd gds="$(CELL_GDS) $(ECO_GDS_revc)" -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd empty="$(MEMORIES)" \
-  -r flow/lib/stream.py
+$(REVF_eme_top)/stream.key: FORCE $(REVF_eme_top)/final.odb $(call eco_block_gds_eme_top,revf) flow/lib/stream.py
+	$(call stage_key,$(REVF_eme_top)/final.def flow/lib/stream.py $(call eco_block_gds_eme_top,revf),)
 
 $(REVF_eme_top)/final.gds: $(REVF_eme_top)/stream.key
 	@echo "eme_top revision F stream"
-	@$(call revf_stream,$@) > $(@D)/logs/stream.log 2>&1 || { tail -n 30 $(@D)/logs/stream.log; exit 1; }
+	@$(call eco_stream,revf,eme_top,$@) > $(@D)/logs/stream.log 2>&1 || { tail -n 30 $(@D)/logs/stream.log; exit 1; }
 
-check-stream-revf-eme_top: $(REVF_eme_top)/final.gds
-	$(call run_check,stream.revf.eme_top,{ $(call revf_stream,$(CHECKS)/stream.revf.eme_top.gds) \
-	  > $(CHECKS)/stream.revf.eme_top.log 2>&1 || { tail -n 20 $(CHECKS)/stream.revf.eme_top.log; exit 1; }; } \
-	  && python3 checks/gds_same.py --bytes $(REVF_eme_top)/final.gds $(CHECKS)/stream.revf.eme_top.gds)
+$(eval $(call stream_check,revf,eme_top))
 
 # equivalence with revision E's RTL, with the hints of revision A's synthesis, whose registers every revision keeps;
 # the lanes are compared at their pins by revision C's view
@@ -528,6 +516,6 @@ $(REVF_eme_top)/lec.pass: $(REVF_eme_top)/final.odb $(REVE_RTL_FILES) $(call rtl
 	@tail -n 3 $(@D)/logs/lec.log
 	@touch $@
 
-.PHONY: eco-revf-eme_top lec-revf-eme_top check-stream-revf-eme_top
+.PHONY: eco-revf-eme_top lec-revf-eme_top
 eco-revf-eme_top: $(REVF_eme_top)/final.odb $(REVF_eme_top)/final.gds ;
 lec-revf-eme_top: $(REVF_eme_top)/lec.pass ;

@@ -59,7 +59,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloni
 
 # The repair stops on the whole design once its worst endpoint can gain no more, which left hundreds of endpoints under
 # the margin. Those under 45 ps take the super-low threshold cell by cell along their worst paths. With 35 ps, the
-# top's worst endpoints ended 12 to 16 ps lower on the sign-off's extraction, under the plan's 25 ps.
+# top's worst endpoints ended 11 to 15 ps lower on the sign-off's extraction, under the plan's 25 ps.
 set swapped [swap_paths_to_slvt 45]
 report_line $summary "SLVT swaps along paths under 45 ps: [llength $swapped] cells"
 set_dont_use $scan_flops
