@@ -189,7 +189,9 @@ the twelve at W = 64 and the runs that depend on W again at 48 and 96.
 The checks of revision E's testbench that 900 MHz makes wrong are changed only in the copy: the default period, the
 workload's check of one round per 17 cycles, which the state stream cannot carry at 900 MHz (review table, F14), the
 end of the ``reset_reads`` sweep and its wait between passes. Reset edges are placed from the clock periods measured in
-the run, since the sign-off's simulator rounds the half periods to 1 ps.
+the run, since the sign-off's simulator rounds the half periods to 1 ps. Where no shift of up to 20 ps keeps both ends
+of a reset 20 ps from every clock edge, the shift that keeps farthest is taken; in the committed runs the closest end
+came 11 ps from an edge in ``resets`` and 20 ps in ``reset_reads``.
 
 The workload asks for the top's status record only before the first round. A request for it while rounds are held by
 the record buffers holds the return chain and costs boundaries for about 30 rounds (review table, F18), which the
