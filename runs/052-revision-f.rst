@@ -50,7 +50,9 @@ The worst paths of the attempts and what followed:
   964.7 ps after the three registered resets. A second run into another folder gave the same DEF (ef0be79c...), and
   ``make lec-revf-eme_top`` proved the netlist equivalent to revision E's RTL.
 
-Attempt 8 is the round of commit bd754e2, with the round's netlist rule of commit 81ba765.
+Attempt 8 is the round of commit bd754e2, with the round's netlist rule of commit 81ba765. Commit 14a381f changes a comment of the round's
+script and writes the make rules of the start's extraction and of the stream through shared definitions; the round run
+again there gives the same DEF, its equivalence passes and its stream is byte-equal to the signed-off one.
 
 A clean build
 -------------
