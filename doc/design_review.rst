@@ -369,7 +369,7 @@ Revision F takes revision E's function to 900 MHz by a timing round on revision 
      - Two classes are harder than in revision C. Every cell on ``smp_tdata[24]`` to ``u_samples.since_boundary[4]`` is already LVT, and SLVT gains at most about 86 of the 101.7 ps needed. ``scan_in[48]`` to lane 6 lost 74 ps in revision D's round (165.9 ps in revision A, 91.7 ps in revision D at 1,298.7 ps), which the plan did not explain, and needs 109.7 ps at 900 MHz.
      - serious
      - The plan takes sizes and a buffer on the long wire for the sample path, and the first timing run traces revision D's loss on the scan path before the round changes it.
-     - traces of ``scan_in[48]`` on revisions A and D and the round's first timing run (revision F's record): revision D's wire-length repair put an RVT BUFx3 on the strip's wire and left its driver at BUFx3, 69.9 ps more; the round sized and swapped both, and the sample path ends at +29.5 ps through the lane views
+     - traces of ``scan_in[48]`` on revisions A and D and the round's first timing run (revision F's record): revision D's wire-length repair put an RVT BUFx3 on the strip's wire and left its driver at BUFx3, 69.9 ps more; the round gave both SLVT at their sizes and the path ends at +39.6 ps through the lane views on run 054's parasitics, and the sample path ends at +29.5 ps through the lane views
    * - F7
      - The plan kept 20 ps on the strip's scan and lane-pin paths as revision C's gap on ``scan_out[56]``, which was 45.6 ps (+25.8 ps on the flow's extraction, -19.8 ps flat). A path left at +20 ps could end at -25.6 ps, and timing only the changed paths flat misses paths whose lane side changes from revision A's lane to revision C's.
      - serious
@@ -384,7 +384,7 @@ Revision F takes revision E's function to 900 MHz by a timing round on revision 
      - The bound of two core periods on the reset ports rests on the synchronizers at the lanes' model pins, which revision E removed. A port delay of 1.2 ns meets the bound but puts core edge k 2.31 ns after the port falls, past the specification's 2.22 ns, and holds ``st_in_tready`` low for five state cycles after a reset instead of four.
      - minor
      - Revision F's constraints bound the reset ports by what the specification's reset times allow, with that reason. The present delay is small, because the synchronizers sit in the west block next to the pins.
-     - the sign-off's path report on both reset ports (run 054): +595.2 and +617.7 ps of recovery slack against the 555.6 ps bound at SS, with the ports reaching the clears 97.3 and 74.9 ps after the pins; the bound counts from the synchronizers' clock edge, which the specification's edge k reaches one clock latency after the block's pin
+     - the sign-off's path report on both reset ports (run 054): +595.2 and +617.7 ps of recovery slack against the 555.6 ps bound at SS, with the ports reaching the clears 97.3 and 74.9 ps after the pins in OpenSTA on the same parasitics; the bound counts from the synchronizers' clock edge, which the specification's edge k reaches one clock latency after the block's pin
    * - F10
      - The specification's revision F table gave 5.61 ns for the release chain, revisions A to D's. In revision E the state side adds its registered resets (four state edges, 6.00 ns) and the model pins two stages after ``lane_rst_n`` (six core edges, 6.67 ns).
      - minor

@@ -549,8 +549,10 @@ At 900 MHz the front end marks one round every 18 core cycles and the host swaps
 rounds/us and 6,800 well-frames/us from the 16th boundary, with 5.56% of each lane's cycles without a sample. The host
 asks for the top's status record only between rounds. Every rule of Marks in revision D and Resets in revision E
 holds in cycles of 900 MHz, and the reset times in ns are those of the specification's revision F table. Revision F's
-constraints bound each reset port to half a core period inside the block (555.6 ps), where revisions A to E allowed
-two core periods, so a chip that times the block's reset inputs must keep them within that.
+constraints bound the block's own path from each reset pin to its release synchronizers to half a core period
+(555.6 ps), where revisions A to E allowed two core periods; the paths take 97.3 and 74.9 ps at the slow corner in
+OpenSTA on run 054's parasitics. The
+resets still have no input budget, and the specification's reset times count from the block's pins.
 
 Open items
 ----------

@@ -748,7 +748,7 @@ The flow's extraction and the sign-off's differ by -65 to +54 ps at the top's en
 
 Revision C's bound of two core periods (2,222.2 ps) on the reset ports rests on the synchronizers at the lanes' model pins, which revision E removed, and the specification's reset times in ns count from the port as if the port reached the west block's synchronizers at once. Revision F's constraints (``constraints/eme_top_revf.func.sdc``) therefore bound the reset ports to half a core period, 555.6 ps, so that a clear lands and the synchronizer's output reaches its registered copy within the core period that those times allow, and the sign-off's path report on both ports gives the figure.
 
-What ran is in revision F's record (``eco/revision_f.rst``, runs 053 and 054). The first timing run found 103 failing endpoints, not 87, with the port class at -110.2 ps and the internal class at -113.6 ps. Revision D's loss on ``scan_in[48]`` came from its wire-length repair, which split the strip's wire with an RVT BUFx3 and left the driver at BUFx3. The setup repair with a 50 ps margin stopped on the whole design at ``scan_out[57]``, whose 21 buffers were all BUFx12f SLVT already, so the round adds SLVT swaps cell by cell along every path under 45 ps, holds the registered resets' paths 75 ps tighter during the repair, lets the scan flops change threshold, and keeps the wires of cells that only change threshold. Eight attempts were judged on the sign-off's extraction and flat timing before the whole sign-off. The round's layout gives +17.9 ps flat (the lanes' own paths), +5.9 ps of hold at FF, 127.8 ps and 131.2 ps after ``core_rst_n`` and ``lane_rst_n``, and 2.63% SLVT. The aim of 25 ps is missed on ``scan_out[57]`` and ``scan_out[59]`` through the lane views (+15.0 and +22.4 ps), which no threshold or size can raise further.
+What ran is in revision F's record (``eco/revision_f.rst``, runs 053 and 054). The first timing run found 103 failing endpoints, not 87, with the port class at -110.2 ps and the internal class at -113.6 ps. Revision D's loss on ``scan_in[48]`` came from its wire-length repair, which split the strip's wire with an RVT BUFx3 and left the driver at BUFx3. The setup repair with a 50 ps margin stopped on the whole design at ``scan_out[57]``, whose 21 buffers were all BUFx12f SLVT already, so the round adds SLVT swaps cell by cell along every path under 45 ps, holds the registered resets' paths 75 ps tighter during the repair, lets the scan flops change threshold, and keeps the wires of cells that only change threshold. Eight attempts were judged on the sign-off's extraction and flat timing before the whole sign-off. The round's layout gives +17.9 ps flat (the lanes' own paths), +5.9 ps of hold at FF, 127.8 ps and 131.2 ps after ``core_rst_n`` and ``lane_rst_n``, and 2.63% SLVT. The aim of 25 ps is missed on ``scan_out[57]`` and ``scan_out[59]`` through the lane views (+15.0 and +22.4 ps). The first's buffers are all BUFx12f SLVT, so no threshold or size raises it; the second's are SLVT at smaller sizes, which the round did not try to raise.
 
 Estimates and open figures
 --------------------------

@@ -82,7 +82,8 @@ The loss on ``scan_in[48]`` to lane 6 (design review, F6) comes from revision D'
 -max_wire_length 200`` split the strip's wire after ``rebuffer800`` with ``max_length17266`` (BUFx3, RVT) and left
 ``rebuffer800`` at BUFx3 where revision A had BUFx10. From ``rebuffer800``'s input to ``load_slew9804``'s input the
 path took 62.7 ps in revision A and 132.6 ps in revision D at 1,298.7 ps on each revision's sign-off extraction, and
-the launch clock arrived 3.9 ps later. The round sized both cells and gave them SLVT.
+the launch clock arrived 3.9 ps later. The round gave both cells SLVT at their sizes, and the path ends at +39.6 ps
+through the lane views on run 054's parasitics.
 
 Attempts
 --------
@@ -191,7 +192,9 @@ Result
      - +127.8, +131.2 and +964.7 ps (at least 100 ps)
 
 The top's paths through the lane views that stay under the plan's 25 ps are ``scan_out[57]`` (+15.0 ps) and
-``scan_out[59]`` (+22.4 ps), lane 7's scan outputs in the functional mode, whose buffers are all BUFx12f SLVT.
+``scan_out[59]`` (+22.4 ps), lane 7's scan outputs in the functional mode. The 21 buffers of ``scan_out[57]`` are all
+BUFx12f SLVT. Those of ``scan_out[59]`` are all SLVT, 8 of them BUFx3, 1 BUFx4f and 5 BUFx6f, and the repair, which
+stopped at ``scan_out[57]``, did not size them further; larger sizes there were not tried.
 
 Sign-off
 --------
@@ -204,7 +207,7 @@ project's flat figure.
 
 The sign-off times the reset ports against the 555.6 ps bound with the synchronizers' clock latency, as
 ``set_max_delay`` without ``-ignore_clock_latency`` does, and gives +595.2 ps (``rst_state_n``) and +617.7 ps
-(``rst_core_n``) of recovery slack at the slow corner. The ports reach the clears 97.3 and 74.9 ps after the pins. The
+(``rst_core_n``) of recovery slack at the slow corner. The ports reach the clears 97.3 and 74.9 ps after the pins (OpenSTA on run 054's parasitics). The
 specification counts core edge k at the block's clock pin, and a synchronizer sees that edge one clock latency later,
 so the bound measured from the synchronizer's edge is the one that the reset times need: it leaves the other half of
 the period to the clear-to-output delay, the wire to the registered copy and its setup.
