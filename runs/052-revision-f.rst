@@ -147,3 +147,7 @@ Its figures equal runs 011 and 045: setup +59.9 ps, hold +7.9 ps, 524.2 mW; ``ru
 Revisions B, C and D were not signed off again on streams without dates; release 1.5's run signs B again, and C's and
 D's tops keep their runs of release 1.4.
 
+A second clean clone, of commit 6fccaea, ran ``make eco-revf-eme_top lec-revf-eme_top check-stream-revf-eme_top`` into an
+empty build folder in one go, from 18:20:13 to 18:43:19 UTC: DEF ef0be79c..., the equivalence proved, and a stream
+byte-equal to a second one and to the signed-off one.
+
