@@ -102,7 +102,7 @@ check-clocks-eme_top:
 REV_TOP_SDC_revb = constraints/eme_top_revb.func.sdc
 REV_TOP_SDC_revc = constraints/eme_top_revc.func.sdc
 REV_TOP_SDC_revd = constraints/eme_top.func.sdc
-REV_TOP_SDC_reve = constraints/eme_top.func.sdc
+REV_TOP_SDC_reve = constraints/eme_top_reve.func.sdc
 REV_TOP_SDC_revf = constraints/eme_top_revf.func.sdc
 REV_LANE_revb = $(B)/eme_lane/revb
 REV_LANE_revc = $(B)/eme_lane/revc

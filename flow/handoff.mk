@@ -28,7 +28,7 @@ view_input = $(strip $(if $(call eco_revision,$1),\
   $(or $(wildcard $(call view_source,$1)/$2),handoff-inputs-$(call view_revision,$1)),$(call view_source,$1)/$2))
 
 # the ECO revisions have functional constraints of their own, and scan shift is the same in all
-view_constraints = constraints/$(call view_level,$1)$(if $(filter b.func c.func f.func,$(call view_revision,$1).$2),_rev$(call view_revision,$1)).$2.sdc
+view_constraints = constraints/$(call view_level,$1)$(if $(filter b.func c.func e.func f.func,$(call view_revision,$1).$2),_rev$(call view_revision,$1)).$2.sdc
 
 # revision C's and F's cells include the kit's SLVT flavour
 view_kit = $(if $(filter c f,$(call view_revision,$1)),$(ECO_CHECK_KIT_revc))

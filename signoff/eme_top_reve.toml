@@ -16,7 +16,7 @@ gds = "$reve/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/eme_top.func.sdc"]
+sdc = ["constraints/eme_top_reve.func.sdc"]
 
 [[mode]]
 name = "shift"
