@@ -232,7 +232,7 @@ The adapter moves each channel's forgetting factor between two bounds, toward fa
 3. If wc' ≥ ``window`` the window ends. If xc' ≥ ``high``, f' = min(max(max(f - step, 0), ``ff_min``), ``ff_max``). Otherwise, if xc' ≤ ``low``, f' = min(max(min(f + step, 255), ``ff_min``), ``ff_max``). Otherwise f' = f. In all three cases wc' = 0 and xc' = 0.
 4. If the window has not ended, f' = f.
 
-The counts are 12 bits wide and wrap. A record written by the host should hold counts below ``window``; a window count at or above it ends the window at the next accepted label.
+The counts are 12 bits wide. Step 3 compares wc' and xc' before they are stored in 12 bits, so a stored window count of 4095 still ends the window, and a stored exceed count of 4095 with an exceeding label meets ``high``. The window count that a label stores is always below ``window``, and only the exceed count can wrap, to 0, when it is 4095 and the label exceeds inside a window. A record written by the host should hold counts below ``window``, and a window count at or above it ends the window at the next accepted label.
 
 Sample store joins
 ------------------
@@ -285,8 +285,8 @@ Swaps
 
 A swap replaces the well in slot s of a lane with a new one. The host sends a swap round packet on the state stream, which carries slot s and one 384-bit record for each lane in its lane mask. The top forwards the records to their lanes, and each lane swaps in its own time, in the label gap that marks the end of the old well.
 
-1. Before sending a round the top waits until every lane in the mask has a free record buffer. Each lane has six, and a buffer is free again once its outgoing record has reached the host, so the host can keep the count itself.
-2. The round is committed when the top sends its commit beat, right behind its last record to the lanes. A round cut short by a reset or a malformed packet, or still waiting in the top when either reset is asserted, changes nothing in any lane (see State stream), and the host sends it again. With a free buffer in every lane of its mask, a round is committed within 64 core cycles of its last beat on ``st_in``. In revisions A to C the front end must not mark the old well's last sample earlier than 128 core cycles after that beat, because a mark that meets no committed round is ignored. Revision D replaces this rule (see Marks in revision D).
+1. Before sending a round the top waits until every lane in the mask has a free record buffer and fewer than eight committed rounds wait for their boundaries. Each lane has six buffers, and a buffer is free again once its outgoing record has reached the host, so the host can keep the count itself. A round that waits holds back the packets behind it, and ``st_in`` stalls once the receive FIFO is full.
+2. The round is committed when the top sends its commit beat, right behind its last record to the lanes. A round cut short by a reset or a malformed packet, or still waiting in the top when either reset is asserted, changes nothing in any lane (see State stream), and the host sends it again. With a free buffer in every lane of its mask and fewer than eight committed rounds waiting for their boundaries, a round is committed within 64 core cycles of its last beat on ``st_in``. A round sent while eight committed rounds wait is not committed before the oldest of them takes its boundary. In revisions A to C the front end must not mark the old well's last sample earlier than 128 core cycles after that beat, because a mark that meets no committed round is ignored. Revision D replaces this rule (see Marks in revision D).
 3. The front end marks the old well's last sample with the last mark. The top takes the swap boundary at the first accepted beat whose slot equals the oldest committed round's slot and that has a last mark in any slice. It then holds ``smp_tready`` low for at least one cycle, and longer until the round's records have reached every lane. Boundaries are at least 17 cycles apart, because a slot returns only after a full rotation of 16 beats. A last mark on a beat that matches no committed round, or that comes within 16 cycles of the previous boundary, is ignored and counted (``marks_unmatched``, top).
 4. In each lane of the round the next sample of slot s is the new well's first (frame 0). Its base and residency bit are set then.
 5. The withheld beat returns as a label gap right after the label of the old well's last sample. In the first gap after that label the lane reads the old record, writes the new one 9 cycles later, and sends the new well's model word 11 cycles after the gap. The old well's last label is still in flight when the swap reads, so its masked write is merged into the outgoing record.
@@ -344,6 +344,8 @@ The top takes a waiting marked beat in the ninth cycle after the round's commit 
      - Waits with ``smp_tready`` low, then takes the boundary
    * - Offered while a committed round for its slot waits
      - Taken at once, and takes the boundary, once that round's commit beat has passed lane 7. Until then it waits
+   * - Offered while its round waits for a place among the eight committed rounds
+     - This breaks rule 2, because the eight rounds ahead of it have not taken their boundaries. The beat is taken at once, as the oldest committed round's commit beat has passed lane 7. It takes that round's boundary if it carries that round's slot, and is otherwise ignored and counted
    * - Its round is dropped as malformed
      - The wait ends in the first cycle in which the receive FIFO is empty and no other round is pending, which can come while the decoder is still dropping the packet. The beat is taken, and the mark is ignored and counted
    * - A state reset while it waits
@@ -393,7 +395,7 @@ With the mark delay of 128 cycles that step 2 of Swaps asks of the front end, A 
 State stream
 ------------
 
-Every packet starts with a header beat. Bits ``[3:0]`` of a header give its kind and bits ``[11:4]`` a lane mask (bit 4 + i for lane i).
+Every packet starts with a header beat. Bits ``[3:0]`` of a header give its kind and bits ``[11:4]`` a lane mask (bit 4 + i for lane i). Header bits that the tables below do not name for the packet's kind are ignored.
 
 Packets in
 ~~~~~~~~~~
@@ -411,7 +413,7 @@ Packets in
      - Swap round: header with slot ``[22:16]``, then one record for each lane of the mask in ascending lane order, packed end to end (record j in payload bits ``[384j+383:384j]``, payload beat 1 holding bits ``[255:0]``)
      - 1 + ceil(384 · n / 256) beats for n lanes
    * - 3
-     - Status request: every lane of the mask, and the top if bit 12 is set, returns its status record. Bit 13 set clears the top's ``core_reset`` flag
+     - Status request: every lane of the mask, and the top if bit 12 is set, returns its status record. Bit 13 set clears the top's ``core_reset`` flag, and a request with bits 12 and 13 both set returns the top's record with the flag already cleared
      - 1 beat
 
 A packet whose length does not match its kind, whose kind is unknown, or whose swap round has an empty mask or a slot of W or more is dropped up to its TLAST and counted (``rx_bad_packets``, top). A dropped swap round changes nothing in any lane. It sends nothing on the forward chain, takes no record buffer and is not committed, so ``rounds_done`` and ``rounds_committed`` do not count it. The host learns of it from ``rx_bad_packets`` in the top status record and sends the round again with a valid slot, since its wells are still resident. The decoder of revisions A to D does not check the slot of a swap round, and commits a round for a slot of W or more, which no mark can then match, so every later mark is ignored. In those revisions this fault is open (design review, D3), and the host must not send such a round. Revision E checks the slot. Beats that arrive after a packet was cut by a core reset are dropped up to the next TLAST and counted once per cut packet (``rx_cut_packets``, top). A state reset clears this framing, so after it the host first sends a beat that ends any packet (see Recovery after a state reset).
@@ -446,7 +448,7 @@ Configuration fields in the header:
      - ``low``
      - 8
 
-A configuration is applied whole in each lane. Labels taken before the configuration packet's beat is transferred on ``st_in`` use the old values, labels taken 64 core cycles or more after it use the new ones, and a label in between may use either. A configuration packet behind a swap round that waits for record buffers is read only once that round is sent, and the 64 cycles then count from the round's commit.
+A configuration is applied whole in each lane. Labels taken before the configuration packet's beat is transferred on ``st_in`` use the old values, labels taken 64 core cycles or more after it use the new ones, and a label in between may use either. A configuration packet behind a swap round that waits for record buffers or for a place among the eight committed rounds is read only once that round is sent, and the 64 cycles then count from the round's commit.
 
 Packets out
 ~~~~~~~~~~~
@@ -463,7 +465,7 @@ The top returns records in record packets: one to eight records packed end to en
    * - ``[7:4]``
      - Record count n, 1 to 8
    * - ``[16j+23:16j+8]``, j < n
-     - Tag of record j: lane ``[2:0]``, slot ``[9:3]``, type ``[11:10]`` (1 outgoing well record, 2 lane status, 3 top status)
+     - Tag of record j: lane ``[2:0]``, slot ``[9:3]``, type ``[11:10]`` (1 outgoing well record, 2 lane status, 3 top status). The top status record's tag has lane 0 and slot 0
 
 Records go into packets in the order in which they reach the top, and that order is free. A packet is closed after eight records, or once no record has arrived for 32 core cycles. While the outbound FIFO is short of room the lanes hold their records back.
 
@@ -526,7 +528,7 @@ Counters are 16 bits wide, saturate at 65535, are cleared by the core reset, and
      -
      - ``records_taken`` of lane 7
 
-``rounds_done`` counts rounds when they are committed. ``rounds_aborted`` counts rounds aborted by a reset or a malformed packet after the top had begun to send their first record, which it does with that record's first chain beat once the packet's first payload beat has arrived and every lane of its mask has a free record buffer. A round still in the receive FIFO or waiting for credits at a reset is dropped without being counted. A status record is taken when it is sent. A status request during swaps returns counters that may or may not include a swap in progress.
+``rounds_done`` counts rounds when they are committed. ``rounds_aborted`` counts rounds aborted by a reset or a malformed packet after the top had begun to send their first record, which it does with that record's first chain beat once the packet's first payload beat has arrived, every lane of its mask has a free record buffer and fewer than eight committed rounds wait for their boundaries. A round still in the receive FIFO, or waiting for credits or for a place among the eight committed rounds, is dropped at a reset without being counted. ``packets_sent`` counts a record packet when the top writes its trailer into the outbound FIFO, so a packet that a state reset then loses there is counted. ``samples_taken`` counts samples of slots below W only, and a sample of slot W or more is counted in ``sample_range`` alone. A status record is taken when it is sent. A status request during swaps returns counters that may or may not include a swap in progress.
 
 Resets
 ------
@@ -567,7 +569,7 @@ Recovery after a state reset
 A state reset close to a round's last beat leaves the host unsure whether the round was committed, and it loses the outgoing records that were in the collector or the outbound FIFO. The core domain keeps its credits, its committed rounds and the top's counters across a state reset, and the top status record carries three fields for the host's recovery: ``rounds_committed``, ``records_taken`` for each lane and ``core_reset`` (see Status records). The first two wrap instead of saturating. The procedure rests on these rules.
 
 - A round is committed in the cycle in which the top sends its commit beat, right behind the round's last record, and ``rounds_committed`` counts it then. Once the last record has left, the commit beat goes out even if a reset comes in that cycle.
-- Rounds are committed in the order of their packets on ``st_in``, because the decoder takes no further packet while a round waits for credits.
+- Rounds are committed in the order of their packets on ``st_in``, because the decoder takes no further packet while a round waits for credits or for a place among the eight committed rounds.
 - ``records_taken`` of lane i counts each outgoing record of lane i in the cycle in which its second beat reaches the top and its credit is returned. A record that reaches the top while the collector is in reset is counted and then dropped.
 - The collector takes the top status record 16 cycles after ``ret_hold`` rises, by which time every record that a lane started before has arrived, and writes it behind every record that it has counted. Every counted record that was not lost therefore reaches the host ahead of the top status record, in its packet or an earlier one. Records behind it in its packet are not counted in it.
 - The records of one lane reach the host in the order of that lane's swaps. Only the order between lanes is free.
@@ -623,7 +625,7 @@ At a state reset the decoder acts at core edge k on whatever the receive FIFO sh
      - The decoder is in its commit state in the next cycle, the commit beat goes out at edge k + 1, and the round is committed and completes in every lane
    * - Sends the commit beat of a round whose last beat it read before
      - The commit beat goes out at edge k, and the round completes
-   * - Holds a round that waits for record buffers, or reads nothing
+   * - Holds a round that waits for record buffers or for a place among the eight committed rounds, or reads nothing
      - A waiting round is dropped and not counted
 
 The commit beat of a round can therefore go out at the first, second or third core edge after ``rst_state_n`` falls. At a core reset the decoder also acts at edge k, and every core register is cleared from edge k + 1, committed rounds included. The three registered resets of the core domain sample the same synchronizer output separately, so an assertion close to an edge can reach them at different edges. Everything that they drive is cleared by the core reset, so the outcome does not change.

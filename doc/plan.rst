@@ -324,7 +324,7 @@ Swaps
 
 A swap replaces the well in one slot. Swaps go in rounds, and a round replaces one slot s in up to eight lanes, with one 384-bit record for each. The protocol is specified in the Interface specification, section Swaps. In outline:
 
-1. The top sends a round's records down the forward chain once the whole round packet has arrived and every lane of the round has a free record buffer, and then sends a commit beat. A round cut short by a reset or a malformed packet is aborted in every lane.
+1. The top sends a round's records down the forward chain once every lane of the round has a free record buffer and fewer than eight committed rounds wait for their boundaries, and then sends a commit beat. A round cut short by a reset or a malformed packet is aborted in every lane.
 2. The front end marks the old well's last sample with the last mark. At the first marked beat of slot s the top takes the boundary, raises ``smp_bound`` for the lanes of the round and withholds the next beat until the round's records have reached every lane.
 3. The withheld beat comes back as a label gap right after the old well's last label. Each lane reads the old record in that gap, writes the new one 9 cycles later and sends the new model word 11 cycles after the gap, which is 12 cycles after the old well's last label. The detector needs it by 14.
 4. The old well's last label is still in flight when the swap reads, so its masked write is merged into the outgoing record. The outgoing record returns on the return chain and frees the record buffer.
