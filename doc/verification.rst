@@ -248,5 +248,5 @@ These were found while building and running the checks and are not yet covered.
 - The locked testbench's ``configure_all`` takes the new configuration two cycles after its packet, where a label may still use either. It passes in revisions A to C, and revision D's copy waits until no label is in flight.
 - In revisions A to D ``core_fifo_running`` falls between core edges at a state reset and reaches registers of the decoder and the round control through ``head_valid`` (review table, D8). The reset-domain check lists 862 register inputs and output ports of this kind on the synthesized top of revisions A and D. Simulation cannot show the metastability that this can cause.
 - Zero-delay simulation cannot place a reset's assertion inside a registered reset's capture window, so the case in which the assertion is taken one edge later (review table, E1), a commit at the third core edge after a state reset, registered resets that take one assertion at different edges, and a registered reset that settles late (E4) are not simulated. In revision E's runs edge k was always the first edge after the assertion.
-- Revision E's random start comes from random traffic on the ports, not from random register contents, which the sign-off's gate-level simulation gives. A round that waits for a record buffer at a reset is reached only by the four cases of the recovery run, and the wrap of the recovery counters is not exercised.
+- Revision E's random start comes from random traffic on the ports, not from random register contents, which the sign-off's gate-level simulation gives. A round that waits for a record buffer at a reset is reached only by the four cases of the recovery run, a round that waits for a place among the eight committed rounds is not run at all, nor a mark offered while it waits, and the wrap of the recovery counters is not exercised.
 
