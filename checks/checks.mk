@@ -121,9 +121,12 @@ REV_TOP_RUN_revc ?= eme_top_revc
 REV_TOP_RUN_revd ?= eme_top_revd
 REV_TOP_RUN_reve ?= eme_top_reve
 REV_TOP_RUN_revf ?= eme_top_revf
-# setup slack at the slow corner from the registered resets, which the plan keeps at 100 ps or more in revision F
-REV_FLAT_FROM_revf = --from-slack 'core=u_reset.core_rst_n$$_DFF_P_:100' --from-slack 'lane=u_reset.lane_rst_n$$_DFF_P_:100' \
-  --from-slack 'state=u_reset.state_rst_n$$_DFF_P_:100'
+# setup slack at the slow corner from the five registered resets of revisions E and F, which the plan keeps at 100 ps
+# or more
+REV_FLAT_FROM_reve = --from-slack 'core=u_reset.core_rst_n$$_DFF_P_:100' \
+  --from-slack 'core_any=u_reset.core_any_rst_n$$_DFF_P_:100' --from-slack 'lane=u_reset.lane_rst_n$$_DFF_P_:100' \
+  --from-slack 'state=u_reset.state_rst_n$$_DFF_P_:100' --from-slack 'state_any=u_reset.state_any_rst_n$$_DFF_P_:100'
+REV_FLAT_FROM_revf = $(REV_FLAT_FROM_reve)
 
 define revision_checks
 check-flat-$1:

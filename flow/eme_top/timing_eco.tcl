@@ -41,7 +41,7 @@ set setup_margin 50
 # 75 ps under the period, and to smp_tready by an output budget 75 ps longer. With 50 ps, a round left them at 79.8 ps
 # on the sign-off's extraction.
 set period [get_property [get_clocks clk_core] period]
-set resets [get_cells [list {u_reset.core_rst_n$_DFF_P_} {u_reset.lane_rst_n$_DFF_P_}]]
+set resets [get_cells [list {u_reset.core_rst_n$_DFF_P_} {u_reset.core_any_rst_n$_DFF_P_} {u_reset.lane_rst_n$_DFF_P_}]]
 set reset_ends [concat [all_registers -data_pins] [get_pins -of_objects [get_cells -filter "ref_name == $lane_master" *] \
   -filter "direction == input"]]
 set_max_delay [expr {$period - 75}] -from $resets -to $reset_ends
