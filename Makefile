@@ -99,10 +99,11 @@ $(B)/%/synth.v: $(B)/%/synth.key
 # layout stages, each from the database of the one before
 LAYOUT_CONTEXT = $(FLOW_LIB) flow/$*/setup.tcl constraints/$*.func.sdc constraints/$*.shift.sdc
 
+# OUTLINE_<block> holds a later revision to revision A's rows and sites
 $(B)/%/floorplan.key: FORCE $(B)/%/synth.v flow/%/floorplan.tcl
-	$(call stage_key,$^ $(LAYOUT_CONTEXT),$(THREADS) $(DONT_USE))
+	$(call stage_key,$^ $(LAYOUT_CONTEXT),$(THREADS) $(DONT_USE) $(OUTLINE_$*))
 $(B)/%/floorplan.odb: $(B)/%/floorplan.key
-	$(call layout_run,$*,floorplan)
+	$(call layout_run,$*,floorplan,$(OUTLINE_$*))
 
 $(B)/%/place.key: FORCE $(B)/%/floorplan.odb flow/lib/place.tcl
 	$(call stage_key,$^ $(LAYOUT_CONTEXT),$(THREADS))
@@ -119,10 +120,11 @@ $(B)/%/clock.key: FORCE $(B)/%/detail.odb flow/%/clock.tcl
 $(B)/%/clock.odb: $(B)/%/clock.key
 	$(call layout_run,$*,clock)
 
+# GROUTE_<block> gives a later revision's settings of the global-route stage
 $(B)/%/groute.key: FORCE $(B)/%/clock.odb flow/lib/groute.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
-	$(call stage_key,$^ $(LAYOUT_CONTEXT),$(THREADS))
+	$(call stage_key,$^ $(LAYOUT_CONTEXT),$(THREADS) $(GROUTE_$*))
 $(B)/%/groute.odb: $(B)/%/groute.key
-	$(call layout_run,$*,groute)
+	$(call layout_run,$*,groute,$(GROUTE_$*))
 
 $(B)/%/route.key: FORCE $(B)/%/groute.odb flow/lib/route.tcl
 	$(call stage_key,$^ $(LAYOUT_CONTEXT),$(THREADS))
@@ -234,11 +236,16 @@ ci: ci-flow ci-floorplan ci-early
 	$(MAKE) test-bench-revd
 	$(MAKE) test-bench-reve
 	$(MAKE) test-bench-revf
+	$(MAKE) test-bench-revg
+	$(MAKE) check-bench-revg-unmended
+	$(MAKE) bench-revh
 	signoff run signoff/eme_lane.toml --only lock,design,bench,coverage,mutants --out $(B)/signoff/ci-eme_lane
 	signoff run signoff/eme_top.toml --only lock,design,bench,coverage,mutants --out $(B)/signoff/ci-eme_top
 	signoff run signoff/eme_top_revd.toml --only lock,design,bench --out $(B)/signoff/ci-eme_top_revd
 	signoff run signoff/eme_top_reve.toml --only lock,design,bench --out $(B)/signoff/ci-eme_top_reve
 	signoff run signoff/eme_top_revf.toml --only lock,design,bench --out $(B)/signoff/ci-eme_top_revf
+	signoff run signoff/eme_top_revg.toml --only lock,design,bench --out $(B)/signoff/ci-eme_top_revg
+	signoff run signoff/eme_top_revh.toml --only lock,design,bench --out $(B)/signoff/ci-eme_top_revh
 
 # timing ECO rounds on revision A's routed databases
 include flow/eco.mk

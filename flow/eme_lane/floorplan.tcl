@@ -18,6 +18,12 @@ set core_area [expr {[cell_area {*}$scan_flops] / $utilization + $reserved}]
 set height [expr {($top_width - $die_ratio * $top_height + sqrt(($top_width - $die_ratio * $top_height) ** 2 + 32 * $die_ratio * $core_area)) / (2 * $die_ratio)}]
 set core_rows [expr {round($height / $row_height)}]
 set core_sites [expr {round($core_area / $height / $site_width)}]
+
+# a later revision of the lane keeps revision A's outline, which the top places
+if {[info exists ::env(CORE_ROWS)]} {
+  set core_rows $::env(CORE_ROWS)
+  set core_sites $::env(CORE_SITES)
+}
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 puts [format "outline: core %.3f x %.3f um for %.1f um2 of cells" $core_width $core_height [cell_area {*}$scan_flops]]

@@ -36,6 +36,12 @@ foreach {ports margin} $port_hold_margins {
 }
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_cells]
+
+# A hold cell in front of a macro's pins can break the slew limit once extracted (0.35 ns at sign-off against 0.32
+# in revision G's lane), so a later revision repairs slew again after hold, with a margin on the estimate.
+if {[info exists ::env(SLEW_MARGIN_AFTER_HOLD)]} {
+  repair_design -slew_margin $::env(SLEW_MARGIN_AFTER_HOLD) -cap_margin $::env(SLEW_MARGIN_AFTER_HOLD)
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute.congestion.rpt
 
