@@ -188,8 +188,45 @@ check-scan-$1-eme_lane:
 
 .PHONY: check-vt-$1-eme_lane check-clocks-$1-eme_lane check-scan-$1-eme_lane
 endef
-$(foreach revision,revb revc revd reve revf,$(eval $(call revision_checks,$(revision))))
+# Revisions G and H keep the tops of revisions E and F, whose DEF and netlist their streams' folders hold as copies,
+# with lanes of their own
+REV_TOP_SDC_revg = constraints/eme_top_reve.func.sdc
+REV_TOP_SDC_revh = constraints/eme_top_revf.func.sdc
+REV_LANE_revg = $(REVG_eme_lane)
+REV_LANE_revh = $(REVH_eme_lane)
+REV_LANE_RUN_revg = eme_lane_revg
+REV_LANE_RUN_revh = eme_lane_revh
+REV_TOP_RUN_revg ?= eme_top_revg
+REV_TOP_RUN_revh ?= eme_top_revh
+REV_FLAT_FROM_revg = $(REV_FLAT_FROM_reve)
+REV_FLAT_FROM_revh = $(REV_FLAT_FROM_reve)
+ECO_CHECK_KIT_revh = $(ECO_CHECK_KIT_revc)
+
+$(foreach revision,revb revc revd reve revf revg revh,$(eval $(call revision_checks,$(revision))))
 $(foreach revision,revb revc,$(eval $(call revision_lane_checks,$(revision))))
+
+# the lanes of revisions G and H: $2 names the variable of the lane's folder, $3 gives its functional constraints
+define mended_lane_checks
+check-vt-$1-eme_lane:
+	$$(call run_check,vt.$1.eme_lane,$$(ECO_CHECK_KIT_$1) python3 checks/cells.py --level eme_lane --def $$($2)/final.def \
+	  $$(foreach lef,$$(VT_LEFS),--lef $$(lef)) \
+	  --halo $$(shell sed -n 's/^set macro_halo //p' flow/eme_lane/setup.tcl) $$(shell sed -n 's/^set macro_halo //p' flow/eme_lane/setup.tcl))
+
+check-clocks-$1-eme_lane:
+	$$(call run_check,clocks.$1.eme_lane,$$(ECO_CHECK_KIT_$1) python3 checks/clock_tree.py --level eme_lane --corner typical --corner slow \
+	  --tool "$$(PNR)" --threads $$(CHECK_THREADS) --def $$($2)/final.def --sdc $3 \
+	  --spef typical=$$(call SIGNOFF_OUT,eme_lane_$1)/parasitics/TT.spef --spef slow=$$(call SIGNOFF_OUT,eme_lane_$1)/parasitics/SS.spef \
+	  --routing-layers "$$(shell sed -n 's/^set signal_layers //p;s/^set clock_layers //p' flow/eme_lane/setup.tcl)" \
+	  --work $$(CHECKS)/clocks-$1)
+
+check-scan-$1-eme_lane:
+	$$(call run_check,scan.$1.eme_lane,python3 checks/scan_shift.py --top eme_lane --chains 8 \
+	  --netlist $$($2)/final.v $$(scan_inputs) --tie lane_rst_n=1 --work $$(CHECKS)/scan-$1/eme_lane)
+
+.PHONY: check-vt-$1-eme_lane check-clocks-$1-eme_lane check-scan-$1-eme_lane
+endef
+$(eval $(call mended_lane_checks,revg,REVG_eme_lane,constraints/eme_lane.func.sdc))
+$(eval $(call mended_lane_checks,revh,REVH_eme_lane,constraints/eme_lane_revc.func.sdc))
 
 # revision D's RTL under the four-state reset check
 check-reset-revd: rtl-revd
@@ -320,7 +357,8 @@ check-selftest:
 BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('designs/eme_top.json'))['bench']['plusargs']))")
 
 .PHONY: test test-bench
-test: test-bench test-bench-revc test-bench-revd test-bench-reve test-bench-revf check-reset
+test: test-bench test-bench-revc test-bench-revd test-bench-reve test-bench-revf test-bench-revg test-bench-revh \
+  check-bench-revg-unmended check-reset
 	python3 -m unittest discover -s tests -p 'test_*.py'
 
 test-bench:
@@ -420,6 +458,69 @@ test-bench-reve: bench-reve bench-reve-wells
 	  printf '%-22s %10s %10s %8s %10s %8s  %s\n' $$run "$$(figure well_frames_per_us)" "$$(figure swap_rounds_per_us)" \
 	    "$$(figure swap_cycle_percent)" "$$(figure marks_unmatched)" "$$(figure label_to_model_cycles)" \
 	    "$$(grep -h '^BENCH' $$log | tail -n 1)"; \
+	done; \
+	exit $$failed
+
+# Revision G's runs: revision E's runs and the tests of the lane's mends on revision G's RTL, at W = 64 and again at
+# 48, 80 and 96, where every run must pass, and the tests of the mends on revision E's RTL, where every one must fail.
+REVG_TESTS = +test=swap_merge +test=pair_forward +test=group_order
+BENCH_RUNS_REVG = $(BENCH_RUNS_REVE) $(REVG_TESTS)
+BENCH_RUNS_REVG_WELLS = $(BENCH_RUNS_REVE_WELLS) $(REVG_TESTS)
+bench_run_revg = $(SIM_RUN) -v $(CLOCK_GATE_MODEL) -f $1/eme_top.f $(MACRO_MODELS) -f $2/eme_tb.f \
+  --top eme_tb --seed 1 $3 +period_ns=1.2987 > $(CHECKS)/bench-revg/$4.log 2>&1
+
+.PHONY: test-bench-revg
+test-bench-revg: bench-revg bench-revg-wells
+	@mkdir -p $(CHECKS)/bench-revg
+	@failed=0; for run in $(BENCH_RUNS_REVG); do \
+	  $(call bench_run_revg,$(REVG_RTL),$(REVG_BENCH),$$(echo $$run | tr ',' ' '),$$run); \
+	  result=$$(grep -h 'BENCH' $(CHECKS)/bench-revg/$$run.log | tail -n 1); \
+	  echo "$$run: $${result:-no verdict}"; \
+	  case "$$result" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	done; \
+	for wells in $(REVG_WELLS); do for run in $(BENCH_RUNS_REVG_WELLS); do \
+	  $(call bench_run_revg,$(ECO_BUILD)/revg/w$$wells/rtl,$(ECO_BUILD)/revg/w$$wells/tb,$$run,w$$wells$$run); \
+	  result=$$(grep -h 'BENCH' $(CHECKS)/bench-revg/w$$wells$$run.log | tail -n 1); \
+	  echo "W=$$wells $$run: $${result:-no verdict}"; \
+	  case "$$result" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	done; done; \
+	exit $$failed
+
+# Revision H's runs: revision F's runs and the tests of the lane's mends on revision G's RTL at 1.1111 ns, W = 64
+BENCH_RUNS_REVH = $(BENCH_RUNS_REVF) $(REVG_TESTS)
+
+.PHONY: test-bench-revh
+test-bench-revh: bench-revh
+	@mkdir -p $(CHECKS)/bench-revh
+	@failed=0; for run in $(BENCH_RUNS_REVH); do \
+	  $(SIM_RUN) -v $(CLOCK_GATE_MODEL) -f $(REVG_RTL)/eme_top.f $(MACRO_MODELS) -f $(REVH_BENCH)/eme_tb.f \
+	    --top eme_tb --seed 1 $$(echo $$run | tr ',' ' ') > $(CHECKS)/bench-revh/$$run.log 2>&1; \
+	  result=$$(grep -h 'BENCH' $(CHECKS)/bench-revh/$$run.log | tail -n 1); \
+	  echo "$$run: $${result:-no verdict}"; \
+	  case "$$result" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	done; \
+	exit $$failed
+
+# Each test of a mend must fail on revision E's RTL, with its own check's verdict, at every W where the fault occurs:
+# the sample store loses words only where W / 16 is odd.
+REVG_UNMENDED = 64:+test=swap_merge 64:+test=pair_forward 48:+test=swap_merge 48:+test=pair_forward \
+  48:+test=group_order 80:+test=swap_merge 80:+test=pair_forward 80:+test=group_order 96:+test=swap_merge \
+  96:+test=pair_forward
+
+# The unmended copies are made by a second make, because their rules come after this file and need no mend.
+.PHONY: check-bench-revg-unmended
+check-bench-revg-unmended: bench-reve
+	@$(MAKE) -s --no-print-directory $(REVG_BENCH_FILES) \
+	  $(foreach wells,$(REVG_WELLS),$(ECO_BUILD)/revg/w$(wells).unmended/rtl/eme_top.f)
+	@mkdir -p $(CHECKS)/bench-revg
+	@failed=0; for entry in $(REVG_UNMENDED); do wells=$${entry%%:*}; run=$${entry#*:}; \
+	  if [ $$wells = 64 ]; then rtl=$(REVE_RTL); tb=$(REVG_BENCH); \
+	  else rtl=$(ECO_BUILD)/revg/w$$wells.unmended/rtl; tb=$(ECO_BUILD)/revg/w$$wells.unmended/tb; fi; \
+	  $(call bench_run_revg,$$rtl,$$tb,$$run,unmended.w$$wells$$run); \
+	  result=$$(grep -h 'BENCH' $(CHECKS)/bench-revg/unmended.w$$wells$$run.log | tail -n 1); \
+	  echo "unmended W=$$wells $$run: $${result:-no verdict}"; \
+	  name=$${run#+test=}; \
+	  case "$$result" in "BENCH FAIL $$name: $$name:"*) ;; *) failed=1 ;; esac; \
 	done; \
 	exit $$failed
 

@@ -467,6 +467,99 @@ $(foreach wells,$(REVF_WELLS),$(ECO_BUILD)/revf/w$(wells)/tb/eme_tb.f): $(ECO_BU
 .PHONY: bench-revf-wells
 bench-revf-wells: $(foreach wells,$(REVF_WELLS),$(ECO_BUILD)/revf/w$(wells)/tb/eme_tb.f) ;
 
+# Revision G is revision E's top with the lane mended by eco/revision_g.patch: a swap's outgoing record takes every
+# write of its slot still in flight, the pair register answers even slots alone, and no sample word is lost at any W.
+REVG_RTL := $(ECO_BUILD)/revg/rtl
+REVG_CHANGED := eme_sample_ingest.sv eme_label_intake.sv eme_record_path.sv eme_lane.sv
+REVG_RTL_FILES := $(addprefix $(REVG_RTL)/,$(REVE_CHANGED) $(REVG_CHANGED)) $(REVG_RTL)/eme_top.f $(REVG_RTL)/eme_lane.f
+
+$(REVG_RTL_FILES) &: $(REVE_RTL_FILES) $(addprefix rtl/,$(REVG_CHANGED)) rtl/eme_top.f rtl/eme_lane.f eco/revision_g.patch
+	@rm -rf $(REVG_RTL)
+	@mkdir -p $(REVG_RTL)
+	@cp $(addprefix $(REVE_RTL)/,$(REVE_CHANGED)) $(addprefix rtl/,$(REVG_CHANGED)) $(REVG_RTL)/
+	@patch -s -p2 -d $(REVG_RTL) < eco/revision_g.patch
+	@sed $(foreach file,$(REVE_CHANGED) $(REVG_CHANGED),-e 's|^rtl/$(file)$$|$(REVG_RTL)/$(file)|') rtl/eme_top.f \
+	  > $(REVG_RTL)/eme_top.f
+	@sed $(foreach file,$(REVG_CHANGED),-e 's|^rtl/$(file)$$|$(REVG_RTL)/$(file)|') rtl/eme_lane.f > $(REVG_RTL)/eme_lane.f
+
+.PHONY: rtl-revg
+rtl-revg: $(REVG_RTL_FILES) ;
+
+# Revision G's lane is a new run of the lane's flow on revision G's RTL, in a build folder of its own, held to revision
+# A's outline, which the top places. Revision H's lane is revision C's lane round run on it in the same folder, so
+# that it takes revision C's constraints and kit at 900 MHz.
+REVG_LANE_BUILD := $(ECO_BUILD)/revg/lane
+REVG_eme_lane := $(REVG_LANE_BUILD)/eme_lane
+REVH_eme_lane := $(REVG_LANE_BUILD)/eme_lane/revc
+REVG_OUTLINE := CORE_ROWS=608 CORE_SITES=2104
+REVG_GROUTE := SLEW_MARGIN_AFTER_HOLD=15
+revg_lane_make = $(MAKE) --no-print-directory B=$(REVG_LANE_BUILD) FILELIST_eme_lane=$(REVG_RTL)/eme_lane.f \
+  OUTLINE_eme_lane="$(REVG_OUTLINE)" GROUTE_eme_lane="$(REVG_GROUTE)"
+
+# The lane's own equivalence check reads the detailed placement, before the clock tree, so revision G's routed netlist
+# is checked as well.
+$(REVG_eme_lane)/final.odb: final-revg-eme_lane ;
+$(REVG_eme_lane)/final.check.v: $(REVG_eme_lane)/final.odb flow/lib/check_netlist.tcl
+	@BLOCK=eme_lane BUILD=$(REVG_eme_lane) DATABASE=$< STAGE=final BLOCK_LEFS= SLOW_BLOCK_LIBS= FAST_BLOCK_LIBS= \
+	  TYPICAL_BLOCK_LIBS= $(ECO_PNR) flow/lib/check_netlist.tcl > $(REVG_eme_lane)/logs/check_netlist.log 2>&1 \
+	  || { tail -n 30 $(REVG_eme_lane)/logs/check_netlist.log; exit 1; }
+
+$(REVG_eme_lane)/lec.final.pass: $(REVG_eme_lane)/final.check.v $(REVG_RTL_FILES) $(LEC_RUN)
+	@echo "eme_lane equivalence of the revision G netlist"
+	@THREADS=$(ECO_THREADS) $(LEC_RUN) eme_lane $(REVG_RTL)/eme_lane.f $< $(REVG_eme_lane)/stages "$(ECO_CLOCKS_eme_lane)" \
+	  "$(ECO_RESETS_eme_lane)" $(REVG_eme_lane)/lec.final > $(REVG_eme_lane)/logs/lec.final.log 2>&1 \
+	  || { tail -n 30 $(REVG_eme_lane)/logs/lec.final.log; exit 1; }
+	@tail -n 3 $(REVG_eme_lane)/logs/lec.final.log
+	@touch $@
+
+.PHONY: final-revg-eme_lane lec-revg-eme_lane eco-revh-eme_lane lec-revh-eme_lane
+lec-revg-eme_lane: $(REVG_eme_lane)/lec.final.pass ;
+final-revg-eme_lane: $(REVG_RTL_FILES)
+	@$(revg_lane_make) final-eme_lane views-eme_lane
+eco-revh-eme_lane: final-revg-eme_lane
+	@$(revg_lane_make) eco-revc-eme_lane
+lec-revh-eme_lane: eco-revh-eme_lane
+	@$(revg_lane_make) lec-revc-eme_lane
+
+# Revision G's testbench is revision E's with eco/revision_g_bench.patch on top.
+REVG_BENCH := $(ECO_BUILD)/revg/tb
+REVG_BENCH_FILES := $(call bench_files,$(REVG_BENCH))
+$(eval $(call bench_copy,$(REVG_BENCH),eco/revision_d_bench.patch eco/revision_e_bench.patch eco/revision_g_bench.patch))
+
+.PHONY: bench-revg
+bench-revg: $(REVG_BENCH_FILES) $(REVG_RTL_FILES) ;
+
+# Revision H's testbench is revision F's with the same patch on top, every run at 1.1111 ns.
+REVH_BENCH := $(ECO_BUILD)/revh/tb
+REVH_BENCH_FILES := $(call bench_files,$(REVH_BENCH))
+$(eval $(call bench_copy,$(REVH_BENCH),eco/revision_d_bench.patch eco/revision_e_bench.patch eco/revision_f_bench.patch \
+  eco/revision_g_bench.patch))
+
+.PHONY: bench-revh
+bench-revh: $(REVH_BENCH_FILES) $(REVG_RTL_FILES) ;
+
+# revision G's testbench at other W, on revision G's RTL and, for the tests of its mends, on revision E's
+REVG_WELLS := 48 80 96
+
+define revg_wells
+$(ECO_BUILD)/revg/w$2$1/rtl/eme_top.f: $3 $(REVG_BENCH_FILES) rtl/eme_pkg.sv
+	@rm -rf $(ECO_BUILD)/revg/w$2$1
+	@mkdir -p $$(@D) $(ECO_BUILD)/revg/w$2$1/tb
+	@sed 's/RESIDENT_WELLS = 64;/RESIDENT_WELLS = $2;/' rtl/eme_pkg.sv > $$(@D)/eme_pkg.sv
+	@grep -q 'RESIDENT_WELLS = $2;' $$(@D)/eme_pkg.sv
+	@sed 's|^rtl/eme_pkg.sv$$$$|$$(@D)/eme_pkg.sv|' $4/eme_top.f > $$@
+	@cp $(REVG_BENCH)/eme_tb.sv $(REVG_BENCH)/eme_tb_tests.svh $(ECO_BUILD)/revg/w$2$1/tb/
+	@sed 's/WELLS = 64;/WELLS = $2;/' $(REVG_BENCH)/eme_tb_pkg.sv > $(ECO_BUILD)/revg/w$2$1/tb/eme_tb_pkg.sv
+	@grep -q 'WELLS = $2;' $(ECO_BUILD)/revg/w$2$1/tb/eme_tb_pkg.sv
+	@sed 's|$(REVG_BENCH)|$(ECO_BUILD)/revg/w$2$1/tb|' $(REVG_BENCH)/eme_tb.f > $(ECO_BUILD)/revg/w$2$1/tb/eme_tb.f
+endef
+$(foreach wells,$(REVG_WELLS),$(eval $(call revg_wells,,$(wells),$(REVG_RTL_FILES),$(REVG_RTL))))
+$(foreach wells,$(REVG_WELLS),$(eval $(call revg_wells,.unmended,$(wells),$(REVE_RTL_FILES),$(REVE_RTL))))
+
+.PHONY: bench-revg-wells
+bench-revg-wells: $(foreach wells,$(REVG_WELLS),$(ECO_BUILD)/revg/w$(wells)/rtl/eme_top.f \
+  $(ECO_BUILD)/revg/w$(wells).unmended/rtl/eme_top.f) ;
+
 # Revision F's round starts from revision E's routed top, timed at 900 MHz on revision C's lane views and on the
 # sign-off's extraction of revision E's top, which a run of the parasitics step alone writes into a folder of its own.
 REVF_eme_top ?= $(ECO_BUILD)/eme_top/revf
@@ -519,3 +612,31 @@ $(REVF_eme_top)/lec.pass: $(REVF_eme_top)/final.odb $(REVE_RTL_FILES) $(call rtl
 .PHONY: eco-revf-eme_top lec-revf-eme_top
 eco-revf-eme_top: $(REVF_eme_top)/final.odb $(REVF_eme_top)/final.gds ;
 lec-revf-eme_top: $(REVF_eme_top)/lec.pass ;
+
+# Revisions G and H keep the routed tops of revisions E and F, DEF, netlist and parasitics, and stream them with their
+# own lanes.
+REVG_eme_top ?= $(ECO_BUILD)/eme_top/revg
+REVH_eme_top ?= $(ECO_BUILD)/eme_top/revh
+
+define lane_stream
+$2/stream.key: FORCE $1/final.def $3/final.gds $3/views/eme_lane.lef flow/lib/stream.py
+	$$(call stage_key,$$^,$4)
+
+$2/final.gds: $2/stream.key
+	@mkdir -p $$(@D)/logs
+	@echo "eme_top revision $5 stream"
+	@cp $1/final.def $1/final.v $$(@D)/
+	@$$(STREAM) -rd def=$1/final.def -rd out=$$@ -rd blocks="$3/final.gds" \
+	  -rd lefs="$$(TECH_LEF) $$(CELL_LEFS) $4 $$(MACRO_LEFS) $3/views/eme_lane.lef" \
+	  -rd gds="$$(CELL_GDS) $6" -rd tech=$$(PLATFORM)/KLayout/asap7.lyt -rd empty="$$(MEMORIES)" \
+	  -r flow/lib/stream.py > $$(@D)/logs/stream.log 2>&1 || { tail -n 30 $$(@D)/logs/stream.log; exit 1; }
+endef
+$(eval $(call lane_stream,$(REVE_eme_top),$(REVG_eme_top),$(REVG_eme_lane),,G,))
+$(eval $(call lane_stream,$(REVF_eme_top),$(REVH_eme_top),$(REVH_eme_lane),$(ECO_LEFS_revc),H,$(ECO_GDS_revc)))
+
+.PHONY: final-revg-eme_top final-revh-eme_top
+final-revg-eme_top: $(REVG_eme_top)/final.gds ;
+final-revh-eme_top: $(REVH_eme_top)/final.gds ;
+
+$(REVG_eme_lane)/final.gds $(REVG_eme_lane)/views/eme_lane.lef: final-revg-eme_lane ;
+$(REVH_eme_lane)/final.gds $(REVH_eme_lane)/views/eme_lane.lef: eco-revh-eme_lane ;
