@@ -393,7 +393,7 @@ Revision F takes revision E's function to 900 MHz by a timing round on revision 
    * - F11
      - A registered reset that samples an assertion in its capture window has its path's slack to settle, 128.6 ps at 770 MHz on ``core_rst_n``'s worst fan-out path, and a round that aims at 25 ps would leave it a fifth of that.
      - minor
-     - The plan keeps at least 100 ps on the paths from the three registered resets where the round reaches them. No failure rate is stated (E4).
+     - The plan keeps at least 100 ps on the paths from the three registered resets where the round reaches them. No failure rate is stated (E4). G4 extends the margin to all five registered resets.
      - flat timing from the three registered resets (``make check-flat-revf``, at least 100 ps): 127.8, 131.2 and 964.7 ps
 
    * - F12
@@ -433,3 +433,45 @@ Revision F takes revision E's function to 900 MHz by a timing round on revision 
      - revision F testbench, workload: the top's record before the first round, lane records at boundary 12 under load. The cost of a request for the top's record under load is not checked by any committed run.
 
 The two reviews also checked and found holding: the arithmetic of the stream's limit, the reset rows of the specification's revision F table other than the release chain, the label-to-model times, the estimate's method (core paths and both crossing bounds lose 187.6 ps, state paths keep their slack), the crossing bound at 1,111.1 ps (the worst FIFO word path keeps +151.5 ps), that the receive class can close by threshold swaps (its worst path has about 240 ps to gain against 138 ps needed), that the 185 endpoints under 25 ps keep at least +27.8 ps of hold at the fast corner, revision C's lane views at the lane pins, the round's budget of 1,220 moved or removed cells, and the other constraints at 900 MHz.
+
+Revisions G and H
+-----------------
+
+Revisions G and H close three faults of the lane and hold two reset checks to what the documents state (Interface specification, section Revisions G and H, and the design plan, section Revisions G and H). Rows G1 to G3 are faults of the lane's RTL, which the lanes of every revision from A to F share, and G4 and G5 are reset margins and bounds that the checks held more loosely than the documents gave. Each test of G1 to G3 fails on revision E's RTL with its own check's message wherever the fault occurs (``make check-bench-revg-unmended``), and must pass on revision G's RTL (``make test-bench-revg`` and ``test-bench-revh``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Round A for slot s takes its boundary, and the detector sends a label in every cycle from then on, filling the withheld beat's gap with labels of empty slots or of state codes 5 to 7, so A's swap finds no gap and waits. Seventeen cycles later round B for slot s takes its boundary on the new well's first sample, which forces A's swap at once, and A writes its new record X 9 cycles later. B's swap reads in the gap after X's only label, L + 1 cycles after its boundary. At L from 2 to 10 that is before X lands or on the same edge, and the outgoing record merges only the writes of labels, so B returns the record that A took out a second time and X never returns. This happens at any W.
+     - serious
+     - Every write of the slot still in flight when a swap reads is merged as the store takes it, an earlier swap's new record included. A swap that reads on the edge of an earlier swap's write keeps the copy of that write that its outgoing register took at stage 9, chosen by one new register. Revisions A to F keep the fault.
+     - ``swap_merge`` in ``make test-bench-revg`` at W = 48, 64, 80 and 96 and in ``make test-bench-revh`` at W = 64: L from 2 to 16, three slot positions, every lane. It fails on revision E's RTL at all four W.
+   * - G2
+     - Once every slot holds 32 frames, slot 2k is taken and the front end idles before slot 2k + 1. A label of slot 2k + 1 for frame m - 31, m being that slot's newest frame, comes in the idle cycles. Its sample is in the bank, but the pair register's 5-bit index compare matches, its absent odd half answers, and the label is discarded (``discard_window``) with no model word. The testbench's reference model had the same rule, so it agreed with the RTL.
+     - serious
+     - The pair register answers labels of even slots only. The reference model in revision G's testbench counts only an even slot's own sample as waiting.
+     - ``pair_forward`` in both targets: L = 2, 4, 9 and 16, 8 pairs, every idle position that the label can take, W = 48, 64, 80 and 96 (W = 64 in ``make test-bench-revh``). It fails on revision E's RTL at all four W.
+   * - G3
+     - At W = 48 and L = 15, after a core reset and a load of every slot, the front end sends the groups of slots 32 to 47, 0 to 15, 0 to 15, 16 to 31 and 0 to 15, one beat a cycle. At the jump back to 0 to 15 the word of slots 0 and 1 meets a full one-word bank buffer and is lost in all eight lanes (``bank_overrun``). Nothing marks the entry, and 15 cycles later the label of slot 0 reads the word last written before the core reset, whose valid, residency and frame bits match, so it joins that sample. In lane 0 the model word's mean for state 3 on channel 0 is 17935 where 21259 is due from x0 = 2493. Words are lost at W = 48 with L = 9 and 15 and at W = 80 with L = 13, each on a jump from group g to group g - 1.
+     - serious
+     - At W = 48 and 80, where W/16 is odd, each bank buffer holds two words, the older written first, and forwarding checks both. Any three words for one bank come at least 8 cycles apart (design plan, section Memories). W = 64 and 96 keep one word. Revisions A to F keep the fault.
+     - ``group_order`` in both targets: labels of frames never written after a core reset, then every ordered pair of groups from an idle stream and one stream with every ordered pair, at every L from 2 to 16, with no ``bank_overrun`` and no model word missing or wrong, at W = 48, 64, 80 and 96 (W = 64 in ``make test-bench-revh``). It fails on revision E's RTL at W = 48 and 80. A model of the bank arbitration, not committed, found no loss in any sequence of three groups at W = 48 and 80 or of four groups at W = 48, at every L from 2 to 16 with idle cycles. Longer sequences rest on the spacing argument.
+   * - G4
+     - The plan keeps 100 ps on the paths from the registered resets, and the specification gives a capture window for every registered reset, but the flat timing check and revision F's round held the margin only from ``core_rst_n``, ``lane_rst_n`` and ``state_rst_n``. ``core_any_rst_n`` gates the decoder's view of the receive FIFO and the round control's accept and abort, which is the case of E4 (a round aborted in the lanes and committed in the queue), and its fan-out lies in the receive class that the plan's estimate for revision F found worst. Its slack and that of ``state_any_rst_n`` were not measured.
+     - moderate
+     - The flat timing check of revisions E to H holds all five registered resets to 100 ps, and revision F's round holds the three of the core domain 75 ps tighter during its repair.
+     - ``make check-flat-reve``, ``check-flat-revf``, ``check-flat-revg`` and ``check-flat-revh``, setup slack from each of the five at the slow corner. No run measures the settling of a registered reset itself, and no failure rate is stated (E4).
+   * - G5
+     - Revision E was signed off with revision A's functional constraints, which bound both reset ports at 2,597.4 ps because the release may reach the synchronizers at the lanes' model pins a cycle after those in the west block. Revision E has no clear on those stages, so the reason is false, and a clear may reach the release synchronizers late enough that core edge k is the third edge after the port falls, where the specification gives the first or the second (F9 gives the effect on ``st_in_tready``).
+     - minor
+     - Revision E has functional constraints of its own, revision A's with the reset ports bounded to half a core period, 649.4 ps, and that reason. Revision E is signed off on them, and revision G uses them.
+     - revision E's sign-off on its own constraints and revision G's on the same constraints, with the path report on both reset ports. Zero-delay simulation cannot delay a reset port, so no simulation checks the bound.
+
+No run covers the same-edge case of G1 in the moment store itself. The testbench's model of the register file, written from its Liberty pins, returns the old word for a read of the address written at the same edge, and the mend relies on that. The tests of G1 to G3 run in zero-delay simulation of the RTL, and on netlists only in the sign-off's gate-level check of the bench. Revisions A to F are not mended, and their testbenches do not run these tests.

@@ -94,7 +94,7 @@ Clocks
      - Setup uncertainty
      - Hold uncertainty
    * - ``clk_core``
-     - 770 MHz (1,298.7 ps) in revision A, 800 MHz (1,250 ps) in revision B, 900 MHz (1,111.1 ps) in revision C
+     - 770 MHz (1,298.7 ps) in revisions A, D, E and G, 800 MHz (1,250 ps) in revision B, 900 MHz (1,111.1 ps) in revisions C, F and H
      - 100 MHz
      - 40 ps
      - 8 ps
@@ -212,7 +212,7 @@ The external delays are counted from the mean clock arrival at the block's regis
      - 4 ns
      - 4 ns
 
-Every input may change 0 ps after the edge. Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 4 fF load, and every output is driven from a register. The resets have no budget of their own. Their release is bounded inside the block at two core periods, and they have no hold check.
+Every input may change 0 ps after the edge. Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 4 fF load, and every output is driven from a register. The resets have no budget of their own and no hold check. The block bounds its own path from each reset pin to the release synchronizers, at two core periods in revisions A to D and at half a core period in revisions E to H (sections Revision E and Revision F).
 
 Resets
 ------
@@ -489,7 +489,7 @@ The host and the front end must share one signal for rule 1, the transfer of eac
 Revision E
 ----------
 
-Revision E is revision D with the decoder's check of a swap round's slot and with every register and port seeing the resets only through their registered copies (Interface specification, sections State stream and Resets in revision E). It is a functional ECO on revision D's routed top at 770 MHz, with revision A's lanes, so revision A's LEF abstracts, lane views and floorplan apply unchanged, and the top's netlist, timing views and GDS come from ``build/handoff/eme_top/e/``. At 770 MHz an integrator takes revision E, since revisions A to D keep both faults below.
+Revision E is revision D with the decoder's check of a swap round's slot and with every register and port seeing the resets only through their registered copies (Interface specification, sections State stream and Resets in revision E). It is a functional ECO on revision D's routed top at 770 MHz, with revision A's lanes, so revision A's LEF abstracts, lane views and floorplan apply unchanged, and the top's netlist, timing views and GDS come from ``build/handoff/eme_top/e/``. Revision E closes both faults below, which revisions A to D keep, and revision G replaces it at 770 MHz (section Revisions G and H).
 
 .. list-table::
    :header-rows: 1
@@ -509,6 +509,9 @@ Revision E is revision D with the decoder's check of a swap round's slot and wit
    * - A beat offered in the first cycle of a reset
      - refused if the assertion comes early enough in the cycle, with an arbitrary outcome close to the edge
      - taken at that edge, as both sides see it, and then lost with the logic behind the port
+   * - Bound on the block's path from each reset pin to its release synchronizers
+     - two core periods, 2,597.4 ps, because the release may reach the synchronizers at the lanes' model pins a cycle after those in the west block
+     - half a core period, 649.4 ps, in revision E's own functional constraints, because those synchronizers are gone and a later clear could put edge k on the third edge after the port falls
 
 A receiver of ``mdl_valid`` no longer sees it fall inside a cycle. A host or front end that relied on ``tready`` falling at once when it asserts a reset must allow one more edge. The detector and the front end keep revision D's rules for marks.
 
@@ -522,6 +525,30 @@ timing views and GDS come from ``build/handoff/eme_top/f/`` and the lanes' from 
 ``make handoff-f`` fails while revision F's round has not run. The views carry the SLVT flavour's masters, so the
 chip's LEF and GDS set must include the kit's SLVT library.
 
+Revision C's top, which keeps revisions A to C's faults, stays buildable and signed off, but revision F replaces it
+at 900 MHz.
+
+At 900 MHz the front end marks one round every 18 core cycles and the host swaps slots 17 apart, which gives 50.00
+rounds/us and 6,800 well-frames/us from the 16th boundary, with 5.56% of each lane's cycles without a sample. The host
+asks for the top's status record only between rounds. Every rule of Marks in revision D and Resets in revision E
+holds in cycles of 900 MHz, and the reset times in ns are those of the specification's revision F table. Revision F's
+constraints bound the block's own path from each reset pin to its release synchronizers to half a core period
+(555.6 ps), where revisions A to D allow two core periods; the paths take 97.3 and 74.9 ps at the slow corner in
+OpenSTA on run 054's parasitics. The
+resets still have no input budget, and the specification's reset times count from the block's pins.
+
+Revisions G and H
+-----------------
+
+Revisions G and H carry a mended lane, which closes three faults that the lanes of revisions A to F keep (Interface
+specification, section Revisions G and H, and design review, G1 to G3). Revision G is revision E's top with revision
+G's lane at 770 MHz. Revision H is revision F's top with revision H's lane, which is revision C's timing round on
+revision G's lane, at 900 MHz. The tops' DEF, netlists and parasitics are those of revisions E and F. Revision G's
+lane is a new layout held to revision A's outline, so its LEF abstract equals revision A's, and the outline, pins,
+macros, floorplan and clock tree of the top are those of revisions E and F. Revision G is built, as revisions A and E
+are, without SLVT cells. Revision H's lane carries SLVT masters as revision C's does, so the chip's LEF and GDS set
+for revision H must include the kit's SLVT library.
+
 Which revision to take:
 
 .. list-table::
@@ -531,28 +558,49 @@ Which revision to take:
      - Revision
      - What it keeps open
    * - 770 MHz
-     - E
-     - the top's clock skew (41.6 ps against 30 ps, revision A's tree)
+     - G
+     - the top's clock skew, as in revision E (revision A's tree)
    * - 800 MHz
      - B
-     - its sign-off's ``tool:`` rows; revisions A to C's faults D3 and D8 and their 128-cycle mark rule, which revision
-       E closes only at 770 and 900 MHz; revision F is not timed at 1.25 ns
+     - its sign-off's ``tool:`` rows; revisions A to C's faults D3 and D8 and their 128-cycle mark rule, and the three
+       lane faults below, because its RTL is frozen; revisions E to H are not timed at 1.25 ns
    * - 900 MHz
-     - F
-     - the top's clock skew; a status request for the top's record during rounds costs boundaries for about 30
-       rounds (Interface specification, section Revision F at 900 MHz)
+     - H
+     - the top's clock skew, as in revision F; a status request for the top's record during rounds costs boundaries for
+       about 30 rounds (Interface specification, section Revision F at 900 MHz)
 
-Revision C's top, which keeps revisions A to C's faults, stays buildable and signed off, but revision F replaces it
-at 900 MHz.
+Revisions A to F keep the three faults below. Revisions A and B keep them because the frozen RTL stays as it is,
+revision C because it is a timing ECO of revision A, and revisions D, E and F because their lanes are revision A's or
+revision C's.
 
-At 900 MHz the front end marks one round every 18 core cycles and the host swaps slots 17 apart, which gives 50.00
-rounds/us and 6,800 well-frames/us from the 16th boundary, with 5.56% of each lane's cycles without a sample. The host
-asks for the top's status record only between rounds. Every rule of Marks in revision D and Resets in revision E
-holds in cycles of 900 MHz, and the reset times in ns are those of the specification's revision F table. Revision F's
-constraints bound the block's own path from each reset pin to its release synchronizers to half a core period
-(555.6 ps), where revisions A to E allowed two core periods; the paths take 97.3 and 74.9 ps at the slow corner in
-OpenSTA on run 054's parasitics. The
-resets still have no input budget, and the specification's reset times count from the block's pins.
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Revisions A to F
+     - Revisions G and H
+   * - A swap forced by a second boundary of its slot, then the swap of that boundary, at L from 2 to 10
+     - the second swap returns the forced swap's outgoing record a second time, and the record that the forced swap
+       wrote never returns
+     - the second swap returns the record that the forced swap wrote
+   * - While slot 2k's sample waits for slot 2k + 1, a label of slot 2k + 1 for frame m - 31 (m its newest frame)
+     - discarded (``discard_window``), with no model word, although its sample is held
+     - joins its sample and sends its model word
+   * - A jump from rotation group g to group g - 1, at W = 48 with L = 9 or 15 and at W = 80 with L = 13
+     - a sample word is lost (``bank_overrun``), and its label joins whatever the store word held or is discarded
+     - no word is lost at any W from 48 to 96, in any order of aligned groups
+
+In revisions A to F the first case needs a detector that sends labels in the gap of a swap's withheld beat, so that
+the swap is forced, and the second a label of an odd slot's frame 31 frames behind its newest. The third does not
+arise at the delivered W = 64.
+
+Revision G is timed with revision E's own functional constraints, which bound the block's path from each reset pin to
+its release synchronizers to 649.4 ps (section Revision E), and revision H with revision F's (555.6 ps). Every other
+rule for the neighbours is that of revision E in revision G and of revision F in revision H.
+
+Revision G's lane views are written by ``make final-revg-eme_lane`` into ``build/revg/lane/eme_lane/views/`` and
+revision H's by ``make eco-revh-eme_lane`` into ``build/revg/lane/eme_lane/revc/views/``. ``make final-revg-eme_top``
+and ``final-revh-eme_top`` stream each top with its lanes into ``build/eme_top/revg/`` and ``build/eme_top/revh/``.
 
 Open items
 ----------
@@ -561,3 +609,4 @@ Open items
 - Revision B's sign-off is open on ``tool:`` rows, because the frozen check refuses a layout equal to its start.
 - In revisions A to C, the Interface specification's rule that the front end marks no earlier than 128 core cycles after a round's last beat allows only about 20 rounds/us at any clock. The workload, and the rates given for it, mark after 30 cycles (see Revision C). Revision D removes the limit.
 - In revisions A to D the decoder commits a swap round for a slot of W or more, which then blocks every later boundary (design review, D3), and the synchronizer outputs of both resets reach registers between clock edges (D8). Revision E closes both.
+- In revisions A to F the lane keeps three faults: a forced swap's record can be lost, a label of an odd slot's oldest frame can fail the join, and at W = 48 and 80 a sample word can be lost (design review, G1 to G3). Revisions G and H close them, and no revision at 800 MHz has the mended lane.

@@ -21,7 +21,7 @@ Clocks and resets
    * - Port
      - Function
    * - ``clk_core``
-     - Core clock, 770 MHz (1.2987 ns), 800 MHz in revision B, 900 MHz (1.1111 ns) in revisions C and F. Times every port except the state stream.
+     - Core clock, 770 MHz (1.2987 ns), 800 MHz in revision B, 900 MHz (1.1111 ns) in revisions C, F and H. Times every port except the state stream.
    * - ``clk_state``
      - State stream clock, 667 MHz (1.4992 ns), asynchronous to ``clk_core``.
    * - ``rst_core_n``
@@ -136,7 +136,7 @@ A sample beat carries one frame of one well slot for all eight lanes. Each lane'
 
 Every slice of a beat must carry the same slot, and wells must arrive in rotation groups of 16 slots aligned on a multiple of 16, in ascending slot order. The two slots of a pair (2k and 2k+1) therefore arrive one after the other, with only withheld or idle cycles between them. A sample whose slot is W or more is ignored and counted (``sample_range``).
 
-The top accepts a beat whenever ``smp_tready`` is high. It lowers ``smp_tready`` only while it is in reset, to mark a swap boundary and, in revisions D and E, while a last mark may have to wait for its round (see Marks in revision D). A beat held back by ``smp_tready`` low keeps its data until it is accepted, as AXI4-Stream requires.
+The top accepts a beat whenever ``smp_tready`` is high. It lowers ``smp_tready`` only while it is in reset, to mark a swap boundary and, in revisions D to H, while a last mark may have to wait for its round (see Marks in revision D). A beat held back by ``smp_tready`` low keeps its data until it is accepted, as AXI4-Stream requires.
 
 Labels
 ------
@@ -249,7 +249,14 @@ Each held entry carries bit 5 of its frame and a residency bit, which flips at e
 
 A broken pair is a sample of slot 2k whose next taken sample is not slot 2k+1 of the same lane, or a sample of slot 2k+1 that does not follow slot 2k. Its word is written with the missing half marked invalid, and it is counted (``pair_broken``). Labels for the missing half then fail the join.
 
-The store uses single-port memories. A read for a label always wins over a sample write in the same bank. A write that loses waits in a one-word buffer for its bank and is written at the next cycle in which the bank is free. A label whose sample is still in the pair register or a bank buffer is answered from there, so every label with L ≥ 2 finds its sample. If a second word arrives for a bank whose buffer is still full, the new word is lost and counted (``bank_overrun``). With aligned rotation groups this cannot happen at W = 64 or 96, nor at any size when the groups follow one another in ascending order. At W = 48 or 80 a jump between groups out of order can lose a word at some latencies.
+The store uses single-port memories. A read for a label always wins over a sample write in the same bank. A write that loses waits in its bank's buffer and is written at the next cycle in which the bank is free, the older word first. The buffer holds one word, and in revisions G and H two words at W = 48 and 80, where the bank count W / 16 is odd. A label whose sample is still in a bank buffer, or a label of an even slot whose sample waits in the pair register, is answered from there, so every label with L ≥ 2 finds its sample. A label of an odd slot is never answered from the pair register. The odd slot's next sample is written together with the waiting one, so the odd slot's frame at the waiting word's index is 32 frames older than that sample and is held in the bank.
+
+If a word arrives for a bank whose buffer is full, the word is lost and counted (``bank_overrun``). In revisions G and H this cannot happen with aligned rotation groups, at any W from 48 to 96 and in any order of the groups.
+
+Revisions A to F differ in two points (design review, G2 and G3):
+
+- The pair register also answers the odd slot of its pair at the waiting word's index. While the sample of slot 2k waits for slot 2k + 1, a label of slot 2k + 1 for frame m - 31, where m is that slot's newest frame and the slot is full, is answered from the absent half of the pair register and discarded (``discard_window``), although its sample is held in the bank.
+- The buffer holds one word at every W. No word is lost at W = 64 or 96, nor at any size when the groups follow one another in ascending order. At W = 48 and 80 a jump from rotation group g to group g - 1, modulo the number of groups, loses a word at some latencies (L = 9 and 15 at W = 48, L = 13 at W = 80). Nothing marks the lost entry, so the label of that sample is judged on whatever the store word held at that index. If the old entry's valid, residency and frame bits match, the label joins the old sample, and otherwise it is discarded (``discard_window``) and no model word is sent. For example, at W = 48 and L = 15, after a core reset and a load of every slot, the groups of slots 32 to 47, 0 to 15, 0 to 15, 16 to 31 and 0 to 15, one beat a cycle, lose the word of slots 0 and 1 in all eight lanes at the jump from 16 to 31 back to 0 to 15. The label of slot 0's sample then reads the store word that was last written before the core reset, and joins that sample.
 
 Label outcomes
 --------------
@@ -289,7 +296,7 @@ A swap replaces the well in slot s of a lane with a new one. The host sends a sw
 2. The round is committed when the top sends its commit beat, right behind its last record to the lanes. A round cut short by a reset or a malformed packet, or still waiting in the top when either reset is asserted, changes nothing in any lane (see State stream), and the host sends it again. With a free buffer in every lane of its mask and fewer than eight committed rounds waiting for their boundaries, a round is committed within 64 core cycles of its last beat on ``st_in``. A round sent while eight committed rounds wait is not committed before the oldest of them takes its boundary. In revisions A to C the front end must not mark the old well's last sample earlier than 128 core cycles after that beat, because a mark that meets no committed round is ignored. Revision D replaces this rule (see Marks in revision D).
 3. The front end marks the old well's last sample with the last mark. The top takes the swap boundary at the first accepted beat whose slot equals the oldest committed round's slot and that has a last mark in any slice. It then holds ``smp_tready`` low for at least one cycle, and longer until the round's records have reached every lane. Boundaries are at least 17 cycles apart, because a slot returns only after a full rotation of 16 beats. A last mark on a beat that matches no committed round, or that comes within 16 cycles of the previous boundary, is ignored and counted (``marks_unmatched``, top).
 4. In each lane of the round the next sample of slot s is the new well's first (frame 0). Its base and residency bit are set then.
-5. The withheld beat returns as a label gap right after the label of the old well's last sample. In the first gap after that label the lane reads the old record, writes the new one 9 cycles later, and sends the new well's model word 11 cycles after the gap. The old well's last label is still in flight when the swap reads, so its masked write is merged into the outgoing record.
+5. The withheld beat returns as a label gap right after the label of the old well's last sample. In the first gap after that label the lane reads the old record, writes the new one 9 cycles later, and sends the new well's model word 11 cycles after the gap. The old well's last label is still in flight when the swap reads, so its masked write is merged into the outgoing record. In revisions G and H every write of the slot that is still in flight when the swap reads is merged as the store takes it, a label's update on the label's fields and an earlier swap's new record on every field, so the outgoing record is the record that the store holds once those writes have landed. Revisions A to F merge label writes only (design review, G1). A swap forced by a second boundary of its slot (see the table below) writes its new record 9 cycles after it is done, and the swap of the second boundary reads L + 1 cycles after that boundary, so at L from 2 to 10 it reads before that write lands or at the same edge. In revisions A to F it then returns the record that the forced swap took out a second time, and the record that the forced swap wrote never returns.
 6. The outgoing record returns to the host in an outbound packet. The record buffer is then free again.
 
 Outcomes around a swap:
@@ -304,7 +311,7 @@ Outcomes around a swap:
    * - No gap between the old well's last label and the new well's first
      - The swap is done with the new well's first label, which is then updated from the new record. Counted (``late_swaps``), because the detector classified that sample without the new model
    * - A second boundary reaches a lane before its previous swap has found its gap
-     - The previous swap is done at once in that cycle, and a label taken in that cycle is discarded as a collision. If the old well's last label had not been taken yet, that label is discarded as stale whenever it comes, until the new well's first label of frame 0
+     - The previous swap is done at once in that cycle, and a label taken in that cycle is discarded as a collision. If the old well's last label had not been taken yet, that label is discarded as stale whenever it comes, until the new well's first label of frame 0. The next swap of the slot takes the record that the previous swap wrote, with any update since, as its outgoing record, in revisions A to F only at L of 11 or more (step 5)
    * - Label of the old well taken after the swap and before the new well's first sample
      - Discarded (``discard_stale``). After that sample a label carries nothing that tells the two wells apart, and it is judged against the new well
    * - Boundary for a lane that holds no committed record, or whose oldest record is for another slot
@@ -712,6 +719,17 @@ The times of Model port and Resets in revision E, at 900 MHz:
      - 6.67 ns
 
 The minimum reset length of Clocks and resets, 10 ns, covers the last two rows.
+
+Revisions G and H
+-----------------
+
+Revisions G and H carry a mended lane. Revision G is revision E's function with that lane at 770 MHz, and revision H is revision F's function with it at 900 MHz. The lane differs from that of revisions A to F in three rules, each stated in its own section:
+
+- A swap's outgoing record takes every write of its slot still in flight when the swap reads, an earlier swap's included (Swaps, step 5).
+- The pair register answers labels of even slots only (Sample store joins).
+- No sample word is lost with aligned rotation groups at any W from 48 to 96 and in any order of the groups (Sample store joins).
+
+Every other rule is that of revision E in revision G and that of revision F in revision H, including Marks in revision D and Resets in revision E, and every figure and time of Revision F at 900 MHz holds in revision H. The ports, packets, status records and the lane partition's ports are unchanged.
 
 Lane partition
 --------------

@@ -137,7 +137,7 @@ Clocks and resets
      - Hold uncertainty
      - Registers
    * - ``clk_core``
-     - 1.2987 ns (770 MHz), 1.25 ns in revision B, 1.1111 ns in revision C
+     - 1.2987 ns (770 MHz), 1.25 ns in revision B, 1.1111 ns in revisions C, F and H
      - 40 ps
      - 8 ps
      - every lane register and the top's core side
@@ -179,7 +179,7 @@ Units
      - Six masked 1R1W macros, one 384-bit record per slot.
    * - Record path
      - ``eme_record_path`` (``u_record``)
-     - Registers the read record, selects the fields of state k, forms the masked write and merges an in-flight write into the outgoing record.
+     - Registers the read record, selects the fields of state k, forms the masked write and merges the writes still in flight into the outgoing record.
    * - Update datapath, one per channel
      - ``eme_update_channel`` (``u_update0``, ``u_update1``)
      - Innovation, mean and variance updates with stochastic rounding and saturation, seven register stages, and the drift adapter (``eme_drift_adapter``).
@@ -236,7 +236,7 @@ The bound on the label to model latency is 13 cycles and the pipeline uses 11. T
 Memories
 ~~~~~~~~
 
-Each sample bank is one ``fakeram_256x64`` holding 8 slot pairs of 32 frames, two 32-bit entries a word (24 sample bits, bit 5 of the frame, the residency bit and a valid bit). Pair p lives in bank p mod B at word (p / B)·32 + index[4:0], with B = W/16 banks. The banks are single ported. A label read always wins. A sample word that loses waits in its bank's one-word buffer, and with aligned rotation groups a buffer drains within two cycles.
+Each sample bank is one ``fakeram_256x64`` holding 8 slot pairs of 32 frames, two 32-bit entries a word (24 sample bits, bit 5 of the frame, the residency bit and a valid bit). Pair p lives in bank p mod B at word (p / B)·32 + index[4:0], with B = W/16 banks. The banks are single ported. A label read always wins, and a sample word that loses waits in its bank's buffer. Within a rotation group consecutive pairs use different banks, so labels keep one bank busy for at most 4 cycles in a row (two pairs, one on either side of a jump between groups), and any three words for one bank are at least 8 cycles apart, at any label latency and with any idle cycles. A buffer of two words therefore never overflows with aligned groups. Revisions G and H give each buffer a second word where W/16 is odd (W = 48 and 80) and keep one word at W = 64 and 96, where no order of the groups loses a word. Revisions A to F have one word at every W, so at W = 48 and 80 some jumps between groups lose a word (Interface specification, section Sample store joins).
 
 The moment store holds one 384-bit record per slot across six ``fakeregfile_64x64``. Macros 0 to 2 hold channel 0 (record bits ``[63:0]``, ``[127:64]``, ``[191:128]``) and macros 3 to 5 channel 1 (``[255:192]``, ``[319:256]``, ``[383:320]``). Above 64 wells a second group of six macros holds slots 64 and up. The field layout is given in the Interface specification, section Well record.
 
@@ -327,7 +327,7 @@ A swap replaces the well in one slot. Swaps go in rounds, and a round replaces o
 1. The top sends a round's records down the forward chain once every lane of the round has a free record buffer and fewer than eight committed rounds wait for their boundaries, and then sends a commit beat. A round cut short by a reset or a malformed packet is aborted in every lane.
 2. The front end marks the old well's last sample with the last mark. At the first marked beat of slot s the top takes the boundary, raises ``smp_bound`` for the lanes of the round and withholds the next beat until the round's records have reached every lane.
 3. The withheld beat comes back as a label gap right after the old well's last label. Each lane reads the old record in that gap, writes the new one 9 cycles later and sends the new model word 11 cycles after the gap, which is 12 cycles after the old well's last label. The detector needs it by 14.
-4. The old well's last label is still in flight when the swap reads, so its masked write is merged into the outgoing record. The outgoing record returns on the return chain and frees the record buffer.
+4. The old well's last label is still in flight when the swap reads, so its masked write is merged into the outgoing record. In revisions G and H so is the write of an earlier swap of the slot, which a forced swap can leave in flight (Interface specification, Swaps, step 5). The outgoing record returns on the return chain and frees the record buffer.
 
 Record buffers and rate
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -742,13 +742,32 @@ Revision E's change made the receive FIFO's read side 97 ps longer. The round gr
 
 Two classes are harder than in revision C. On the path from ``smp_tdata[24]`` to ``u_samples.since_boundary[4]`` every cell is already LVT, and SLVT is 15 to 16% faster in the slow tables, so threshold swaps alone gain at most about 86 of the 101.7 ps needed, and the path needs sizes and a buffer on its long wire, as revision C's round gave it. The path from ``scan_in[48]`` to lane 6 had 165.9 ps at 1,298.7 ps in revision A's sign-off, 91.7 ps in revision D's (run 033) and 97.9 ps in revision E's (run 043), so the first timing run traces the loss in revision D's round before the round changes the path.
 
-The round then works class by class, as revision C's top round did. Threshold swaps come first, from RVT to LVT and then SLVT, because ASAP7's flavours share footprints and a swap moves nothing. Sizing follows on the cells that swaps do not close, and buffers only on the long wires of the port and scan paths. The grafted cells of revision E's round are sized and swapped like any others. SLVT is held under 5% of the top's cells. The paths from the three registered resets keep at least 100 ps where the round reaches them, because a registered reset that samples an assertion in its capture window has only that slack to settle, 128.6 ps at 770 MHz. Hold is repaired last, at the fast and slow corners.
+The round then works class by class, as revision C's top round did. Threshold swaps come first, from RVT to LVT and then SLVT, because ASAP7's flavours share footprints and a swap moves nothing. Sizing follows on the cells that swaps do not close, and buffers only on the long wires of the port and scan paths. The grafted cells of revision E's round are sized and swapped like any others. SLVT is held under 5% of the top's cells. The paths from the registered resets keep at least 100 ps, because a registered reset that samples an assertion in its capture window has only that slack to settle, 128.6 ps at 770 MHz. The round holds the three of the core domain tighter during its repair, and the flat timing check holds all five (section Revisions G and H). Hold is repaired last, at the fast and slow corners.
 
 The flow's extraction and the sign-off's differ by -65 to +54 ps at the top's endpoints, and revision C's first round left ``scan_out[56]`` at +25.8 ps on the first and -19.8 ps on the second, a gap of 45.6 ps. So the round aims at 25 ps on the sign-off's extraction of the start and at least 46 ps on the flow's extraction for the strip's scan and lane-pin paths, and its routed layout is extracted by the sign-off (``--only parasitics``) and timed flat across both levels with revision C's lane, on every endpoint, before any whole sign-off run. The lane's stream is written without dates and revision C's lane signed off again on it first, because the lane stream of the development build is no longer the one that run 024 judged, and the top's levels check compares them.
 
 Revision C's bound of two core periods (2,222.2 ps) on the reset ports rests on the synchronizers at the lanes' model pins, which revision E removed, and the specification's reset times in ns count from the port as if the port reached the west block's synchronizers at once. Revision F's constraints (``constraints/eme_top_revf.func.sdc``) therefore bound the reset ports to half a core period, 555.6 ps, so that a clear lands and the synchronizer's output reaches its registered copy within the core period that those times allow, and the sign-off's path report on both ports gives the figure.
 
 What ran is in revision F's record (``eco/revision_f.rst``, runs 053 and 054). The first timing run found 103 failing endpoints, not 87, with the port class at -110.2 ps and the internal class at -113.6 ps. Revision D's loss on ``scan_in[48]`` came from its wire-length repair, which split the strip's wire with an RVT BUFx3 and left the driver at BUFx3. The setup repair with a 50 ps margin stopped on the whole design at ``scan_out[57]``, whose 21 buffers were all BUFx12f SLVT already, so the round adds SLVT swaps cell by cell along every path under 45 ps, holds the registered resets' paths 75 ps tighter during the repair, lets the scan flops change threshold, and keeps the wires of cells that only change threshold. Eight attempts were judged on the sign-off's extraction and flat timing before the whole sign-off. The round's layout gives +17.9 ps flat (the lanes' own paths), +5.9 ps of hold at FF, 127.8 ps and 131.2 ps after ``core_rst_n`` and ``lane_rst_n``, and 2.63% SLVT. The aim of 25 ps is missed on ``scan_out[57]`` and ``scan_out[59]`` through the lane views (+15.0 and +22.4 ps). The first's buffers are all BUFx12f SLVT, so no threshold or size raises it; the second's are SLVT at smaller sizes, which the round did not try to raise.
+
+Revisions G and H
+-----------------
+
+Revisions G and H mend three faults of the lane that revisions A to F share (design review, G1 to G3). The change is one patch, ``eco/revision_g.patch``, on four lane files (``eme_label_intake.sv``, ``eme_record_path.sv``, ``eme_sample_ingest.sv`` and ``eme_lane.sv``), and the top is not touched. Revision G is revision E with the mended lane at 770 MHz, and revision H is revision F with it at 900 MHz.
+
+- Swap merge. The label intake counts a write of an earlier swap of the same slot as a hit, as it counts a label's write, both when the outgoing record is loaded and while it is open. The record path merges what the store takes, the update on the label's fields and the new record on the swap's fields. A swap that reads exactly 9 cycles after an earlier swap of its slot has its read on the edge of that swap's write, so the outgoing register that the next swap will load copies each swap's write at stage 9, and a swap that reads in that cycle keeps the copy instead of the read. One new register, ``preloaded_1``, makes that choice. The register that takes the copy is always free then, because at most one swap can start while another is at stages 1 to 8. The mend does not depend on W.
+- Pair register. It answers labels of even slots only. An odd slot's label of the waiting word's index is 32 frames older, and its sample is still in the bank. A label for the odd slot's frame not yet taken falls outside the window.
+- Sample store. Where W/16 is odd, each bank buffer has a second word, generated on the bank count. The older word is written first, and forwarding checks both words (section Memories).
+
+At W = 64 the mended lane synthesizes to 38,502 cells and 11,044 registers, 1,014 cells (2.7%) and one register more than before. Nearly all of the growth is the input logic of the two outgoing registers (768 bits), and the pair register's mend alone saves 119 cells.
+
+The lane is laid out again rather than changed by a functional round on its routed database, as revisions D and E changed the top. The swap merge changes the input logic of all 768 outgoing-record bits, about 1,000 cells, and adds a register, which a round would have to place, stitch into a scan chain and connect to the clock tree. Revision G's lane is therefore a new run of the lane's flow from revision G's RTL (``make final-revg-eme_lane``), held to revision A's outline of 608 rows and 2,104 sites instead of the outline that the floorplan script would derive from the larger cell area. The lane's LEF abstract then equals revision A's byte for byte, so the top's floorplan, pins and routing stand, and the added cells raise the lane's starting utilization above revision A's 52.0%. Revision H's lane is revision C's lane round run on revision G's lane (``make eco-revh-eme_lane``), so that it takes revision C's constraints and SLVT cells at 1,111.1 ps.
+
+The tops are those of revisions E and F, whose DEF, netlists and parasitics stay as they are. Each is streamed with its revision's lane. Revisions A to F keep the three faults: A and B because the frozen RTL stays as it is, C because it is a timing ECO of A, and D, E and F because their lanes are revision A's or revision C's.
+
+Revision G's top is timed with revision E's own functional constraints (``constraints/eme_top_reve.func.sdc``). They are revision A's with the reset ports bounded to half a core period, 649.4 ps, in place of two periods. The two periods rested on the synchronizers at the lanes' model pins, which revision E removed, and they let core edge k fall on the third edge after the port falls, where the Interface specification (section Resets in revision E) takes a reset at the first or the second (design review, G5). Revision H keeps revision F's constraints, with their bound of 555.6 ps.
+
+Revision E has five registered resets, ``core_rst_n``, ``core_any_rst_n`` and ``lane_rst_n`` on ``clk_core``, and ``state_rst_n`` and ``state_any_rst_n`` on ``clk_state``. Each of them can sample an assertion inside its capture window, so the margin of 100 ps (section Vt and the ECO revisions) applies to the paths from all five. ``core_any_rst_n`` gates the decoder's view of the receive FIFO and the round control's accept and abort, and its fan-out lies in the receive class, which the estimate for revision F found worst. The flat timing check of revisions E to H holds all five to 100 ps, and revision F's round holds the three of the core domain 75 ps tighter during its repair (design review, G4).
 
 Estimates and open figures
 --------------------------

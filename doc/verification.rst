@@ -198,6 +198,77 @@ the record buffers holds the return chain and costs boundaries for about 30 roun
 specification now states; no committed run checks that cost. ``st_out``'s share, 97.5% in the specification, is not
 measured.
 
+Revisions G and H's testbench
+-----------------------------
+
+Revision G's testbench is revision E's with ``eco/revision_g_bench.patch`` on top, which make applies to a copy in
+``build/revg/tb``, and it runs on revision G's RTL at 1.2987 ns. Revision H's testbench is revision F's with the same
+patch, in ``build/revh/tb``, and runs on the same RTL at 1.1111 ns. The patch adds one test for each of the lane's
+mends. The sign-off takes at most twelve runs a configuration, so the runs of ``designs/eme_top_revg.json`` and
+``designs/eme_top_revh.json`` are revision E's and revision F's without ``+test=swaps +latency=16``, ``+test=hazards
++latency=16 +seed=2`` and ``+test=marks +latency=9 +seed=3``, and with the three new tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Run
+     - What it checks
+   * - Swap merge
+     - ``swap_merge``
+     - a swap that finds no gap, because from the first boundary to the second every label cycle, the gap included,
+       carries a label that checks 1 and 2 of the label outcomes discard, forced by a second boundary of the same
+       slot 17 beats later; the first swap must still wait at the second boundary, and the second swap's outgoing
+       record must equal the record that the first round wrote, in every lane, at every L from 2 to 16 and for the
+       first, eighth and last slot of a group (review table, G1)
+   * - Pair register
+     - ``pair_forward``
+     - once every slot holds 32 frames or more, slot 2k taken, 10 idle cycles, then slot 2k + 1; a label of slot
+       2k + 1 for frame m - 31 in an idle cycle must give its model word on time and equal to the reference model's,
+       at L = 2, 4, 9 and 16, for 8 pairs and every idle cycle from the second after slot 2k's transfer that keeps the
+       label 10 cycles ahead of slot 2k + 1's own (review table, G2)
+   * - Group order
+     - ``group_order``
+     - every slot loaded and the store filled, then a core reset and a new load; labels of frames never written since
+       the swap-in must all be discarded (``discard_window``); then, at every L from 2 to 16, every ordered pair of
+       rotation groups from an idle stream and one stream with every ordered pair, with ``bank_overrun`` unchanged and
+       no model word missing or wrong (review table, G3)
+
+A test that fails names its own check's message in the verdict line (``BENCH FAIL swap_merge: ...``) ahead of the
+scoreboard's. The patch also corrects the testbench's reference model of the sample store, which counted an even
+slot's waiting sample as already written for its odd partner and so agreed with revisions A to F on G2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+   * - ``make test-bench-revg``
+     - revision E's twelve runs and the three tests on revision G's RTL at W = 64, then ``slots``, ``swaps``,
+       ``resets``, ``reset_reads``, ``recovery``, the workload and the three tests at W = 48, 80 and 96, all at
+       1.2987 ns; every run must pass
+   * - ``make test-bench-revh``
+     - revision F's twelve runs and the three tests on revision G's RTL at 1.1111 ns, W = 64; every run must pass
+   * - ``make check-bench-revg-unmended``
+     - each test on revision E's RTL with revision G's testbench wherever its fault occurs, ``swap_merge`` and
+       ``pair_forward`` at W = 48, 64, 80 and 96 and ``group_order`` at W = 48 and 80; every run must fail with its own
+       check's message
+
+Not covered:
+
+- ``make test-bench-revh`` runs only at W = 64, so at 900 MHz the other sizes are not run. The lane's logic is the
+  same in both revisions, and revision G's runs cover W = 48, 80 and 96 at 770 MHz.
+- The sign-off's bench, coverage, mutant and gate-level checks of revisions G and H leave out the three runs named
+  above, which only the make targets run.
+- Every run is a zero-delay simulation. The swap that reads on the edge of an earlier swap's write (L = 10 in
+  ``swap_merge``) relies on the register file returning the old word for a read of the address written at the same
+  edge, which the testbench's model, written from the Liberty pins, assumes and no run checks on the macro itself.
+- The four-state reset check runs on the netlists of revisions G and H, not on revision G's RTL.
+- No list of mutants covers the mended lines, as ``checks/mutants_reve.txt`` does revision E's.
+- ``group_order`` sends pairs of groups and one stream with every ordered pair, not every sequence of groups. The
+  model of the bank arbitration that covers every sequence of three groups at W = 48 and 80 and of four at W = 48 is
+  not committed.
+
 Other checks
 ------------
 
@@ -209,11 +280,11 @@ Other checks
    * - Reference model self-test
      - The model's arithmetic against hand-worked cases, the join rules, the collision window, and the generated vector files against a fresh run of their generators.
    * - Four-state reset check
-     - Both resets for 10 ns from an unknown state in the simulator, then no control output unknown for 200 cycles. Runs on the RTL, on revision A's netlists, on revision C's, and on revision D's RTL and top netlist.
+     - Both resets for 10 ns from an unknown state in the simulator, then no control output unknown for 200 cycles. Runs on the RTL, on revision A's netlists, on revision C's, on revision D's RTL and top netlist, on revision E's RTL, and on the netlists of revisions E to H, each top with its own revision's lanes (``make check-reset-netlist-revg`` and the like).
    * - Scan shift
-     - A pseudo-random pattern through every chain of the routed netlists in shift mode, with each chain's own inversions. Runs on revision A's netlists, on revision C's, whose rounds change cell masters, and on revision D's top netlist.
+     - A pseudo-random pattern through every chain of the routed netlists in shift mode, with each chain's own inversions. Runs on revision A's netlists, on revision C's, whose rounds change cell masters, on revision D's top netlist, and on the netlists of revisions E to H. Revisions G and H are checked on their own lanes as well as with their tops (``make check-scan-revg-eme_lane``, ``check-scan-revg-eme_top`` and the same for revision H).
    * - Flat timing
-     - Setup and hold at the slow and fast corners, with the top's and the lane's sign-off netlists linked and the lane's parasitics read into each of the eight copies. It fails on negative slack, on a lane copy without parasitics, on drivers without parasitics above 1% of the instances, and on any such driver whose net has loads. The drivers without parasitics are listed in ``unannotated.<corner>.txt`` in the check's folder. With ``--from-slack`` it also reports the worst setup slack from named start registers and fails where it is under the bar at the slow corner, where the register does not exist or where no path from it is timed; revision F's check holds ``core_rst_n``, ``lane_rst_n`` and ``state_rst_n`` to 100 ps, as the design plan asks, and its test fails a short group and a missing register.
+     - Setup and hold at the slow and fast corners, with the top's and the lane's sign-off netlists linked and the lane's parasitics read into each of the eight copies. It fails on negative slack, on a lane copy without parasitics, on drivers without parasitics above 1% of the instances, and on any such driver whose net has loads. The drivers without parasitics are listed in ``unannotated.<corner>.txt`` in the check's folder. With ``--from-slack`` it also reports the worst setup slack from named start registers and fails where it is under the bar at the slow corner, where the register does not exist or where no path from it is timed; the checks of revisions E to H hold the five registered resets (``core_rst_n``, ``core_any_rst_n``, ``lane_rst_n``, ``state_rst_n`` and ``state_any_rst_n``) to 100 ps, as the design plan asks, and the script's test fails a short group and a missing register.
    * - GDS comparison
      - ``checks/gds_same.py`` compares two streams record by record with the date fields of the library and structure headers left out, and fails on the first record that differs, on a cut stream and on a missing end record. It shows that a rebuilt layout equals the one that was signed off. Streams are written without dates, and with ``--bytes`` it compares every byte, dates included: ``make check-stream-revc-eme_lane`` and ``check-stream-revf-eme_top`` write a level's stream a second time from its DEF and find it byte-equal to the built one, and the script's test fails a pair that differs only in its dates.
    * - Lane port budgets
