@@ -560,22 +560,25 @@ test-bench-revf: bench-revf bench-reve-wells bench-revf-wells
 # views. Every step runs whatever the ones before gave, and the run fails at its end, naming the steps that failed.
 # SIGNOFF_FLAGS=--release makes it the release run.
 SIGNOFF_FLAGS ?=
-# Release 1.5 carries revisions A, B, E and F. Revision C's lane is the one that revision F uses, and revision D's
-# round is built because revision E's starts from it. The tops of revisions C and D, which F and E replace, keep their
-# own targets (eco-revc-eme_top, eco-revd-eme_top and their sign-off configurations) and leave this run.
-SIGNOFF_CONFIGS = eme_lane eme_top eme_lane_revb eme_top_revb eme_lane_revc eme_top_reve eme_top_revf
+# Release 1.5 carries revisions A, B, E, F, G and H. Revision C's lane is the one that revision F uses, and revision
+# D's round is built because revision E's starts from it. The tops of revisions C and D, which F and E replace, keep
+# their own targets (eco-revc-eme_top, eco-revd-eme_top and their sign-off configurations) and leave this run.
+SIGNOFF_CONFIGS = eme_lane eme_top eme_lane_revb eme_top_revb eme_lane_revc eme_top_reve eme_top_revf eme_lane_revg \
+  eme_top_revg eme_lane_revh eme_top_revh
 SIGNOFF_CHECKS = check-scan-eme_lane check-scan-eme_top check-reset check-reset-netlist check-flat \
   check-clocks-eme_lane check-clocks-eme_top check-vt-eme_lane check-vt-eme_top \
   check-flat-revb check-vt-revb check-vt-revc-eme_lane check-clocks-revc-eme_lane check-scan-revc-eme_lane \
   check-stream-revc-eme_lane check-flat-reve check-vt-reve check-clocks-reve-eme_top check-scan-reve-eme_top \
   check-reset-reve check-reset-netlist-reve check-mutants-reve check-flat-revf check-vt-revf check-clocks-revf-eme_top \
   check-scan-revf-eme_top check-reset-netlist-revf check-stream-revf-eme_top check-rdc-eme_lane check-rdc-eme_top \
-  check-rdc-reve check-rdc-revf
+  check-rdc-reve check-rdc-revf $(foreach revision,revg revh,check-flat-$(revision) check-vt-$(revision) \
+  check-vt-$(revision)-eme_lane check-clocks-$(revision)-eme_top check-clocks-$(revision)-eme_lane \
+  check-scan-$(revision)-eme_top check-scan-$(revision)-eme_lane check-reset-netlist-$(revision))
 signoff_make = $(MAKE) --no-print-directory THREADS=$(THREADS)
 
-# A whole run writes about 30 GB into the build folder, and a disk that filled up in the middle of release 1.3's run
-# failed every step after it. The run refuses to start with less free space than this, in GB.
-SIGNOFF_FREE_GB ?= 60
+# Release 1.4's run left 44 GB in the build folder for eight sign-offs, and a disk that filled up in the middle of
+# release 1.3's run failed every step after it. The run refuses to start with less free space than this, in GB.
+SIGNOFF_FREE_GB ?= 75
 
 .PHONY: signoff
 signoff:
@@ -590,11 +593,15 @@ signoff:
 	  "build-revd=$(signoff_make) eco-revd-eme_top" \
 	  "build-reve=$(signoff_make) eco-reve-eme_top bench-reve" \
 	  "build-revf=$(signoff_make) eco-revf-eme_top bench-revf" \
+	  "build-revg=$(signoff_make) final-revg-eme_top bench-revg" \
+	  "build-revh=$(signoff_make) eco-revh-eme_lane final-revh-eme_top bench-revh" \
 	  "lec-revb-eme_lane=$(signoff_make) lec-revb-eme_lane" \
 	  "lec-revb-eme_top=$(signoff_make) lec-revb-eme_top" \
 	  "lec-revc-eme_lane=$(signoff_make) lec-revc-eme_lane" \
 	  "lec-reve-eme_top=$(signoff_make) lec-reve-eme_top" \
 	  "lec-revf-eme_top=$(signoff_make) lec-revf-eme_top" \
+	  "lec-revg-eme_lane=$(signoff_make) lec-revg-eme_lane" \
+	  "lec-revh-eme_lane=$(signoff_make) lec-revh-eme_lane" \
 	  $(foreach config,$(SIGNOFF_CONFIGS),"$(config)=signoff run signoff/$(config).toml $(SIGNOFF_FLAGS)") \
 	  $(foreach check,$(SIGNOFF_CHECKS),"$(check)=$(signoff_make) $(check)") \
-	  "handoff=$(signoff_make) handoff-a handoff-b handoff-e handoff-f"
+	  "handoff=$(signoff_make) handoff-a handoff-b handoff-e handoff-f handoff-g handoff-h"

@@ -625,7 +625,7 @@ $2/stream.key: FORCE $1/final.def $3/final.gds $3/views/eme_lane.lef flow/lib/st
 $2/final.gds: $2/stream.key
 	@mkdir -p $$(@D)/logs
 	@echo "eme_top revision $5 stream"
-	@cp $1/final.def $1/final.v $$(@D)/
+	@cp $1/final.def $1/final.v $1/final.odb $1/final.spef $$(@D)/
 	@$$(STREAM) -rd def=$1/final.def -rd out=$$@ -rd blocks="$3/final.gds" \
 	  -rd lefs="$$(TECH_LEF) $$(CELL_LEFS) $4 $$(MACRO_LEFS) $3/views/eme_lane.lef" \
 	  -rd gds="$$(CELL_GDS) $6" -rd tech=$$(PLATFORM)/KLayout/asap7.lyt -rd empty="$$(MEMORIES)" \

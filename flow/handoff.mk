@@ -14,24 +14,30 @@ view_level = $(firstword $(subst /, ,$1))
 view_revision = $(word 2,$(subst /, ,$1))
 view_kind = $(subst .,,$(suffix $1))
 
-# revision A is the flow's routed database, and revisions B to F are the ECO rounds', in the folders that the ECO
-# names where it sets them (REVA_<level>, REVB_<level>, REVC_<level>, REVD_eme_top, REVE_eme_top, REVF_eme_top)
-eco_revision = $(filter b c d e f,$(call view_revision,$1))
+# revision A is the flow's routed database, and revisions B to H are the ECO rounds' and the later runs', in the
+# folders that the ECO names where it sets them (REVA_<level> to REVH_<level>)
+eco_revision = $(filter b c d e f g h,$(call view_revision,$1))
 view_source = $(strip $(if $(call eco_revision,$1),\
   $(or $(REV$(call upper,$(call view_revision,$1))_$(call view_level,$1)),$(B)/$(call view_level,$1)/rev$(call view_revision,$1)),\
   $(or $(REVA_$(call view_level,$1)),$(B)/$(call view_level,$1))))
-upper = $(subst b,B,$(subst c,C,$(subst d,D,$(subst e,E,$(subst f,F,$1)))))
+upper = $(subst b,B,$(subst c,C,$(subst d,D,$(subst e,E,$(subst f,F,$(subst g,G,$(subst h,H,$1)))))))
 
 # An ECO revision's databases must exist before its hand-off. A missing one is replaced by the check below, which
 # fails, rather than built from here.
 view_input = $(strip $(if $(call eco_revision,$1),\
   $(or $(wildcard $(call view_source,$1)/$2),handoff-inputs-$(call view_revision,$1)),$(call view_source,$1)/$2))
 
-# the ECO revisions have functional constraints of their own, and scan shift is the same in all
-view_constraints = constraints/$(call view_level,$1)$(if $(filter b.func c.func e.func f.func,$(call view_revision,$1).$2),_rev$(call view_revision,$1)).$2.sdc
+# the ECO revisions have functional constraints of their own, and scan shift is the same in all; revisions G and H take
+# revision A's lane constraints and E's top constraints, and revision C's and F's
+constraint_revision = $(or $(CONSTRAINTS_$(call view_level,$1)_$(call view_revision,$1)),$(call view_revision,$1))
+CONSTRAINTS_eme_lane_g := a
+CONSTRAINTS_eme_top_g := e
+CONSTRAINTS_eme_lane_h := c
+CONSTRAINTS_eme_top_h := f
+view_constraints = constraints/$(call view_level,$1)$(if $(filter b.func c.func e.func f.func,$(call constraint_revision,$1).$2),_rev$(call constraint_revision,$1)).$2.sdc
 
-# revision C's and F's cells include the kit's SLVT flavour
-view_kit = $(if $(filter c f,$(call view_revision,$1)),$(ECO_CHECK_KIT_revc))
+# revision C's, F's and H's cells include the kit's SLVT flavour
+view_kit = $(if $(filter c f h,$(call view_revision,$1)),$(ECO_CHECK_KIT_revc))
 
 # the top is timed with the lane views of its own revision, revisions D and E with revision A's lanes and revision F
 # with revision C's
@@ -88,11 +94,11 @@ handoff-inputs-$1:
 	done; \
 	exit $$$$status
 endef
-$(foreach revision,b c d e f,$(eval $(call handoff_inputs,$(revision))))
+$(foreach revision,b c d e f g h,$(eval $(call handoff_inputs,$(revision))))
 
-.PHONY: handoff handoff-a handoff-b handoff-c handoff-d handoff-e handoff-f handoff-inputs-b handoff-inputs-c \
-  handoff-inputs-d handoff-inputs-e handoff-inputs-f
-handoff: handoff-a handoff-b handoff-c handoff-d handoff-e handoff-f
+.PHONY: handoff handoff-a handoff-b handoff-c handoff-d handoff-e handoff-f handoff-g handoff-h handoff-inputs-b \
+  handoff-inputs-c handoff-inputs-d handoff-inputs-e handoff-inputs-f handoff-inputs-g handoff-inputs-h
+handoff: handoff-a handoff-b handoff-c handoff-d handoff-e handoff-f handoff-g handoff-h
 handoff-a: $(call handoff_views,a)
 handoff-b: handoff-inputs-b $(call handoff_views,b)
 handoff-c: handoff-inputs-c $(call handoff_views,c)
@@ -102,3 +108,6 @@ handoff-e: handoff-a handoff-inputs-e $(filter $(HANDOFF)/eme_top/%,$(call hando
 # revision F changes the top alone, whose views go beside revision C's lane views
 handoff-f: handoff-inputs-f $(filter $(HANDOFF)/eme_lane/%,$(call handoff_views,c)) \
   $(filter $(HANDOFF)/eme_top/%,$(call handoff_views,f))
+# revisions G and H have lanes of their own, and their tops are revision E's and F's with those lanes
+handoff-g: handoff-inputs-g $(call handoff_views,g)
+handoff-h: handoff-inputs-h $(call handoff_views,h)
