@@ -1,30 +1,3 @@
---- a/tb/eme_tb_pkg.sv
-+++ b/tb/eme_tb_pkg.sv
-@@ -606,7 +606,8 @@
-       bit full;
-       bit in_pending;
-       pair = slot / 2;
--      in_pending = pending_valid && (pending_slot / 2 == pair);
-+      // only an even slot's sample waits in the pair register, and its partner's frames are all in the store
-+      in_pending = pending_valid && pending_slot == slot;
-       next = (pair_index[pair] + (in_pending ? 1 : 0)) % 64;
-       count = (next - base[slot] + 64) % 64;
-       full = (written[slot] + (in_pending ? 1 : 0)) >= 32;
-@@ -615,12 +616,8 @@
-       distance = (newest - frame + 64) % 64;
-       if (full ? (distance >= 32) : (distance >= count)) return 1'b0;
-       index = (base[slot] + frame) % 64;
--      if (in_pending && index == pair_index[pair]) begin
--        if (slot % 2 == 0) e = pending_entry;
--        else return 1'b0;
--      end else begin
--        e = store[pair][index % 32][slot % 2];
--      end
-+      if (in_pending && index == pair_index[pair]) e = pending_entry;
-+      else e = store[pair][index % 32][slot % 2];
-       return e.valid && (e.residency == residency[slot]) && (e.frame_bit == frame[5]);
-     endfunction
- 
 --- a/tb/eme_tb.sv
 +++ b/tb/eme_tb.sv
 @@ -89,6 +89,9 @@
@@ -141,9 +114,51 @@
  
    always @(posedge clk_core) begin
      core_edge_before = core_edge_time;
+--- a/tb/eme_tb_pkg.sv
++++ b/tb/eme_tb_pkg.sv
+@@ -606,7 +606,8 @@
+       bit full;
+       bit in_pending;
+       pair = slot / 2;
+-      in_pending = pending_valid && (pending_slot / 2 == pair);
++      // only an even slot's sample waits in the pair register, and its partner's frames are all in the store
++      in_pending = pending_valid && pending_slot == slot;
+       next = (pair_index[pair] + (in_pending ? 1 : 0)) % 64;
+       count = (next - base[slot] + 64) % 64;
+       full = (written[slot] + (in_pending ? 1 : 0)) >= 32;
+@@ -615,12 +616,8 @@
+       distance = (newest - frame + 64) % 64;
+       if (full ? (distance >= 32) : (distance >= count)) return 1'b0;
+       index = (base[slot] + frame) % 64;
+-      if (in_pending && index == pair_index[pair]) begin
+-        if (slot % 2 == 0) e = pending_entry;
+-        else return 1'b0;
+-      end else begin
+-        e = store[pair][index % 32][slot % 2];
+-      end
++      if (in_pending && index == pair_index[pair]) e = pending_entry;
++      else e = store[pair][index % 32][slot % 2];
+       return e.valid && (e.residency == residency[slot]) && (e.frame_bit == frame[5]);
+     endfunction
+ 
 --- a/tb/eme_tb_tests.svh
 +++ b/tb/eme_tb_tests.svh
-@@ -2659,6 +2659,353 @@
+@@ -268,7 +268,13 @@
+   for (int d = 0; d <= 12; d++) begin
+     int earlier;
+     void'(send_random_round(slot, 8'hFF));
+-    while (rounds_pending.size() == 0 || cycle - rounds_pending[0].complete < 150) @(posedge clk_core);
++    // the queue's head is read only once it exists, which the coverage build needs
++    forever begin
++      if (rounds_pending.size() > 0) begin
++        if (cycle - rounds_pending[0].complete >= 150) break;
++      end
++      @(posedge clk_core);
++    end
+     earlier = boundaries;
+     fill_on_boundary = (d > 0);
+     fill_length = d - 1;
+@@ -2659,6 +2665,353 @@
    minimum = minimum + 400;
  endtask
  
