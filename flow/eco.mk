@@ -640,3 +640,7 @@ final-revh-eme_top: $(REVH_eme_top)/final.gds ;
 
 $(REVG_eme_lane)/final.gds $(REVG_eme_lane)/views/eme_lane.lef: final-revg-eme_lane ;
 $(REVH_eme_lane)/final.gds $(REVH_eme_lane)/views/eme_lane.lef: eco-revh-eme_lane ;
+
+# the picture of revision G's routed lane in the documents, a quarter of the flow's picture in each direction
+doc/layout_eme_lane_revg.png: $(REVG_eme_lane)/final.odb flow/lib/shrink_png.py
+	$(PYTHON_EXE) flow/lib/shrink_png.py $(REVG_eme_lane)/final.png $@ 4
