@@ -565,9 +565,13 @@ Which revision to take:
      - its sign-off's ``tool:`` rows; revisions A to C's faults D3 and D8 and their 128-cycle mark rule, and the three
        lane faults below, because its RTL is frozen; revisions E to H are not timed at 1.25 ns
    * - 900 MHz
-     - H
-     - the top's clock skew, as in revision F; a status request for the top's record during rounds costs boundaries for
-       about 30 rounds (Interface specification, section Revision F at 900 MHz)
+     - F
+     - the three lane faults below, the top's clock skew, and a status request for the top's record during rounds costs
+       boundaries for about 30 rounds (Interface specification, section Revision F at 900 MHz)
+
+Revision H, which mends the lane faults at 900 MHz, is not signed off: its lane passes (run 061), and its top, revision
+F's layout with revision H's lanes, misses setup by up to 24.7 ps on six input paths into lanes 1 and 7 (run 062). Its
+views are written (``build/handoff/<level>/h/``) but must not be taken until it is signed off.
 
 Revisions A to F keep the three faults below. Revisions A and B keep them because the frozen RTL stays as it is,
 revision C because it is a timing ECO of revision A, and revisions D, E and F because their lanes are revision A's or

@@ -251,7 +251,7 @@ A broken pair is a sample of slot 2k whose next taken sample is not slot 2k+1 of
 
 The store uses single-port memories. A read for a label always wins over a sample write in the same bank. A write that loses waits in its bank's buffer and is written at the next cycle in which the bank is free, the older word first. The buffer holds one word, and in revisions G and H two words at W = 48 and 80, where the bank count W / 16 is odd. A label whose sample is still in a bank buffer, or a label of an even slot whose sample waits in the pair register, is answered from there, so every label with L ≥ 2 finds its sample. A label of an odd slot is never answered from the pair register. The odd slot's next sample is written together with the waiting one, so the odd slot's frame at the waiting word's index is 32 frames older than that sample and is held in the bank.
 
-If a word arrives for a bank whose buffer is full, the word is lost and counted (``bank_overrun``). In revisions G and H this cannot happen with aligned rotation groups, at any W from 48 to 96 and in any order of the groups.
+If a word arrives for a bank whose buffer is full, the word is lost and counted (``bank_overrun``). In revisions G and H this cannot happen with aligned rotation groups, at any W from 48 to 96 and in any order of the groups. In every revision a word is also lost and counted in this way when a broken pair's word and another word go to one bank in the same cycle, which only broken pairs bring about.
 
 Revisions A to F differ in two points (design review, G2 and G3):
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that reached a stage worth recording. Slack is at the slow corner on the wires of the stage named, setup against the 770 MHz period (1.2987 ns) and against the 800 MHz period of revision B (1.25 ns). Revision C's rows give setup against its own 900 MHz period (1.1111 ns) in the first figure. Hold is at the fast corner and is given once a clock tree exists. Overflow is the global router's, and DRC the detailed router's count.
+One row for each run that reached a stage worth recording. Slack is at the slow corner on the wires of the stage named, setup against the 770 MHz period (1.2987 ns) and against the 800 MHz period of revision B (1.25 ns). The rows of revisions C, F and H give setup against their own 900 MHz period (1.1111 ns) in the first figure. Hold is at the fast corner and is given once a clock tree exists. Overflow is the global router's, and DRC the detailed router's count.
 
 .. list-table::
    :header-rows: 1
@@ -666,3 +666,58 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 40,587
      - 7,373
+   * - 058
+     - 94ea64a
+     - eme_lane, revision G
+     - whole sign-off, SIGNOFF FAIL on coverage alone (a null handle in the testbench's swap sweep)
+     - +112.3 / not timed
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 44,753
+     - 7,457
+   * - 059
+     - af69434
+     - eme_lane, revision G
+     - whole sign-off on the new run of the lane's flow at revision A's outline, SIGNOFF PASS
+     - +112.3 / not timed
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 44,753
+     - 7,457
+   * - 060
+     - af69434
+     - eme_top, revision G
+     - whole sign-off of revision E's top with lane run 059 and revision E's own constraints, SIGNOFF PASS
+     - +60.0
+     - 0
+     - +5.3
+     - 57 edges (revision A's)
+     - 0
+     - 40,686
+     - 7,381
+   * - 061
+     - af69434
+     - eme_lane, revision H
+     - whole sign-off of revision C's lane round on revision G's lane, SIGNOFF PASS
+     - +13.9 / not timed
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 44,753
+     - 7,457
+   * - 062
+     - af69434
+     - eme_top, revision H
+     - whole sign-off of revision F's top with lane run 061, stopped after its timing step failed
+     - -24.7 / not timed
+     - -80.3
+     - not read
+     - 57 edges (revision A's)
+     - 0
+     - 40,686
+     - 7,381

@@ -27,8 +27,10 @@ checks_reve,workload_swap_rounds_per_us,45.29
 checks_reve,workload_well_frames_per_us,5797.7
 checks_revf,flat_hold_slack_ps,5.9
 checks_revf,flat_setup_slack_ps,17.9
+checks_revf,flat_slack_after_core_any_rst_n_ps,223.9
 checks_revf,flat_slack_after_core_rst_n_ps,127.8
 checks_revf,flat_slack_after_lane_rst_n_ps,131.2
+checks_revf,flat_slack_after_state_any_rst_n_ps,463
 checks_revf,flat_slack_after_state_rst_n_ps,964.7
 checks_revf,lane_clock_pins_spread_ps,41.4
 checks_revf,reset_domain_failures,0
@@ -39,6 +41,31 @@ checks_revf,top_clock_skew_ps,41.3
 checks_revf,utilization_percent,23.2
 checks_revf,workload_swap_rounds_per_us,50
 checks_revf,workload_well_frames_per_us,6800.1
+checks_revg,flat_hold_slack_ps,2.2
+checks_revg,flat_setup_slack_ps,60.4
+checks_revg,flat_slack_after_core_any_rst_n_ps,386.4
+checks_revg,flat_slack_after_core_rst_n_ps,124.7
+checks_revg,flat_slack_after_lane_rst_n_ps,185.5
+checks_revg,flat_slack_after_state_any_rst_n_ps,463
+checks_revg,flat_slack_after_state_rst_n_ps,964.7
+checks_revg,lane_clock_insertion_ps,272.5
+checks_revg,lane_clock_pins_spread_ps,40.9
+checks_revg,lane_clock_skew_ps,22.8
+checks_revg,lane_utilization_percent,57.4
+checks_revg,scan_chains_passed,74
+checks_revg,slvt_percent,0
+checks_revg,top_clock_insertion_ps,734.3
+checks_revg,top_clock_skew_ps,41.6
+checks_revg,utilization_percent,23.2
+checks_revh,flat_hold_slack_ps,5.9
+checks_revh,flat_setup_slack_ps,-28.1
+checks_revh,lane_clock_insertion_ps,271.8
+checks_revh,lane_clock_skew_ps,22.3
+checks_revh,lane_utilization_percent,57.4
+checks_revh,scan_chains_passed,74
+checks_revh,slvt_percent,2.6
+checks_revh,top_clock_insertion_ps,733.9
+checks_revh,top_clock_skew_ps,41.3
 eme_lane,bench_swap_rounds_per_us,45.29
 eme_lane,bench_well_frames_per_us,5797.7
 eme_lane,cell_area_um2,7328.56
@@ -82,6 +109,50 @@ eme_lane_revc,setup_slack_ns,0.012961
 eme_lane_revc,synth_cells,37478
 eme_lane_revc,timed_endpoints,48168
 eme_lane_revc,wire_length_um,461644
+eme_lane_revg,bench_label_to_model_cycles,11
+eme_lane_revg,bench_marks_unmatched,0
+eme_lane_revg,bench_swap_cycle_percent,5.88
+eme_lane_revg,bench_swap_rounds_per_us,45.29
+eme_lane_revg,bench_well_frames_per_us,5797.7
+eme_lane_revg,cell_area_um2,7456.65
+eme_lane_revg,core_area_um2,18651.2
+eme_lane_revg,die_area_um2,19255.9
+eme_lane_revg,excepted_endpoints,0
+eme_lane_revg,exceptions,2
+eme_lane_revg,hold_slack_ns,0.009124
+eme_lane_revg,period_ns,1.2987
+eme_lane_revg,power_mw,64.2987
+eme_lane_revg,setup_slack_ns,0.112346
+eme_lane_revg,synth_cells,38492
+eme_lane_revg,timed_endpoints,48172
+eme_lane_revg,wire_length_um,463324
+eme_lane_revh,bench_boundary_spacing_max_cycles,18
+eme_lane_revh,bench_boundary_spacing_min_cycles,18
+eme_lane_revh,bench_first_mark_wait_cycles,26
+eme_lane_revh,bench_first_round_edges,15
+eme_lane_revh,bench_guard_cycles,4
+eme_lane_revh,bench_guard_cycles_window,0
+eme_lane_revh,bench_label_to_model_cycles,11
+eme_lane_revh,bench_mark_wait_cycles,23
+eme_lane_revh,bench_marks_unmatched,0
+eme_lane_revh,bench_marks_waiting,1
+eme_lane_revh,bench_marks_waiting_window,0
+eme_lane_revh,bench_swap_cycle_percent,5.56
+eme_lane_revh,bench_swap_rounds_per_us,50
+eme_lane_revh,bench_well_frames_per_us,6800.1
+eme_lane_revh,cell_area_um2,7456.65
+eme_lane_revh,core_area_um2,18651.2
+eme_lane_revh,die_area_um2,19255.9
+eme_lane_revh,excepted_endpoints,0
+eme_lane_revh,exceptions,2
+eme_lane_revh,hold_slack_ns,0.009068
+eme_lane_revh,moved_pct,0
+eme_lane_revh,period_ns,1.1111
+eme_lane_revh,power_mw,72.8334
+eme_lane_revh,setup_slack_ns,0.013881
+eme_lane_revh,synth_cells,38492
+eme_lane_revh,timed_endpoints,48172
+eme_lane_revh,wire_length_um,463592
 eme_top,bench_swap_rounds_per_us,45.29
 eme_top,bench_well_frames_per_us,5797.7
 eme_top,cell_area_um2,7373.05
@@ -194,3 +265,22 @@ eme_top_revf,setup_slack_ns,0.027774
 eme_top_revf,synth_cells,24030
 eme_top_revf,timed_endpoints,65022
 eme_top_revf,wire_length_um,490217
+eme_top_revg,bench_label_to_model_cycles,11
+eme_top_revg,bench_marks_unmatched,0
+eme_top_revg,bench_swap_cycle_percent,5.88
+eme_top_revg,bench_swap_rounds_per_us,45.29
+eme_top_revg,bench_well_frames_per_us,5797.7
+eme_top_revg,cell_area_um2,7381.23
+eme_top_revg,core_area_um2,189080
+eme_top_revg,die_area_um2,190554
+eme_top_revg,excepted_endpoints,3324
+eme_top_revg,exceptions,15
+eme_top_revg,hold_slack_ns,0.005334
+eme_top_revg,max_delays_ns,4.5455
+eme_top_revg,moved_pct,0.41303
+eme_top_revg,period_ns,1.2987
+eme_top_revg,power_mw,524.763
+eme_top_revg,setup_slack_ns,0.05997
+eme_top_revg,synth_cells,24030
+eme_top_revg,timed_endpoints,65022
+eme_top_revg,wire_length_um,490214
