@@ -1,5 +1,5 @@
-Runs 058 to 062: revisions G and H
-==================================
+Runs 058 to 064: revisions G and H, and revision E on its own constraints
+==========================================================================
 
 Revisions G and H carry the lane's mends (``eco/revision_g.rst``). Every run below used the development build folder,
 one whole sign-off at a time, with ``--record``.
@@ -60,7 +60,8 @@ The first run of the lane's flow on revision G's RTL sized the outline from the 
 the top's floorplan cannot place and which exceeds the lane's 19,300 um² goal. The floorplan now takes revision A's
 608 rows and 2,104 sites (``OUTLINE_eme_lane``), and the lane's LEF abstract then equals revision A's byte for byte.
 The cells with their scan flops take 6,855.3 um², 52.8% of the area left by the memories and their halos, where
-revision A's took 52.0%.
+revision A's took 52.0%, and the global router reported 12 gcell edges over the adjusted capacity, against revision
+A's 6 in the same report.
 
 Three faults of the flow were found on the way and fixed where they arose:
 
@@ -208,3 +209,42 @@ label and scan groups to flat timing at 1,111.1 ps (Design plan, section Ports).
 round on the top with revision H's lane views, as revision F's was, or a lane round that holds those inputs to the time
 that revision F's top leaves them. Neither has run. ``make check-clocks-revh-eme_top`` gives insertion 733.9 ps and
 skew 41.3 ps at the slow corner (revision F's tree).
+
+Run 063: revision A's lane again
+--------------------------------
+
+Revision E's levels check reads revision A's lane run, which the development folder no longer held. ``signoff run
+signoff/eme_lane.toml --record`` on commit 006be09, 06:46:59 to 07:17:10 UTC, on the lane rebuilt with the fixed
+clock stage (DEF f70892fa, as before):
+
+::
+
+   SIGNOFF PASS eme_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal runs 010 and 055 (setup +128.6 ps, hold +2.2 ps, 64.2 mW, 37,478 cells), and ``runs/signoff.csv``
+did not change.
+
+Run 064: revision E on its own constraints
+------------------------------------------
+
+``signoff run signoff/eme_top_reve.toml --record`` on commit 006be09, 07:17:10 to 07:59:51 UTC, with revision E's own
+functional constraints (reset ports bounded to 649.4 ps) and lane run 063:
+
+::
+
+   SIGNOFF PASS eme_top_reve: 31 passed; not applicable: antenna, faults, record
+   figures: ... power_mw=524.18 period_ns=1.2987 setup_slack_ns=0.05997 hold_slack_ns=0.00735 timed_endpoints=65022
+   exceptions=15 excepted_endpoints=3324 max_delays_ns=4.5455 moved_pct=0.41303
+
+Setup, hold, power (524.2 mW) and static drop (0.78% and 0.80%) equal run 043's. The records that changed are the
+constraints' own: 15 exceptions and 3,324 excepted endpoints (14 and 3,316 before), one more bound on the reset ports.
+Flat timing on runs 063 and 064 (``make check-flat-reve``): setup +60.4 ps, hold +7.7 ps, and 124.7, 386.4, 188.7,
+964.7 and 463.0 ps after ``core_rst_n``, ``core_any_rst_n``, ``lane_rst_n``, ``state_rst_n`` and
+``state_any_rst_n``, FLAT TIMING PASS.
+
+What did not run
+----------------
+
+Release 1.5 has not run, revision H's top has neither a round nor a sign-off that passes, the surviving mutants of
+runs 059 and 060 have no better tests, and revision F's rebuilt DEF (0b3885c9) has not been through a whole sign-off.
+The tops of revisions C and D and revision B's runs were not signed off again.

@@ -673,7 +673,7 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - +112.3 / not timed
      - 0
      - +9.1
-     - 0
+     - 12 edges
      - 0
      - 44,753
      - 7,457
@@ -684,7 +684,7 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - +112.3 / not timed
      - 0
      - +9.1
-     - 0
+     - 12 edges
      - 0
      - 44,753
      - 7,457
@@ -706,7 +706,7 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - +13.9 / not timed
      - 0
      - +9.1
-     - 0
+     - 12 edges (revision G's)
      - 0
      - 44,753
      - 7,457
@@ -717,6 +717,28 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - -24.7 / not timed
      - -80.3
      - not read
+     - 57 edges (revision A's)
+     - 0
+     - 40,686
+     - 7,381
+   * - 063
+     - 006be09
+     - eme_lane
+     - revision A, whole sign-off again for revision E's levels check, SIGNOFF PASS
+     - +128.6 / not timed
+     - 0
+     - +2.2
+     - 4 edges
+     - 0
+     - 43,364
+     - 7,329
+   * - 064
+     - 006be09
+     - eme_top, revision E
+     - whole sign-off on revision E's own constraints and lane run 063, SIGNOFF PASS
+     - +60.0
+     - 0
+     - +7.35
      - 57 edges (revision A's)
      - 0
      - 40,686

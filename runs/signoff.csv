@@ -15,6 +15,11 @@ checks_revd,workload_swap_rounds_per_us_mark_30,45.29
 checks_revd,workload_well_frames_per_us,5797.7
 checks_reve,flat_hold_slack_ps,7.7
 checks_reve,flat_setup_slack_ps,60.4
+checks_reve,flat_slack_after_core_any_rst_n_ps,386.4
+checks_reve,flat_slack_after_core_rst_n_ps,124.7
+checks_reve,flat_slack_after_lane_rst_n_ps,188.7
+checks_reve,flat_slack_after_state_any_rst_n_ps,463
+checks_reve,flat_slack_after_state_rst_n_ps,964.7
 checks_reve,lane_clock_pins_spread_ps,41.3
 checks_reve,own_mutants_caught,7
 checks_reve,reset_domain_failures,0
@@ -226,10 +231,10 @@ eme_top_reve,bench_well_frames_per_us,5797.7
 eme_top_reve,cell_area_um2,7381.23
 eme_top_reve,core_area_um2,189080
 eme_top_reve,die_area_um2,190554
-eme_top_reve,excepted_endpoints,3316
-eme_top_reve,exceptions,14
+eme_top_reve,excepted_endpoints,3324
+eme_top_reve,exceptions,15
 eme_top_reve,hold_slack_ns,0.00735
-eme_top_reve,max_delays_ns,3.8961
+eme_top_reve,max_delays_ns,4.5455
 eme_top_reve,moved_pct,0.41303
 eme_top_reve,period_ns,1.2987
 eme_top_reve,power_mw,524.175
