@@ -167,24 +167,29 @@ check-reset-netlist-$1:
 .PHONY: check-flat-$1 check-vt-$1 check-clocks-$1-eme_top check-scan-$1-eme_top check-reset-netlist-$1
 endef
 
-# the lane rounds of revisions B and C
+# the lanes of revisions B, C, G and H, each in its folder REV_LANE_<revision> with its constraints
+REV_LANE_SDC_revb = constraints/eme_lane_revb.func.sdc
+REV_LANE_SDC_revc = constraints/eme_lane_revc.func.sdc
+REV_LANE_SDC_revg = constraints/eme_lane.func.sdc
+REV_LANE_SDC_revh = constraints/eme_lane_revc.func.sdc
+
 define revision_lane_checks
 check-vt-$1: check-vt-$1-eme_lane
 check-vt-$1-eme_lane:
-	$$(call run_check,vt.$1.eme_lane,$$(ECO_CHECK_KIT_$1) python3 checks/cells.py --level eme_lane --def $$(B)/eme_lane/$1/final.def \
+	$$(call run_check,vt.$1.eme_lane,$$(ECO_CHECK_KIT_$1) python3 checks/cells.py --level eme_lane --def $$(REV_LANE_$1)/final.def \
 	  $$(foreach lef,$$(VT_LEFS),--lef $$(lef)) \
 	  --halo $$(shell sed -n 's/^set macro_halo //p' flow/eme_lane/setup.tcl) $$(shell sed -n 's/^set macro_halo //p' flow/eme_lane/setup.tcl))
 
 check-clocks-$1-eme_lane:
 	$$(call run_check,clocks.$1.eme_lane,$$(ECO_CHECK_KIT_$1) python3 checks/clock_tree.py --level eme_lane --corner typical --corner slow \
-	  --tool "$$(PNR)" --threads $$(CHECK_THREADS) --def $$(B)/eme_lane/$1/final.def --sdc constraints/eme_lane_$1.func.sdc \
+	  --tool "$$(PNR)" --threads $$(CHECK_THREADS) --def $$(REV_LANE_$1)/final.def --sdc $$(REV_LANE_SDC_$1) \
 	  --spef typical=$$(call SIGNOFF_OUT,eme_lane_$1)/parasitics/TT.spef --spef slow=$$(call SIGNOFF_OUT,eme_lane_$1)/parasitics/SS.spef \
 	  --routing-layers "$$(shell sed -n 's/^set signal_layers //p;s/^set clock_layers //p' flow/eme_lane/setup.tcl)" \
 	  --work $$(CHECKS)/clocks-$1)
 
 check-scan-$1-eme_lane:
 	$$(call run_check,scan.$1.eme_lane,python3 checks/scan_shift.py --top eme_lane --chains 8 \
-	  --netlist $$(B)/eme_lane/$1/final.v $$(scan_inputs) --tie lane_rst_n=1 --work $$(CHECKS)/scan-$1/eme_lane)
+	  --netlist $$(REV_LANE_$1)/final.v $$(scan_inputs) --tie lane_rst_n=1 --work $$(CHECKS)/scan-$1/eme_lane)
 
 .PHONY: check-vt-$1-eme_lane check-clocks-$1-eme_lane check-scan-$1-eme_lane
 endef
@@ -203,30 +208,8 @@ REV_FLAT_FROM_revh = $(REV_FLAT_FROM_reve)
 ECO_CHECK_KIT_revh = $(ECO_CHECK_KIT_revc)
 
 $(foreach revision,revb revc revd reve revf revg revh,$(eval $(call revision_checks,$(revision))))
-$(foreach revision,revb revc,$(eval $(call revision_lane_checks,$(revision))))
+$(foreach revision,revb revc revg revh,$(eval $(call revision_lane_checks,$(revision))))
 
-# the lanes of revisions G and H: $2 names the variable of the lane's folder, $3 gives its functional constraints
-define mended_lane_checks
-check-vt-$1-eme_lane:
-	$$(call run_check,vt.$1.eme_lane,$$(ECO_CHECK_KIT_$1) python3 checks/cells.py --level eme_lane --def $$($2)/final.def \
-	  $$(foreach lef,$$(VT_LEFS),--lef $$(lef)) \
-	  --halo $$(shell sed -n 's/^set macro_halo //p' flow/eme_lane/setup.tcl) $$(shell sed -n 's/^set macro_halo //p' flow/eme_lane/setup.tcl))
-
-check-clocks-$1-eme_lane:
-	$$(call run_check,clocks.$1.eme_lane,$$(ECO_CHECK_KIT_$1) python3 checks/clock_tree.py --level eme_lane --corner typical --corner slow \
-	  --tool "$$(PNR)" --threads $$(CHECK_THREADS) --def $$($2)/final.def --sdc $3 \
-	  --spef typical=$$(call SIGNOFF_OUT,eme_lane_$1)/parasitics/TT.spef --spef slow=$$(call SIGNOFF_OUT,eme_lane_$1)/parasitics/SS.spef \
-	  --routing-layers "$$(shell sed -n 's/^set signal_layers //p;s/^set clock_layers //p' flow/eme_lane/setup.tcl)" \
-	  --work $$(CHECKS)/clocks-$1)
-
-check-scan-$1-eme_lane:
-	$$(call run_check,scan.$1.eme_lane,python3 checks/scan_shift.py --top eme_lane --chains 8 \
-	  --netlist $$($2)/final.v $$(scan_inputs) --tie lane_rst_n=1 --work $$(CHECKS)/scan-$1/eme_lane)
-
-.PHONY: check-vt-$1-eme_lane check-clocks-$1-eme_lane check-scan-$1-eme_lane
-endef
-$(eval $(call mended_lane_checks,revg,REVG_eme_lane,constraints/eme_lane.func.sdc))
-$(eval $(call mended_lane_checks,revh,REVH_eme_lane,constraints/eme_lane_revc.func.sdc))
 
 # revision D's RTL under the four-state reset check
 check-reset-revd: rtl-revd

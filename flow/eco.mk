@@ -618,21 +618,29 @@ lec-revf-eme_top: $(REVF_eme_top)/lec.pass ;
 REVG_eme_top ?= $(ECO_BUILD)/eme_top/revg
 REVH_eme_top ?= $(ECO_BUILD)/eme_top/revh
 
-define lane_stream
-$2/stream.key: FORCE $1/final.def $3/final.gds $3/views/eme_lane.lef flow/lib/stream.py
-	$$(call stage_key,$$^,$4)
+ECO_LETTER_revg := G
+ECO_LETTER_revh := H
+ECO_LEFS_revg :=
+ECO_GDS_revg :=
+ECO_LEFS_revh := $(ECO_LEFS_revc)
+ECO_GDS_revh := $(ECO_GDS_revc)
 
-$2/final.gds: $2/stream.key
+# the top's DEF, netlist and databases of revision $1's folder are copied into revision $2's, whose stream they give
+define lane_stream
+$(call eco_folder,$2,eme_top)/stream.key: FORCE $1/final.def $(call eco_block_gds_eme_top,$2) \
+  $(call eco_block_lef_eme_top,$2) flow/lib/stream.py
+	$$(call stage_key,$$^,$(ECO_LEFS_$2))
+
+$(call eco_folder,$2,eme_top)/final.gds: $(call eco_folder,$2,eme_top)/stream.key
 	@mkdir -p $$(@D)/logs
-	@echo "eme_top revision $5 stream"
+	@echo "eme_top revision $(ECO_LETTER_$2) stream"
 	@cp $1/final.def $1/final.v $1/final.odb $1/final.spef $$(@D)/
-	@$$(STREAM) -rd def=$1/final.def -rd out=$$@ -rd blocks="$3/final.gds" \
-	  -rd lefs="$$(TECH_LEF) $$(CELL_LEFS) $4 $$(MACRO_LEFS) $3/views/eme_lane.lef" \
-	  -rd gds="$$(CELL_GDS) $6" -rd tech=$$(PLATFORM)/KLayout/asap7.lyt -rd empty="$$(MEMORIES)" \
-	  -r flow/lib/stream.py > $$(@D)/logs/stream.log 2>&1 || { tail -n 30 $$(@D)/logs/stream.log; exit 1; }
+	@$$(call eco_stream,$2,eme_top,$$@) > $$(@D)/logs/stream.log 2>&1 || { tail -n 30 $$(@D)/logs/stream.log; exit 1; }
 endef
-$(eval $(call lane_stream,$(REVE_eme_top),$(REVG_eme_top),$(REVG_eme_lane),,G,))
-$(eval $(call lane_stream,$(REVF_eme_top),$(REVH_eme_top),$(REVH_eme_lane),$(ECO_LEFS_revc),H,$(ECO_GDS_revc)))
+$(eval $(call lane_stream,$(REVE_eme_top),revg))
+$(eval $(call lane_stream,$(REVF_eme_top),revh))
+$(eval $(call stream_check,revg,eme_top))
+$(eval $(call stream_check,revh,eme_top))
 
 .PHONY: final-revg-eme_top final-revh-eme_top
 final-revg-eme_top: $(REVG_eme_top)/final.gds ;
@@ -641,6 +649,7 @@ final-revh-eme_top: $(REVH_eme_top)/final.gds ;
 $(REVG_eme_lane)/final.gds $(REVG_eme_lane)/views/eme_lane.lef: final-revg-eme_lane ;
 $(REVH_eme_lane)/final.gds $(REVH_eme_lane)/views/eme_lane.lef: eco-revh-eme_lane ;
 
-# the picture of revision G's routed lane in the documents, a quarter of the flow's picture in each direction
-doc/layout_eme_lane_revg.png: $(REVG_eme_lane)/final.odb flow/lib/shrink_png.py
-	$(PYTHON_EXE) flow/lib/shrink_png.py $(REVG_eme_lane)/final.png $@ 4
+# the picture of revision G's routed lane in the documents, at the width of revision A's
+doc/layout_eme_lane_revg.png: $(REVG_eme_lane)/final.odb flow/lib/picture.tcl
+	$(call block_env,eme_lane) DEF=$(REVG_eme_lane)/final.def IMAGE=$@ IMAGE_WIDTH=420 QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) flow/lib/picture.tcl > $(REVG_eme_lane)/logs/doc.picture.log 2>&1

@@ -14,4 +14,5 @@ set unit [$block getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $unit} }]
 # at least four pixels a micron, so that a long die still shows its cells
 set width [expr {max(1600, round(4 * ([lindex $area 2] - [lindex $area 0])))}]
+if {[info exists ::env(IMAGE_WIDTH)]} { set width $::env(IMAGE_WIDTH) }
 save_image -area $area -width $width $::env(IMAGE)
