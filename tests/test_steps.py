@@ -36,6 +36,35 @@ class Steps(unittest.TestCase):
         self.assertIn("failed: top", out)
         self.assertNotIn("failed: lane", out)
 
+    def test_side_by_side(self):
+        with tempfile.TemporaryDirectory() as folder:
+            env = {"PATH": "/usr/bin:/bin", "STEPS_POLL_SECONDS": "1"}
+            builds = subprocess.Popen(["bash", str(SCRIPT), folder, "build=sleep 2", "check@top=true"],
+                                      stdout=subprocess.PIPE, text=True, env=env)
+            signoffs = subprocess.run(["bash", str(SCRIPT), folder, "top@build=echo SIGNOFF PASS"],
+                                      capture_output=True, text=True, env=env)
+            builds.communicate()
+            table = subprocess.run(["bash", str(SCRIPT), "--table", folder, "build", "top", "check"],
+                                   capture_output=True, text=True)
+            ended = sorted(Path(folder, "ended").iterdir(), key=lambda path: path.stat().st_mtime_ns)
+            order = [path.name for path in ended]
+        self.assertEqual(signoffs.returncode, 0)
+        self.assertEqual(builds.returncode, 0)
+        self.assertEqual(order, ["build", "top", "check"])
+        self.assertEqual(table.returncode, 0)
+        self.assertIn("every step passed", table.stdout)
+
+    def test_wait_is_bounded(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = subprocess.run(["bash", str(SCRIPT), folder, "top@never=true"], capture_output=True, text=True,
+                                    env={"PATH": "/usr/bin:/bin", "STEPS_WAIT_SECONDS": "1", "STEPS_POLL_SECONDS": "1"})
+            table = subprocess.run(["bash", str(SCRIPT), "--table", folder, "top", "other"],
+                                   capture_output=True, text=True)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("top: not run, since never did not end", result.stdout)
+        self.assertEqual(table.returncode, 1)
+        self.assertIn("other                        did not end", table.stdout)
+
     def test_bad_step(self):
         code, out = run("no command here")
         self.assertEqual(code, 2)
