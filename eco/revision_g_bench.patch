@@ -158,7 +158,7 @@
      earlier = boundaries;
      fill_on_boundary = (d > 0);
      fill_length = d - 1;
-@@ -2659,6 +2665,353 @@
+@@ -2659,6 +2665,449 @@
    minimum = minimum + 400;
  endtask
  
@@ -222,6 +222,91 @@
 +  return b;
 +endfunction
 +
++// the old well's own label in the first group and its marked label
++localparam int MERGE_LABELS = 2;
++localparam logic [383:0] DRIFT_FIELDS = {32'hFFFFFFFF, 160'd0, 32'hFFFFFFFF, 160'd0};
++
++function automatic bit listed(int value, int list[$]);
++  foreach (list[k]) if (list[k] == value) return 1'b1;
++  return 1'b0;
++endfunction
++
++// a channel's forgetting factor and drift counts, with the exceed count at most the window count and no field equal
++// to a value of its list
++function automatic logic [31:0] merge_drift(config_t c, int factors[$], int windows[$], int exceeds[$]);
++  int choices[$];
++  int counts[$];
++  int pick;
++  logic [31:0] drift;
++  for (int f = int'(c.ff_min); f <= int'(c.ff_max); f++) if (!listed(f, factors)) choices.push_back(f);
++  for (int wc = 0; wc < int'(c.window); wc++)
++    for (int xc = 0; xc <= wc; xc++)
++      if (!listed(wc, windows) && !listed(xc, exceeds)) counts.push_back(4096 * wc + xc);
++  pick = counts[$urandom_range(counts.size() - 1)];
++  drift[7:0] = 8'(choices[$urandom_range(choices.size() - 1)]);
++  drift[19:8] = 12'(pick / 4096);
++  drift[31:20] = 12'(pick % 4096);
++  return drift;
++endfunction
++
++// The two rounds' records differ in every field of every channel. The first round's forgetting factors and drift
++// counts also stay clear of every value that the old well's record can reach with its last labels, because up to
++// L = 10 the second swap's read returns that record.
++function automatic void merge_records(int slot, output logic [383:0] first[LANES], output logic [383:0] second[LANES]);
++  for (int i = 0; i < lane_count; i++) begin
++    config_t c;
++    c = lanes[i].settings;
++    first[i] = stream_builder::random_record(c);
++    second[i] = stream_builder::random_record(c);
++    for (int ch = 0; ch < 2; ch++) begin
++      logic [191:0] old;
++      logic [31:0] drift;
++      int factors[$];
++      int windows[$];
++      int exceeds[$];
++
++      // each label ends at most one window, which moves f by one step and counts again from 0
++      old = lanes[i].record[slot][192*ch +: 192];
++      for (int k = -MERGE_LABELS * int'(c.step); k <= MERGE_LABELS * int'(c.step); k++)
++        factors.push_back(int'(old[167:160]) + k);
++      for (int k = 0; k <= MERGE_LABELS; k++) begin
++        windows.push_back((int'(old[179:168]) + k) % int'(c.window));
++        exceeds.push_back(int'(old[191:180]) + k);
++        if (k < MERGE_LABELS && int'(old[179:168]) + MERGE_LABELS >= int'(c.window)) exceeds.push_back(k);
++      end
++      drift = merge_drift(c, factors, windows, exceeds);
++      first[i][192*ch+160 +: 32] = drift;
++
++      factors = '{int'(drift[7:0])};
++      windows = '{int'(drift[19:8])};
++      exceeds = '{int'(drift[31:20])};
++      second[i][192*ch+160 +: 32] = merge_drift(c, factors, windows, exceeds);
++      for (int k = 0; k < 10; k++)
++        if (second[i][192*ch+16*k +: 16] == first[i][192*ch+16*k +: 16]) second[i][192*ch+16*k] ^= 1'b1;
++    end
++  end
++endfunction
++
++// the forgetting factors and drift counts in which a record differs from the expected one
++function automatic string drift_mismatch(logic [383:0] record, logic [383:0] expected);
++  string text;
++  text = "";
++  for (int ch = 0; ch < 2; ch++) begin
++    logic [31:0] got;
++    logic [31:0] want;
++    got = record[192*ch+160 +: 32];
++    want = expected[192*ch+160 +: 32];
++    if (got[7:0] !== want[7:0])
++      text = {text, (text == "") ? "" : ", ",
++              $sformatf("channel %0d forgetting factor %0d in place of %0d", ch, got[7:0], want[7:0])};
++    if (got[31:8] !== want[31:8])
++      text = {text, (text == "") ? "" : ", ",
++              $sformatf("channel %0d drift counts %0d and %0d in place of %0d and %0d", ch, got[19:8], got[31:20],
++                        want[19:8], want[31:20])};
++  end
++  return text;
++endfunction
++
 +task automatic merge_case(int slot);
 +  string what;
 +  int group;
@@ -230,18 +315,17 @@
 +  int arrived;
 +  int earlier;
 +  bit waiting;
-+  packet_t sent;
 +  logic [383:0] written[LANES];
++  logic [383:0] written_next[LANES];
 +
 +  what = $sformatf("swap_merge: L %0d, slot %0d", latency, slot);
 +  group = slot / 16;
 +  quiesce(what);
-+  first = send_random_round(slot, 8'hFF);
-+  second = send_random_round(slot, 8'hFF);
++  merge_records(slot, written, written_next);
++  first = send_round(slot, 8'hFF, written);
++  second = send_round(slot, 8'hFF, written_next);
 +  wait_round_committed(what, first);
 +  wait_round_committed(what, second);
-+  sent = packets[first];
-+  written = sent.round.records;
 +  arrived = records_arrived.size();
 +  earlier = boundaries;
 +
@@ -287,7 +371,14 @@
 +      if (returned[1] === returned[0])
 +        fail_check($sformatf("%s, lane %0d: the second swap returned the first swap's outgoing record again, not the record that the first swap wrote",
 +                             what, i));
-+      else
++      else if ((returned[1] & ~DRIFT_FIELDS) === (written[i] & ~DRIFT_FIELDS)) begin
++        string source;
++        source = "";
++        if ((returned[1] & DRIFT_FIELDS) === (written_next[i] & DRIFT_FIELDS)) source = " (the second round's)";
++        else if ((returned[1] & DRIFT_FIELDS) === (returned[0] & DRIFT_FIELDS)) source = " (the old well's)";
++        fail_check($sformatf("%s, lane %0d: the second swap returned the record that the first swap wrote with other drift fields: %s%s",
++                             what, i, drift_mismatch(returned[1], written[i]), source));
++      end else
 +        fail_check($sformatf("%s, lane %0d: the second swap returned %h, not the record %h that the first swap wrote",
 +                             what, i, returned[1], written[i]));
 +
@@ -309,11 +400,16 @@
 +  configure_all(run_settings);
 +  load_every_slot("swap_merge load");
 +
-+  // the first and last slot of a group and an odd one between, in every group
++  // The first and last slot of a group and an odd one between, in every group. The lane keeps outgoing records in two
++  // registers, so a swap of another slot before the middle case gives every latency cases after an even and after an
++  // odd number of swaps.
 +  offsets = '{0, 7, 15};
 +  for (int l = 2; l <= 16; l++) begin
 +    latency = l;
-+    foreach (offsets[k]) merge_case(16 * ((l + k) % GROUPS) + offsets[k]);
++    foreach (offsets[k]) begin
++      if (k == 1) swap_one(16 * ((l + k) % GROUPS) + 3, 8'hFF, (l + k) % GROUPS);
++      merge_case(16 * ((l + k) % GROUPS) + offsets[k]);
++    end
 +    check_status($sformatf("swap_merge: L %0d", l));
 +  end
 +endtask
