@@ -548,20 +548,68 @@ SIGNOFF_FLAGS ?=
 # their own targets (eco-revc-eme_top, eco-revd-eme_top and their sign-off configurations) and leave this run.
 SIGNOFF_CONFIGS = eme_lane eme_top eme_lane_revb eme_top_revb eme_lane_revc eme_top_reve eme_top_revf eme_lane_revg \
   eme_top_revg eme_lane_revh eme_top_revh
-SIGNOFF_CHECKS = check-scan-eme_lane check-scan-eme_top check-reset check-reset-netlist check-flat \
-  check-clocks-eme_lane check-clocks-eme_top check-vt-eme_lane check-vt-eme_top \
-  check-flat-revb check-vt-revb check-vt-revc-eme_lane check-clocks-revc-eme_lane check-scan-revc-eme_lane \
-  check-stream-revc-eme_lane check-flat-reve check-vt-reve check-clocks-reve-eme_top check-scan-reve-eme_top \
-  check-reset-reve check-reset-netlist-reve check-mutants-reve check-flat-revf check-vt-revf check-clocks-revf-eme_top \
-  check-scan-revf-eme_top check-reset-netlist-revf check-stream-revf-eme_top check-rdc-eme_lane check-rdc-eme_top \
-  check-rdc-reve check-rdc-revf $(foreach revision,revg revh,check-flat-$(revision) check-vt-$(revision) \
-  check-vt-$(revision)-eme_lane check-clocks-$(revision)-eme_top check-clocks-$(revision)-eme_lane \
-  check-scan-$(revision)-eme_top check-scan-$(revision)-eme_lane check-reset-netlist-$(revision))
+
+# the build step that each sign-off waits for
+SIGNOFF_AFTER_eme_lane = build-reva
+SIGNOFF_AFTER_eme_top = build-reva
+SIGNOFF_AFTER_eme_lane_revb = build-revb
+SIGNOFF_AFTER_eme_top_revb = build-revb
+SIGNOFF_AFTER_eme_lane_revc = build-revc
+SIGNOFF_AFTER_eme_top_reve = build-reve
+SIGNOFF_AFTER_eme_top_revf = build-revf
+SIGNOFF_AFTER_eme_lane_revg = build-revg
+SIGNOFF_AFTER_eme_top_revg = build-revg
+SIGNOFF_AFTER_eme_lane_revh = build-revh
+SIGNOFF_AFTER_eme_top_revh = build-revh
+
+# the project's checks, each after the last sign-off whose outputs it reads
+SIGNOFF_CHECKS_eme_top = check-scan-eme_lane check-scan-eme_top check-reset check-reset-netlist check-flat \
+  check-clocks-eme_lane check-clocks-eme_top check-vt-eme_lane check-vt-eme_top check-rdc-eme_lane check-rdc-eme_top
+SIGNOFF_CHECKS_eme_top_revb = check-flat-revb check-vt-revb
+SIGNOFF_CHECKS_eme_lane_revc = check-vt-revc-eme_lane check-clocks-revc-eme_lane check-scan-revc-eme_lane \
+  check-stream-revc-eme_lane
+SIGNOFF_CHECKS_eme_top_reve = check-flat-reve check-vt-reve check-clocks-reve-eme_top check-scan-reve-eme_top \
+  check-reset-reve check-reset-netlist-reve check-mutants-reve check-rdc-reve
+SIGNOFF_CHECKS_eme_top_revf = check-flat-revf check-vt-revf check-clocks-revf-eme_top check-scan-revf-eme_top \
+  check-reset-netlist-revf check-stream-revf-eme_top check-rdc-revf
+revision_signoff_checks = check-flat-$1 check-vt-$1 check-vt-$1-eme_lane check-clocks-$1-eme_top \
+  check-clocks-$1-eme_lane check-scan-$1-eme_top check-scan-$1-eme_lane check-reset-netlist-$1
+SIGNOFF_CHECKS_eme_top_revg = $(call revision_signoff_checks,revg)
+SIGNOFF_CHECKS_eme_top_revh = $(call revision_signoff_checks,revh)
+SIGNOFF_CHECKS = $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_CHECKS_$(config)))
 signoff_make = $(MAKE) --no-print-directory THREADS=$(THREADS)
 
 # Release 1.4's run left 44 GB in the build folder for eight sign-offs, and a disk that filled up in the middle of
 # release 1.3's run failed every step after it. The run refuses to start with less free space than this, in GB.
 SIGNOFF_FREE_GB ?= 75
+
+# The builds, equivalence checks, hand-off and checks go in one run of steps and the sign-offs in another beside it,
+# so that the sign-offs, which run one at a time, start as soon as their layouts are built.
+SIGNOFF_BUILD_STEPS = \
+  "build-reva=$(signoff_make) final-eme_lane views-eme_lane final-eme_top" \
+  "build-revb=$(signoff_make) eco-revb-eme_lane eco-revb-eme_top" \
+  "build-revc=$(signoff_make) eco-revc-eme_lane" \
+  "build-revd=$(signoff_make) eco-revd-eme_top" \
+  "build-reve=$(signoff_make) eco-reve-eme_top bench-reve" \
+  "build-revf=$(signoff_make) eco-revf-eme_top bench-revf" \
+  "build-revg=$(signoff_make) final-revg-eme_top bench-revg" \
+  "build-revh=$(signoff_make) eco-revh-eme_lane final-revh-eme_top bench-revh" \
+  "lec-revb-eme_lane=$(signoff_make) lec-revb-eme_lane" \
+  "lec-revb-eme_top=$(signoff_make) lec-revb-eme_top" \
+  "lec-revc-eme_lane=$(signoff_make) lec-revc-eme_lane" \
+  "lec-reve-eme_top=$(signoff_make) lec-reve-eme_top" \
+  "lec-revf-eme_top=$(signoff_make) lec-revf-eme_top" \
+  "lec-revg-eme_lane=$(signoff_make) lec-revg-eme_lane" \
+  "lec-revh-eme_lane=$(signoff_make) lec-revh-eme_lane" \
+  "lec-revh-eme_top=$(signoff_make) lec-revh-eme_top" \
+  "handoff=$(signoff_make) handoff-a handoff-b handoff-e handoff-f handoff-g handoff-h" \
+  $(foreach config,$(SIGNOFF_CONFIGS),$(foreach check,$(SIGNOFF_CHECKS_$(config)),\
+    "$(check)@$(config)=$(signoff_make) $(check)"))
+SIGNOFF_RUN_STEPS = $(foreach config,$(SIGNOFF_CONFIGS),\
+  "$(config)@$(SIGNOFF_AFTER_$(config))=signoff run signoff/$(config).toml $(SIGNOFF_FLAGS)")
+SIGNOFF_STEP_NAMES = build-reva build-revb build-revc build-revd build-reve build-revf build-revg build-revh \
+  lec-revb-eme_lane lec-revb-eme_top lec-revc-eme_lane lec-reve-eme_top lec-revf-eme_top lec-revg-eme_lane \
+  lec-revh-eme_lane lec-revh-eme_top $(SIGNOFF_CONFIGS) $(SIGNOFF_CHECKS) handoff
 
 .PHONY: signoff
 signoff:
@@ -569,22 +617,7 @@ signoff:
 	@free=$$(df -P -k $(B)/ | awk 'NR == 2 { print int($$4 / 1048576) }'); \
 	if [ "$$free" -lt $(SIGNOFF_FREE_GB) ]; then \
 	  echo "signoff: $$free GB free under $(B), less than the $(SIGNOFF_FREE_GB) GB that a whole run needs"; exit 1; fi
-	flow/steps.sh $(B)/steps \
-	  "build-reva=$(signoff_make) final-eme_lane views-eme_lane final-eme_top" \
-	  "build-revb=$(signoff_make) eco-revb-eme_lane eco-revb-eme_top" \
-	  "build-revc=$(signoff_make) eco-revc-eme_lane" \
-	  "build-revd=$(signoff_make) eco-revd-eme_top" \
-	  "build-reve=$(signoff_make) eco-reve-eme_top bench-reve" \
-	  "build-revf=$(signoff_make) eco-revf-eme_top bench-revf" \
-	  "build-revg=$(signoff_make) final-revg-eme_top bench-revg" \
-	  "build-revh=$(signoff_make) eco-revh-eme_lane final-revh-eme_top bench-revh" \
-	  "lec-revb-eme_lane=$(signoff_make) lec-revb-eme_lane" \
-	  "lec-revb-eme_top=$(signoff_make) lec-revb-eme_top" \
-	  "lec-revc-eme_lane=$(signoff_make) lec-revc-eme_lane" \
-	  "lec-reve-eme_top=$(signoff_make) lec-reve-eme_top" \
-	  "lec-revf-eme_top=$(signoff_make) lec-revf-eme_top" \
-	  "lec-revg-eme_lane=$(signoff_make) lec-revg-eme_lane" \
-	  "lec-revh-eme_lane=$(signoff_make) lec-revh-eme_lane" \
-	  $(foreach config,$(SIGNOFF_CONFIGS),"$(config)=signoff run signoff/$(config).toml $(SIGNOFF_FLAGS)") \
-	  $(foreach check,$(SIGNOFF_CHECKS),"$(check)=$(signoff_make) $(check)") \
-	  "handoff=$(signoff_make) handoff-a handoff-b handoff-e handoff-f handoff-g handoff-h"
+	@rm -rf $(B)/steps/ended
+	flow/steps.sh $(B)/steps $(SIGNOFF_BUILD_STEPS) > $(B)/steps/builds.out 2>&1 & builds=$$!; \
+	  flow/steps.sh $(B)/steps $(SIGNOFF_RUN_STEPS); wait $$builds; cat $(B)/steps/builds.out; \
+	  flow/steps.sh --table $(B)/steps $(SIGNOFF_STEP_NAMES)

@@ -220,7 +220,10 @@ mends. The sign-off takes at most twelve runs a configuration, so the runs of ``
        carries a label that checks 1 and 2 of the label outcomes discard, forced by a second boundary of the same
        slot 17 beats later; the first swap must still wait at the second boundary, and the second swap's outgoing
        record must equal the record that the first round wrote, in every lane, at every L from 2 to 16 and for the
-       first, eighth and last slot of a group (review table, G1)
+       first, eighth and last slot of a group (review table, G1). The two rounds' records differ in every field, and
+       the first round's forgetting factors and drift counts differ from any that the old well's record can reach, so
+       that a merge that takes the drift fields from another source is named field by field. One swap of another
+       slot before the middle case of each latency makes every latency start from either outgoing register
    * - Pair register
      - ``pair_forward``
      - once every slot holds 32 frames or more, slot 2k taken, 10 idle cycles, then slot 2k + 1; a label of slot

@@ -73,8 +73,9 @@ Tops
 ----
 
 ``make final-revg-eme_top`` copies revision E's routed DEF and netlist into ``build/eme_top/revg`` and streams them with
-revision G's lane GDS and LEF. ``make final-revh-eme_top`` does the same in ``build/eme_top/revh`` with revision F's
-top, revision H's lane and revision C's SLVT LEF and GDS. No top round is run.
+revision G's lane GDS and LEF. Revision H's top is a timing round on revision F's routed top with revision H's lane
+views (``make final-revh-eme_top``, into ``build/eme_top/revh``), described in ``eco/revision_h.rst``, and streamed
+with revision H's lane and revision C's SLVT LEF and GDS.
 
 Revision G's top is timed with revision E's functional constraints (``constraints/eme_top_reve.func.sdc``), which bound
 the reset ports to 649.4 ps, and revision H's with revision F's (``constraints/eme_top_revf.func.sdc``, 555.6 ps). The
@@ -98,8 +99,8 @@ Configurations
    * - Top sign-off
      - ``signoff/eme_top_revg.toml``: revision E's DEF and synthesized netlist, revision G's stream,
        ``constraints/eme_top_reve.func.sdc``, revision E's ``[frozen]`` table on revision D's top, revision G's lanes
-     - ``signoff/eme_top_revh.toml``: revision F's DEF, revision E's synthesized netlist, revision H's stream,
-       ``constraints/eme_top_revf.func.sdc``, revision F's ``[frozen]`` table on revision E's top, revision H's lanes
+     - ``signoff/eme_top_revh.toml``: revision H's round's DEF, revision E's synthesized netlist, revision H's stream,
+       ``constraints/eme_top_revf.func.sdc``, frozen on revision E's top as revision F is, revision H's lanes
    * - Design files
      - ``designs/eme_lane_revg.json`` and ``designs/eme_top_revg.json``
      - ``designs/eme_lane_revh.json`` and ``designs/eme_top_revh.json``
@@ -125,8 +126,10 @@ Targets
      - revision G's lane, from synthesis to GDS and its timing views
    * - ``make eco-revh-eme_lane``, ``lec-revh-eme_lane``
      - revision H's lane round and the check of its netlist against revision G's RTL
-   * - ``make final-revg-eme_top``, ``final-revh-eme_top``
-     - each top's stream with its lanes
+   * - ``make final-revg-eme_top``
+     - revision G's top stream with its lanes
+   * - ``make final-revh-eme_top``, ``lec-revh-eme_top``
+     - revision H's top round and stream, and the check of its netlist against revision E's RTL
    * - ``make test-bench-revg``, ``test-bench-revh``, ``check-bench-revg-unmended``
      - the testbench runs of both revisions, and the new tests on revision E's RTL
    * - ``make check-flat-revg``, ``check-flat-revh``

@@ -613,8 +613,8 @@ $(REVF_eme_top)/lec.pass: $(REVF_eme_top)/final.odb $(REVE_RTL_FILES) $(call rtl
 eco-revf-eme_top: $(REVF_eme_top)/final.odb $(REVF_eme_top)/final.gds ;
 lec-revf-eme_top: $(REVF_eme_top)/lec.pass ;
 
-# Revisions G and H keep the routed tops of revisions E and F, DEF, netlist and parasitics, and stream them with their
-# own lanes.
+# Revision G keeps revision E's routed top, DEF, netlist and parasitics, and streams it with its own lanes. Revision
+# H's top is a round on revision F's, below.
 REVG_eme_top ?= $(ECO_BUILD)/eme_top/revg
 REVH_eme_top ?= $(ECO_BUILD)/eme_top/revh
 
@@ -638,16 +638,59 @@ $(call eco_folder,$2,eme_top)/final.gds: $(call eco_folder,$2,eme_top)/stream.ke
 	@$$(call eco_stream,$2,eme_top,$$@) > $$(@D)/logs/stream.log 2>&1 || { tail -n 30 $$(@D)/logs/stream.log; exit 1; }
 endef
 $(eval $(call lane_stream,$(REVE_eme_top),revg))
-$(eval $(call lane_stream,$(REVF_eme_top),revh))
 $(eval $(call stream_check,revg,eme_top))
+
+# Revision H's round starts from revision F's routed top, timed at 900 MHz on revision H's lane views and on the
+# sign-off's extraction of revision F's top, by revision F's script. Revision H's lanes reach some of their label,
+# sample and scan registers later than revision C's, and give some model outputs later, so revision F's top misses
+# setup on those paths with them.
+ECO_START_SPEF_revh_eme_top := $(ECO_BUILD)/signoff/eme_top_revf.start/parasitics
+
+$(eval $(call start_extraction,eme_top_revf,eme_top_revf.start,$(REVF_eme_top),$(REVH_eme_top)/start_spef.sha256))
+
+$(REVH_eme_top)/eco.key: FORCE $(REVF_eme_top)/final.odb $(call eco_lane_views,revh) $(REVF_CONTEXT) \
+  $(REVH_eme_top)/start_spef.sha256
+	$(call stage_key,$^ $(ECO_KIT_FILES_revc),$(ECO_THREADS) $(DONT_USE))
+
+$(REVH_eme_top)/final.odb: $(REVH_eme_top)/eco.key
+	@mkdir -p $(@D)/logs
+	@echo "eme_top revision H round"
+	@BLOCK=eme_top BUILD=$(REVH_eme_top) ECO_START=$(REVF_eme_top) ECO_REVISION=H ECO_START_REVISION=F \
+	  ECO_SDC=constraints/eme_top_revf.func.sdc ECO_START_SPEF=$(ECO_START_SPEF_revh_eme_top) THREADS=$(ECO_THREADS) \
+	  $(call eco_blocks_eme_top,revh) $(ECO_KIT_revc) \
+	  $(ECO_PNR) flow/eme_top/timing_eco.tcl > $(@D)/logs/eco.log 2>&1 || { tail -n 30 $(@D)/logs/eco.log; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED_MESSAGES)' $(@D)/logs/eco.log; then \
+	  echo "eme_top revision H round: a constraint matches nothing"; exit 1; fi
+	@grep -E '^(revision|hold|changes|moved|SLVT|clock tree|router|antenna|nets)' $(@D)/reports/eco.summary
+
+$(REVH_eme_top)/stream.key: FORCE $(REVH_eme_top)/final.odb $(call eco_block_gds_eme_top,revh) \
+  $(call eco_block_lef_eme_top,revh) flow/lib/stream.py
+	$(call stage_key,$(REVH_eme_top)/final.def flow/lib/stream.py $(call eco_block_gds_eme_top,revh) \
+	  $(call eco_block_lef_eme_top,revh),)
+
+$(REVH_eme_top)/final.gds: $(REVH_eme_top)/stream.key
+	@echo "eme_top revision H stream"
+	@$(call eco_stream,revh,eme_top,$@) > $(@D)/logs/stream.log 2>&1 || { tail -n 30 $(@D)/logs/stream.log; exit 1; }
+
 $(eval $(call stream_check,revh,eme_top))
 
-.PHONY: final-revg-eme_top final-revh-eme_top
+# equivalence with revision E's RTL, whose top revision H keeps, with the hints of revision A's synthesis; the lanes
+# are compared at their pins by revision H's view
+$(REVH_eme_top)/lec.pass: $(REVH_eme_top)/final.odb $(REVE_RTL_FILES) $(call rtl_files,rtl/eme_top.f) $(LEC_RUN)
+	@echo "eme_top equivalence of the revision H netlist"
+	@$(ECO_KIT_revc) MACRO_LIBS="$(MACRO_LIBS) $(call eco_lec_libs_eme_top,revh)" THREADS=$(ECO_THREADS) $(LEC_RUN) eme_top \
+	  $(REVE_RTL)/eme_top.f $(@D)/final.check.v $(REVA_eme_top)/stages "$(ECO_CLOCKS_eme_top)" \
+	  "$(ECO_RESETS_eme_top)" $(@D)/lec > $(@D)/logs/lec.log 2>&1 || { tail -n 30 $(@D)/logs/lec.log; exit 1; }
+	@tail -n 3 $(@D)/logs/lec.log
+	@touch $@
+
+.PHONY: final-revg-eme_top final-revh-eme_top lec-revh-eme_top
 final-revg-eme_top: $(REVG_eme_top)/final.gds ;
-final-revh-eme_top: $(REVH_eme_top)/final.gds ;
+final-revh-eme_top: $(REVH_eme_top)/final.odb $(REVH_eme_top)/final.gds ;
+lec-revh-eme_top: $(REVH_eme_top)/lec.pass ;
 
 $(REVG_eme_lane)/final.gds $(REVG_eme_lane)/views/eme_lane.lef: final-revg-eme_lane ;
-$(REVH_eme_lane)/final.gds $(REVH_eme_lane)/views/eme_lane.lef: eco-revh-eme_lane ;
+$(REVH_eme_lane)/final.gds $(call eco_lane_views,revh): eco-revh-eme_lane ;
 
 # the picture of revision G's routed lane in the documents, at the width of revision A's
 doc/layout_eme_lane_revg.png: $(REVG_eme_lane)/final.odb flow/lib/picture.tcl

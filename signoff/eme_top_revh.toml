@@ -1,10 +1,9 @@
 include = ["signoff/eme_top.limits.toml", "signoff/eme_top.power.toml"]
 design = "designs/eme_top_revh.json"
 
-# revision F's routed top, on revision E's as its round left it, streamed with revision H's lanes
+# revision E's routed top, the revision H round's own folder, and revision H's lane round and its sign-off run
 [vars]
 reve = "build/eme_top/reve"
-revf = "build/eme_top/revf"
 revh = "build/eme_top/revh"
 lane = "build/revg/lane/eme_lane/revc"
 lane_signoff = "build/signoff/eme_lane_revh"
@@ -12,7 +11,7 @@ lane_signoff = "build/signoff/eme_lane_revh"
 # equivalence is judged against revision E's RTL as synthesized, the function that the round keeps
 [files]
 synth = "$reve/synth/synth.v"
-def = "$revf/final.def"
+def = "$revh/final.def"
 gds = "$revh/final.gds"
 
 [[mode]]
@@ -76,7 +75,8 @@ built = "build/eme_top/power_sources.toml"
 [power]
 workload = "test=workload +period_ns=1.1111"
 
-# Revision F is a timing ECO on revision E's routed top, which may only resize, change threshold and insert cells.
+# Revision H's round and revision F's before it are timing ECOs on revision E's routed top, which may only resize,
+# change threshold and insert cells.
 [frozen]
 start = "$reve/final.def"
 keep = [
@@ -85,7 +85,7 @@ keep = [
   "outline",     # die and core
   "clock_tree",  # tree cells, their places and their sinks
 ]
-reason = "revision F is a timing ECO on revision E's routed top, which may only resize, change threshold and insert cells"
+reason = "revision H is a timing ECO on revision F's routed top, itself one on revision E's, which may only resize, change threshold and insert cells"
 
 [[goal]]
 figure = "period_ns"

@@ -2,13 +2,20 @@ source flow/eme_top/setup.tcl
 source flow/lib/eco.tcl
 source flow/lib/eco_paths.tcl
 
-# the start's routed top, at the round's period, on revision C's lane views and the sign-off's extraction of the start
+# the start's routed top, at the round's period, on the revision's lane views and the sign-off's extraction of the start
 set start $::env(ECO_START)
 set revision "revision $::env(ECO_REVISION)"
 set start_revision "revision $::env(ECO_START_REVISION)"
 read_kit
 read_db $start/final.odb
 read_round_cells
+
+# a start that an earlier round left holds the round's cells already, and read_round_cells then takes none of their fill
+foreach lef $::env(ECO_LEFS) {
+  foreach master [[[ord::get_db] findLib [file rootname [file tail $lef]]] getMasters] {
+    if {[is_fill $master] && [$master getName] ni $fill_cells} { lappend fill_cells [$master getName] }
+  }
+}
 set ::clock_tree_built 1
 read_round_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
