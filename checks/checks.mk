@@ -23,7 +23,7 @@ checks: check-scan-eme_lane check-scan-eme_top check-reset check-reset-netlist c
   check-flat-reve check-vt-reve check-clocks-reve-eme_top check-scan-reve-eme_top check-reset-reve \
   check-reset-netlist-reve check-mutants-reve check-rdc-eme_lane check-rdc-eme_top check-rdc-revd check-rdc-reve \
   check-flat-revf check-vt-revf check-clocks-revf-eme_top check-scan-revf-eme_top check-reset-netlist-revf \
-  check-rdc-revf check-stream-revc-eme_lane check-stream-revf-eme_top
+  check-rdc-revf check-rdc-revh check-stream-revc-eme_lane check-stream-revf-eme_top
 
 # scan shift through every chain, the top with the lanes' netlists linked in
 scan_inputs = $(foreach model,$(MACRO_MODELS),--model $(model)) $(foreach model,$(CELL_MODELS),--cells $(model)) \
@@ -257,7 +257,11 @@ check-rdc-reve: synth-reve
 check-rdc-revf:
 	$(call run_check,rdc.revf.routed,$(call rdc_check,revf.routed,$(REVF_eme_top)/final.v,$(BLOCK_LEFS_eme_top) $(ECO_LEFS_revc),$(SLOW_BLOCK_LIBS_eme_top) $(call slvt_libs,SS) --reset-ports rst_core_n rst_state_n) --ignore-pins SI SE)
 
-.PHONY: check-rdc-eme_lane check-rdc-eme_top check-rdc-revd check-rdc-reve check-rdc-revf
+# revision H's routed top too, with its lanes' views
+check-rdc-revh:
+	$(call run_check,rdc.revh.routed,$(call rdc_check,revh.routed,$(REVH_eme_top)/final.v,$(REVH_eme_lane)/views/eme_lane.lef $(ECO_LEFS_revc),$(REVH_eme_lane)/views/eme_lane.slow.lib $(call slvt_libs,SS) --reset-ports rst_core_n rst_state_n) --ignore-pins SI SE)
+
+.PHONY: check-rdc-eme_lane check-rdc-eme_top check-rdc-revd check-rdc-reve check-rdc-revf check-rdc-revh
 
 # threshold flavours and utilization of each level's layout
 VT_LEFS = $(CELL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
@@ -575,7 +579,7 @@ SIGNOFF_CHECKS_eme_top_revf = check-flat-revf check-vt-revf check-clocks-revf-em
 revision_signoff_checks = check-flat-$1 check-vt-$1 check-vt-$1-eme_lane check-clocks-$1-eme_top \
   check-clocks-$1-eme_lane check-scan-$1-eme_top check-scan-$1-eme_lane check-reset-netlist-$1
 SIGNOFF_CHECKS_eme_top_revg = $(call revision_signoff_checks,revg)
-SIGNOFF_CHECKS_eme_top_revh = $(call revision_signoff_checks,revh)
+SIGNOFF_CHECKS_eme_top_revh = $(call revision_signoff_checks,revh) check-rdc-revh
 SIGNOFF_CHECKS = $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_CHECKS_$(config)))
 signoff_make = $(MAKE) --no-print-directory THREADS=$(THREADS)
 

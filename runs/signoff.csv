@@ -289,3 +289,31 @@ eme_top_revg,setup_slack_ns,0.05997
 eme_top_revg,synth_cells,24030
 eme_top_revg,timed_endpoints,65022
 eme_top_revg,wire_length_um,490214
+eme_top_revh,bench_boundary_spacing_max_cycles,18
+eme_top_revh,bench_boundary_spacing_min_cycles,18
+eme_top_revh,bench_first_mark_wait_cycles,26
+eme_top_revh,bench_first_round_edges,15
+eme_top_revh,bench_guard_cycles,4
+eme_top_revh,bench_guard_cycles_window,0
+eme_top_revh,bench_label_to_model_cycles,11
+eme_top_revh,bench_mark_wait_cycles,23
+eme_top_revh,bench_marks_unmatched,0
+eme_top_revh,bench_marks_waiting,1
+eme_top_revh,bench_marks_waiting_window,0
+eme_top_revh,bench_swap_cycle_percent,5.56
+eme_top_revh,bench_swap_rounds_per_us,50
+eme_top_revh,bench_well_frames_per_us,6800.1
+eme_top_revh,cell_area_um2,7383.12
+eme_top_revh,core_area_um2,189080
+eme_top_revh,die_area_um2,190554
+eme_top_revh,excepted_endpoints,4153
+eme_top_revh,exceptions,18
+eme_top_revh,hold_slack_ns,0.005948
+eme_top_revh,max_delays_ns,5.5628
+eme_top_revh,moved_pct,0.0221206
+eme_top_revh,period_ns,1.1111
+eme_top_revh,power_mw,594.807
+eme_top_revh,setup_slack_ns,0.027775
+eme_top_revh,synth_cells,24030
+eme_top_revh,timed_endpoints,65022
+eme_top_revh,wire_length_um,490216
