@@ -452,7 +452,7 @@ Revisions G and H close three faults of the lane and hold two reset checks to wh
      - Round A for slot s takes its boundary, and the detector sends a label in every cycle from then on, filling the withheld beat's gap with labels of empty slots or of state codes 5 to 7, so A's swap finds no gap and waits. Seventeen cycles later round B for slot s takes its boundary on the new well's first sample, which forces A's swap at once, and A writes its new record X 9 cycles later. B's swap reads in the gap after X's only label, L + 1 cycles after its boundary. At L from 2 to 10 that is before X lands or on the same edge, and the outgoing record merges only the writes of labels, so B returns the record that A took out a second time and X never returns. This happens at any W.
      - serious
      - Every write of the slot still in flight when a swap reads is merged as the store takes it, an earlier swap's new record included. A swap that reads on the edge of an earlier swap's write keeps the copy of that write that its outgoing register took at stage 9, chosen by one new register. Revisions A to F keep the fault.
-     - ``swap_merge`` in ``make test-bench-revg`` at W = 48, 64, 80 and 96 and in ``make test-bench-revh`` at W = 64: L from 2 to 16, three slot positions, every lane. It fails on revision E's RTL at all four W.
+     - ``swap_merge`` in ``make test-bench-revg`` at W = 48, 64, 80 and 96 and in ``make test-bench-revh`` at W = 64: L from 2 to 16, three slot positions, every lane, with the two rounds' records differing in every field, the forgetting factors and drift counts included, and each latency started from either outgoing register. It fails on revision E's RTL at all four W.
    * - G2
      - Once every slot holds 32 frames, slot 2k is taken and the front end idles before slot 2k + 1. A label of slot 2k + 1 for frame m - 31, m being that slot's newest frame, comes in the idle cycles. Its sample is in the bank, but the pair register's 5-bit index compare matches, its absent odd half answers, and the label is discarded (``discard_window``) with no model word. The testbench's reference model had the same rule, so it agreed with the RTL.
      - serious
@@ -473,5 +473,10 @@ Revisions G and H close three faults of the lane and hold two reset checks to wh
      - minor
      - Revision E has functional constraints of its own, revision A's with the reset ports bounded to half a core period, 649.4 ps, and that reason. Revision E is signed off on them, and revision G uses them.
      - revision E's sign-off on its own constraints and revision G's on the same constraints, with the path report on both reset ports. Zero-delay simulation cannot delay a reset port, so no simulation checks the bound.
+   * - G6
+     - Revision H's lanes are a new layout. They reach some of their label, sample and scan registers later than revision C's lane does, partly through the lane's own hold cells at those pins, and give some model outputs later. Revision F's top, closed against revision C's lane, then misses setup at 900 MHz on ``lbl_data[16]`` into lane 1 by 28.1 ps in flat timing, and on inputs into lanes 1 and 7 and model outputs of lanes 5 and 6 by 10 to 17 ps.
+     - serious
+     - Revision H's top is revision F's timing round run again on revision F's top with revision H's lane views, within the same ECO limits (``eco/revision_h.rst``). The lane's hold budgets stay as they are.
+     - revision H's whole sign-off (run 065) and ``make check-flat-revh`` on its parasitics.
 
 No run covers the same-edge case of G1 in the moment store itself. The testbench's model of the register file, written from its Liberty pins, returns the old word for a read of the address written at the same edge, and the mend relies on that. The tests of G1 to G3 run in zero-delay simulation of the RTL, and on netlists only in the sign-off's gate-level check of the bench. Revisions A to F are not mended, and their testbenches do not run these tests.

@@ -525,8 +525,8 @@ timing views and GDS come from ``build/handoff/eme_top/f/`` and the lanes' from 
 ``make handoff-f`` fails while revision F's round has not run. The views carry the SLVT flavour's masters, so the
 chip's LEF and GDS set must include the kit's SLVT library.
 
-Revision C's top, which keeps revisions A to C's faults, stays buildable and signed off, but revision F replaces it
-at 900 MHz.
+Revision C's top, which keeps revisions A to C's faults, stays buildable and signed off, but revision F replaces it,
+and revision H, which mends the lane's three faults, replaces revision F at 900 MHz (section Revisions G and H).
 
 At 900 MHz the front end marks one round every 18 core cycles and the host swaps slots 17 apart, which gives 50.00
 rounds/us and 6,800 well-frames/us from the 16th boundary, with 5.56% of each lane's cycles without a sample. The host
@@ -542,10 +542,11 @@ Revisions G and H
 
 Revisions G and H carry a mended lane, which closes three faults that the lanes of revisions A to F keep (Interface
 specification, section Revisions G and H, and design review, G1 to G3). Revision G is revision E's top with revision
-G's lane at 770 MHz. Revision H is revision F's top with revision H's lane, which is revision C's timing round on
-revision G's lane, at 900 MHz. The tops' DEF, netlists and parasitics are those of revisions E and F. Revision G's
-lane is a new layout held to revision A's outline, so its LEF abstract equals revision A's, and the outline, pins,
-macros, floorplan and clock tree of the top are those of revisions E and F. Revision G is built, as revisions A and E
+G's lane at 770 MHz, and the top's DEF, netlist and parasitics are revision E's. Revision H runs at 900 MHz with
+revision H's lane, which is revision C's timing round on revision G's lane, and its top is a timing round on revision
+F's top with revision H's lane views (``eco/revision_h.rst``). Revision G's lane is a new layout held to revision A's
+outline, so its LEF abstract equals revision A's, and the outline, pins, macros, floorplan and clock tree of the top
+are those of revisions E and F. Revision G is built, as revisions A and E
 are, without SLVT cells. Revision H's lane carries SLVT masters as revision C's does, so the chip's LEF and GDS set
 for revision H must include the kit's SLVT library.
 
@@ -565,13 +566,12 @@ Which revision to take:
      - its sign-off's ``tool:`` rows; revisions A to C's faults D3 and D8 and their 128-cycle mark rule, and the three
        lane faults below, because its RTL is frozen; revisions E to H are not timed at 1.25 ns
    * - 900 MHz
-     - F
-     - the three lane faults below, the top's clock skew, and a status request for the top's record during rounds costs
-       boundaries for about 30 rounds (Interface specification, section Revision F at 900 MHz)
+     - H
+     - the top's clock skew, as in revision F (revision A's tree), and a status request for the top's record during
+       rounds costs boundaries for about 30 rounds (Interface specification, section Revision F at 900 MHz)
 
-Revision H, which mends the lane faults at 900 MHz, is not signed off: its lane passes (run 061), and its top, revision
-F's layout with revision H's lanes, misses setup by up to 24.7 ps on six input paths into lanes 1 and 7 (run 062). Its
-views are written (``build/handoff/<level>/h/``) but must not be taken until it is signed off.
+Revision H's views are in ``build/handoff/<level>/h/``. Revisions A to F stay buildable and listed, and each keeps the
+three lane faults below. Revision F is revision H's function and clock with those faults.
 
 Revisions A to F keep the three faults below. Revisions A and B keep them because the frozen RTL stays as it is,
 revision C because it is a timing ECO of revision A, and revisions D, E and F because their lanes are revision A's or
@@ -604,7 +604,8 @@ rule for the neighbours is that of revision E in revision G and of revision F in
 
 Revision G's lane views are written by ``make final-revg-eme_lane`` into ``build/revg/lane/eme_lane/views/`` and
 revision H's by ``make eco-revh-eme_lane`` into ``build/revg/lane/eme_lane/revc/views/``. ``make final-revg-eme_top``
-and ``final-revh-eme_top`` stream each top with its lanes into ``build/eme_top/revg/`` and ``build/eme_top/revh/``.
+streams revision E's top with revision G's lanes into ``build/eme_top/revg/``, and ``make final-revh-eme_top`` runs
+revision H's top round and streams it with revision H's lanes into ``build/eme_top/revh/``.
 
 Open items
 ----------

@@ -763,7 +763,7 @@ At W = 64 the mended lane synthesizes to 38,502 cells and 11,044 registers, 1,01
 
 The lane is laid out again rather than changed by a functional round on its routed database, as revisions D and E changed the top. The swap merge changes the input logic of all 768 outgoing-record bits, about 1,000 cells, and adds a register, which a round would have to place, stitch into a scan chain and connect to the clock tree. Revision G's lane is therefore a new run of the lane's flow from revision G's RTL (``make final-revg-eme_lane``), held to revision A's outline of 608 rows and 2,104 sites instead of the outline that the floorplan script would derive from the larger cell area. The lane's LEF abstract then equals revision A's byte for byte, so the top's floorplan, pins and routing stand, and the added cells raise the lane's starting utilization above revision A's 52.0%. Revision H's lane is revision C's lane round run on revision G's lane (``make eco-revh-eme_lane``), so that it takes revision C's constraints and SLVT cells at 1,111.1 ps.
 
-The tops are those of revisions E and F, whose DEF, netlists and parasitics stay as they are. Each is streamed with its revision's lane. Revisions A to F keep the three faults: A and B because the frozen RTL stays as it is, C because it is a timing ECO of A, and D, E and F because their lanes are revision A's or revision C's.
+Revision G's top is revision E's, whose DEF, netlist and parasitics stay as they are, streamed with revision G's lane. Revision H's lane reaches some of its label, sample and scan registers later than revision C's lane, partly through the lane's own hold cells at those pins, and gives some model outputs later, so revision F's top misses setup with it by up to 28.1 ps in flat timing. Revision H's top is therefore revision F's timing round run again on revision F's top with revision H's lane views (``eco/revision_h.rst``), within the same ECO limits. Revisions A to F keep the three faults: A and B because the frozen RTL stays as it is, C because it is a timing ECO of A, and D, E and F because their lanes are revision A's or revision C's.
 
 Revision G's top is timed with revision E's own functional constraints (``constraints/eme_top_reve.func.sdc``). They are revision A's with the reset ports bounded to half a core period, 649.4 ps, in place of two periods. The two periods rested on the synchronizers at the lanes' model pins, which revision E removed, and they let core edge k fall on the third edge after the port falls, where the Interface specification (section Resets in revision E) takes a reset at the first or the second (design review, G5). Revision H keeps revision F's constraints, with their bound of 555.6 ps.
 

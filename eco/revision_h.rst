@@ -101,3 +101,12 @@ Result
 
 The flat figures come from a run of the parasitics step alone on the round's layout and ``make check-flat-revh
 REV_TOP_RUN_revh=eme_top_revh.probe``.
+
+Sign-off
+--------
+
+``signoff run signoff/eme_top_revh.toml --record`` gave SIGNOFF PASS on this layout (run 065,
+``runs/065-revision-h.rst``), with setup +27.8 ps and hold +5.9 ps at 1.1111 ns through the lane views, the frozen
+check's 0 changes to logic, pins, outline and clock tree against revision E's top, moved_pct 0.022 (9 cells, 8 of
+them from revision F's round), 594.8 mW, and 0.88% / 0.91% of static drop on the workload at 1.1111 ns. The top's
+clock skew stays revision A's tree's (41.3 ps, ``make check-clocks-revh-eme_top``).

@@ -743,3 +743,25 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 40,686
      - 7,381
+   * - 065
+     - f90c017
+     - eme_top, revision H
+     - whole sign-off of revision H's round on revision F's top with lane run 061, SIGNOFF PASS
+     - +27.8 / not timed
+     - 0
+     - +5.9
+     - 57 edges (revision A's)
+     - 0
+     - 40,688
+     - 7,383
+   * - 066
+     - 28a29fb
+     - eme_top, revision G
+     - whole sign-off again with the changed swap_merge test and lane run 059, SIGNOFF PASS
+     - +60.0
+     - 0
+     - +5.3
+     - 57 edges (revision A's)
+     - 0
+     - 40,686
+     - 7,381
