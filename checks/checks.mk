@@ -193,8 +193,8 @@ check-scan-$1-eme_lane:
 
 .PHONY: check-vt-$1-eme_lane check-clocks-$1-eme_lane check-scan-$1-eme_lane
 endef
-# Revisions G and H keep the tops of revisions E and F, whose DEF and netlist their streams' folders hold as copies,
-# with lanes of their own
+# revision G keeps revision E's top, whose DEF and netlist its stream's folder holds as copies, and revision H's top
+# is a round of its own; both have lanes of their own
 REV_TOP_SDC_revg = constraints/eme_top_reve.func.sdc
 REV_TOP_SDC_revh = constraints/eme_top_revf.func.sdc
 REV_LANE_revg = $(REVG_eme_lane)

@@ -14,7 +14,9 @@ registers later. With revision F's top unchanged, flat timing on the sign-off's 
 lane 1 and on the model outputs of lanes 5 and 6. The lane's part of ``lbl_data[16]`` took 199 ps, where revision C's
 lane takes 121 ps, and 103 ps of it is one HB4xp67 hold cell in front of the label register, which the lane needs for
 its own hold budget of 0 ps at the pin. The top's part of the same path ran through three RVT hold cells of revision A's
-top (165 ps). The top's round is therefore the place for the fix, since the lane's hold budget stays as it is.
+top (165 ps). The top's round is therefore the place for the fix, since the lane's hold budget stays as it is. That earlier top,
+revision F's layout streamed with revision H's lanes (run 062), is built by ``make final-revh-eme_top`` at commit
+e666a26, and its make rule (``lane_stream``) stays in ``flow/eco.mk`` for revision G.
 
 Settings
 --------
