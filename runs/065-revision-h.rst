@@ -97,3 +97,37 @@ Every recorded figure equals run 060's. Mutants 28 of 30 and 18 of 20, where run
 (``preload_8[0]`` inverted in ``merge_drift_9``) is caught by ``swap_merge``, and 17, 25, 101 and 103 survive. The
 same change made by hand in every lane of a copy of revision G's RTL fails ``+test=swap_merge`` at L = 10 with the
 test's drift-field message, and the earlier testbench passes it. Coverage 99.6% of lines and 99.0% of branches.
+
+Runs 067 and 068: the lanes of revisions G and H on the new test
+----------------------------------------------------------------
+
+``signoff run signoff/eme_lane_revg.toml --record`` on commit 28a29fb, 17:22:59 to 17:48:00 UTC, and
+``signoff/eme_lane_revh.toml`` after it, 17:48:00 to 18:11:49, on the lanes of runs 059 and 061:
+
+::
+
+   SIGNOFF PASS eme_lane_revg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eme_lane_revh: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every recorded figure equals runs 059 and 061. Mutants 28 of 30 and 18 of 20 in both, with the survivors 13, 19, 100
+and 108, coverage 99.3% of lines and 98.1% of branches, static drop 0.59% / 0.50% and 0.68% / 0.56%.
+
+The side-by-side steps of make signoff
+--------------------------------------
+
+``make signoff SIGNOFF_CONFIGS=eme_lane_revh SIGNOFF_FREE_GB=60 SIGNOFF_FLAGS=--record`` with three of the lane's checks
+named for that configuration ran from 17:48:14 to 18:07:18 UTC on the development build. The build steps passed in 0
+to 60 s each, the equivalence checks in 9 to 212 s and the hand-off in 436 s, in one sequence, while the sign-off step
+waited for ``build-revh`` and the checks waited for the sign-off. The sign-off step itself stopped at once with
+``SIGNOFF ERROR: another run is using .../eme_lane_revh``, because run 068 had been started on the same folder two
+minutes before, and the table at the end named it as the failed step:
+
+::
+
+     eme_lane_revh                SIGNOFF ERROR: another run is using /var/cache/eme-build/signoff/eme_lane_revh; give another --out in 0 s
+     check-vt-revh-eme_lane       pass in 1 s
+     check-clocks-revh-eme_lane   pass in 5 s
+     check-scan-revh-eme_lane     pass in 5 s
+   failed: eme_lane_revh
+
+The whole step list, with its eleven sign-offs, has not run.

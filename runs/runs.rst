@@ -765,3 +765,25 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 40,686
      - 7,381
+   * - 067
+     - 28a29fb
+     - eme_lane, revision G
+     - whole sign-off again with the changed swap_merge test, SIGNOFF PASS
+     - +112.3
+     - 0
+     - +9.1
+     - 12 edges
+     - 0
+     - 44,753
+     - 7,457
+   * - 068
+     - 28a29fb
+     - eme_lane, revision H
+     - whole sign-off again with the changed swap_merge test, SIGNOFF PASS
+     - +13.9 / not timed
+     - 0
+     - +9.1
+     - 12 edges (revision G's)
+     - 0
+     - 44,753
+     - 7,457
