@@ -89,7 +89,7 @@ Result
    * - Clock tree
      - unchanged, 1,200 cells
    * - DEF
-     - ff1258bb...
+     - ff1258bb..., the same from a second run into another folder
    * - Equivalence with revision E's RTL
      - equivalent (``make lec-revh-eme_top``)
    * - Flow's extraction, worst setup
