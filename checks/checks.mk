@@ -253,13 +253,14 @@ check-rdc-reve: synth-reve
 	$(call run_check,rdc.reve,$(call rdc_top,reve,$(REVE_SYNTH)/synth.v))
 	$(call run_check,rdc.reve.routed,$(call rdc_top,reve.routed,$(REVE_eme_top)/final.v) --ignore-pins SI SE)
 
-# revision F's routed top keeps revision E's function, so it must pass too
-check-rdc-revf:
-	$(call run_check,rdc.revf.routed,$(call rdc_check,revf.routed,$(REVF_eme_top)/final.v,$(BLOCK_LEFS_eme_top) $(ECO_LEFS_revc),$(SLOW_BLOCK_LIBS_eme_top) $(call slvt_libs,SS) --reset-ports rst_core_n rst_state_n) --ignore-pins SI SE)
+# the routed tops of revisions F and H keep revision E's function, so they must pass too, with their lanes' views
+rdc_routed = $(call run_check,rdc.$1.routed,$(call rdc_check,$1.routed,$(B)/eme_top/$1/final.v,$2 $(ECO_LEFS_revc),$3 $(call slvt_libs,SS) --reset-ports rst_core_n rst_state_n) --ignore-pins SI SE)
 
-# revision H's routed top too, with its lanes' views
+check-rdc-revf:
+	$(call rdc_routed,revf,$(BLOCK_LEFS_eme_top),$(SLOW_BLOCK_LIBS_eme_top))
+
 check-rdc-revh:
-	$(call run_check,rdc.revh.routed,$(call rdc_check,revh.routed,$(REVH_eme_top)/final.v,$(REVH_eme_lane)/views/eme_lane.lef $(ECO_LEFS_revc),$(REVH_eme_lane)/views/eme_lane.slow.lib $(call slvt_libs,SS) --reset-ports rst_core_n rst_state_n) --ignore-pins SI SE)
+	$(call rdc_routed,revh,$(REVH_eme_lane)/views/eme_lane.lef,$(REVH_eme_lane)/views/eme_lane.slow.lib)
 
 .PHONY: check-rdc-eme_lane check-rdc-eme_top check-rdc-revd check-rdc-reve check-rdc-revf check-rdc-revh
 
@@ -589,31 +590,25 @@ SIGNOFF_FREE_GB ?= 75
 
 # The builds, equivalence checks, hand-off and checks go in one run of steps and the sign-offs in another beside it,
 # so that the sign-offs, which run one at a time, start as soon as their layouts are built.
-SIGNOFF_BUILD_STEPS = \
-  "build-reva=$(signoff_make) final-eme_lane views-eme_lane final-eme_top" \
-  "build-revb=$(signoff_make) eco-revb-eme_lane eco-revb-eme_top" \
-  "build-revc=$(signoff_make) eco-revc-eme_lane" \
-  "build-revd=$(signoff_make) eco-revd-eme_top" \
-  "build-reve=$(signoff_make) eco-reve-eme_top bench-reve" \
-  "build-revf=$(signoff_make) eco-revf-eme_top bench-revf" \
-  "build-revg=$(signoff_make) final-revg-eme_top bench-revg" \
-  "build-revh=$(signoff_make) eco-revh-eme_lane final-revh-eme_top bench-revh" \
-  "lec-revb-eme_lane=$(signoff_make) lec-revb-eme_lane" \
-  "lec-revb-eme_top=$(signoff_make) lec-revb-eme_top" \
-  "lec-revc-eme_lane=$(signoff_make) lec-revc-eme_lane" \
-  "lec-reve-eme_top=$(signoff_make) lec-reve-eme_top" \
-  "lec-revf-eme_top=$(signoff_make) lec-revf-eme_top" \
-  "lec-revg-eme_lane=$(signoff_make) lec-revg-eme_lane" \
-  "lec-revh-eme_lane=$(signoff_make) lec-revh-eme_lane" \
-  "lec-revh-eme_top=$(signoff_make) lec-revh-eme_top" \
-  "handoff=$(signoff_make) handoff-a handoff-b handoff-e handoff-f handoff-g handoff-h" \
+SIGNOFF_BUILDS = build-reva build-revb build-revc build-revd build-reve build-revf build-revg build-revh \
+  lec-revb-eme_lane lec-revb-eme_top lec-revc-eme_lane lec-reve-eme_top lec-revf-eme_top lec-revg-eme_lane \
+  lec-revh-eme_lane lec-revh-eme_top handoff
+# the make targets of each build step, where they are not its name
+SIGNOFF_MAKE_build-reva = final-eme_lane views-eme_lane final-eme_top
+SIGNOFF_MAKE_build-revb = eco-revb-eme_lane eco-revb-eme_top
+SIGNOFF_MAKE_build-revc = eco-revc-eme_lane
+SIGNOFF_MAKE_build-revd = eco-revd-eme_top
+SIGNOFF_MAKE_build-reve = eco-reve-eme_top bench-reve
+SIGNOFF_MAKE_build-revf = eco-revf-eme_top bench-revf
+SIGNOFF_MAKE_build-revg = final-revg-eme_top bench-revg
+SIGNOFF_MAKE_build-revh = eco-revh-eme_lane final-revh-eme_top bench-revh
+SIGNOFF_MAKE_handoff = handoff-a handoff-b handoff-e handoff-f handoff-g handoff-h
+SIGNOFF_BUILD_STEPS = $(foreach step,$(SIGNOFF_BUILDS),"$(step)=$(signoff_make) $(or $(SIGNOFF_MAKE_$(step)),$(step))") \
   $(foreach config,$(SIGNOFF_CONFIGS),$(foreach check,$(SIGNOFF_CHECKS_$(config)),\
     "$(check)@$(config)=$(signoff_make) $(check)"))
 SIGNOFF_RUN_STEPS = $(foreach config,$(SIGNOFF_CONFIGS),\
   "$(config)@$(SIGNOFF_AFTER_$(config))=signoff run signoff/$(config).toml $(SIGNOFF_FLAGS)")
-SIGNOFF_STEP_NAMES = build-reva build-revb build-revc build-revd build-reve build-revf build-revg build-revh \
-  lec-revb-eme_lane lec-revb-eme_top lec-revc-eme_lane lec-reve-eme_top lec-revf-eme_top lec-revg-eme_lane \
-  lec-revh-eme_lane lec-revh-eme_top $(SIGNOFF_CONFIGS) $(SIGNOFF_CHECKS) handoff
+SIGNOFF_STEP_NAMES = $(SIGNOFF_BUILDS) $(SIGNOFF_CONFIGS) $(SIGNOFF_CHECKS)
 
 .PHONY: signoff
 signoff:

@@ -42,8 +42,8 @@ Settings
    * - Sign-off
      - ``signoff/eme_top_revh.toml``, frozen on revision E's top (logic, pins, outline, clock tree), as revision F's
 
-The start already holds SLVT cells, so ``read_round_cells`` reads no new LEF, and the script takes the SLVT fill from
-the start's own library. Revision F's round gives the same DEF with that change.
+The start already holds SLVT cells, so ``read_round_cells`` (``flow/lib/eco.tcl``) reads no new LEF for them and
+takes the SLVT fill from the start's own library. The rounds of revisions B to F give the same DEFs with that change.
 
 Revision F's top with revision H's lanes
 ----------------------------------------

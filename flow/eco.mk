@@ -575,39 +575,45 @@ $(eval $(call start_extraction,eme_top_reve,eme_top_reve.start,$(REVE_eme_top),$
 REVF_CONTEXT = $(FLOW_LIB) flow/lib/eco.tcl flow/lib/eco_paths.tcl flow/eme_top/setup.tcl flow/eme_top/timing_eco.tcl $(PNR_HOOKS)/eco/setup_repair.tcl \
   constraints/eme_top.func.sdc constraints/eme_top_revc.func.sdc constraints/eme_top_revf.func.sdc
 
-$(REVF_eme_top)/eco.key: FORCE $(REVE_eme_top)/final.odb $(call eco_lane_views,revc) $(REVF_CONTEXT) \
-  $(REVF_eme_top)/start_spef.sha256
-	$(call stage_key,$^ $(ECO_KIT_FILES_revc),$(ECO_THREADS) $(DONT_USE))
+# Revision $1's timing round on the routed top in folder $2, of revision $3, by revision F's script on revision $1's
+# lane views, then its stream and its equivalence with revision E's RTL, with the hints of revision A's synthesis,
+# whose registers every revision keeps; the lanes are compared at their pins by their view.
+define top_timing_round
+$(call eco_folder,$1,eme_top)/eco.key: FORCE $2/final.odb $(call eco_lane_views,$1) $$(REVF_CONTEXT) \
+  $(call eco_folder,$1,eme_top)/start_spef.sha256
+	$$(call stage_key,$$^ $$(ECO_KIT_FILES_revc),$$(ECO_THREADS) $$(DONT_USE))
 
-$(REVF_eme_top)/final.odb: $(REVF_eme_top)/eco.key
-	@mkdir -p $(@D)/logs
-	@echo "eme_top revision F round"
-	@BLOCK=eme_top BUILD=$(REVF_eme_top) ECO_START=$(REVE_eme_top) ECO_REVISION=F ECO_START_REVISION=E \
-	  ECO_SDC=constraints/eme_top_revf.func.sdc ECO_START_SPEF=$(ECO_START_SPEF_revf_eme_top) THREADS=$(ECO_THREADS) \
-	  $(call eco_blocks_eme_top,revc) $(ECO_KIT_revc) \
-	  $(ECO_PNR) flow/eme_top/timing_eco.tcl > $(@D)/logs/eco.log 2>&1 || { tail -n 30 $(@D)/logs/eco.log; exit 1; }
-	@if grep -E '$(PNR_UNMATCHED_MESSAGES)' $(@D)/logs/eco.log; then \
-	  echo "eme_top revision F round: a constraint matches nothing"; exit 1; fi
-	@grep -E '^(revision|hold|changes|moved|SLVT|clock tree|router|antenna|nets)' $(@D)/reports/eco.summary
+$(call eco_folder,$1,eme_top)/final.odb: $(call eco_folder,$1,eme_top)/eco.key
+	@mkdir -p $$(@D)/logs
+	@echo "eme_top revision $(ECO_LETTER_$1) round"
+	@BLOCK=eme_top BUILD=$(call eco_folder,$1,eme_top) ECO_START=$2 ECO_REVISION=$(ECO_LETTER_$1) ECO_START_REVISION=$3 \
+	  ECO_SDC=constraints/eme_top_revf.func.sdc ECO_START_SPEF=$(ECO_START_SPEF_$1_eme_top) THREADS=$$(ECO_THREADS) \
+	  $(call eco_blocks_eme_top,$1) $$(ECO_KIT_revc) \
+	  $$(ECO_PNR) flow/eme_top/timing_eco.tcl > $$(@D)/logs/eco.log 2>&1 || { tail -n 30 $$(@D)/logs/eco.log; exit 1; }
+	@if grep -E '$$(PNR_UNMATCHED_MESSAGES)' $$(@D)/logs/eco.log; then \
+	  echo "eme_top revision $(ECO_LETTER_$1) round: a constraint matches nothing"; exit 1; fi
+	@grep -E '^(revision|hold|changes|moved|SLVT|clock tree|router|antenna|nets)' $$(@D)/reports/eco.summary
 
-$(REVF_eme_top)/stream.key: FORCE $(REVF_eme_top)/final.odb $(call eco_block_gds_eme_top,revf) flow/lib/stream.py
-	$(call stage_key,$(REVF_eme_top)/final.def flow/lib/stream.py $(call eco_block_gds_eme_top,revf),)
+$(call eco_folder,$1,eme_top)/stream.key: FORCE $(call eco_folder,$1,eme_top)/final.odb $(call eco_block_gds_eme_top,$1) \
+  $(call eco_block_lef_eme_top,$1) flow/lib/stream.py
+	$$(call stage_key,$(call eco_folder,$1,eme_top)/final.def flow/lib/stream.py $(call eco_block_gds_eme_top,$1) \
+	  $(call eco_block_lef_eme_top,$1),)
 
-$(REVF_eme_top)/final.gds: $(REVF_eme_top)/stream.key
-	@echo "eme_top revision F stream"
-	@$(call eco_stream,revf,eme_top,$@) > $(@D)/logs/stream.log 2>&1 || { tail -n 30 $(@D)/logs/stream.log; exit 1; }
+$(call eco_folder,$1,eme_top)/final.gds: $(call eco_folder,$1,eme_top)/stream.key
+	@echo "eme_top revision $(ECO_LETTER_$1) stream"
+	@$$(call eco_stream,$1,eme_top,$$@) > $$(@D)/logs/stream.log 2>&1 || { tail -n 30 $$(@D)/logs/stream.log; exit 1; }
 
+$(call eco_folder,$1,eme_top)/lec.pass: $(call eco_folder,$1,eme_top)/final.odb $$(REVE_RTL_FILES) \
+  $$(call rtl_files,rtl/eme_top.f) $$(LEC_RUN)
+	@echo "eme_top equivalence of the revision $(ECO_LETTER_$1) netlist"
+	@$$(ECO_KIT_revc) MACRO_LIBS="$$(MACRO_LIBS) $(call eco_lec_libs_eme_top,$1)" THREADS=$$(ECO_THREADS) $$(LEC_RUN) eme_top \
+	  $$(REVE_RTL)/eme_top.f $$(@D)/final.check.v $$(REVA_eme_top)/stages "$$(ECO_CLOCKS_eme_top)" \
+	  "$$(ECO_RESETS_eme_top)" $$(@D)/lec > $$(@D)/logs/lec.log 2>&1 || { tail -n 30 $$(@D)/logs/lec.log; exit 1; }
+	@tail -n 3 $$(@D)/logs/lec.log
+	@touch $$@
+endef
+$(eval $(call top_timing_round,revf,$(REVE_eme_top),E))
 $(eval $(call stream_check,revf,eme_top))
-
-# equivalence with revision E's RTL, with the hints of revision A's synthesis, whose registers every revision keeps;
-# the lanes are compared at their pins by revision C's view
-$(REVF_eme_top)/lec.pass: $(REVF_eme_top)/final.odb $(REVE_RTL_FILES) $(call rtl_files,rtl/eme_top.f) $(LEC_RUN)
-	@echo "eme_top equivalence of the revision F netlist"
-	@$(ECO_KIT_revc) MACRO_LIBS="$(MACRO_LIBS) $(call eco_lec_libs_eme_top,revc)" THREADS=$(ECO_THREADS) $(LEC_RUN) eme_top \
-	  $(REVE_RTL)/eme_top.f $(@D)/final.check.v $(REVA_eme_top)/stages "$(ECO_CLOCKS_eme_top)" \
-	  "$(ECO_RESETS_eme_top)" $(@D)/lec > $(@D)/logs/lec.log 2>&1 || { tail -n 30 $(@D)/logs/lec.log; exit 1; }
-	@tail -n 3 $(@D)/logs/lec.log
-	@touch $@
 
 .PHONY: eco-revf-eme_top lec-revf-eme_top
 eco-revf-eme_top: $(REVF_eme_top)/final.odb $(REVF_eme_top)/final.gds ;
@@ -648,41 +654,8 @@ ECO_START_SPEF_revh_eme_top := $(ECO_BUILD)/signoff/eme_top_revf.start/parasitic
 
 $(eval $(call start_extraction,eme_top_revf,eme_top_revf.start,$(REVF_eme_top),$(REVH_eme_top)/start_spef.sha256))
 
-$(REVH_eme_top)/eco.key: FORCE $(REVF_eme_top)/final.odb $(call eco_lane_views,revh) $(REVF_CONTEXT) \
-  $(REVH_eme_top)/start_spef.sha256
-	$(call stage_key,$^ $(ECO_KIT_FILES_revc),$(ECO_THREADS) $(DONT_USE))
-
-$(REVH_eme_top)/final.odb: $(REVH_eme_top)/eco.key
-	@mkdir -p $(@D)/logs
-	@echo "eme_top revision H round"
-	@BLOCK=eme_top BUILD=$(REVH_eme_top) ECO_START=$(REVF_eme_top) ECO_REVISION=H ECO_START_REVISION=F \
-	  ECO_SDC=constraints/eme_top_revf.func.sdc ECO_START_SPEF=$(ECO_START_SPEF_revh_eme_top) THREADS=$(ECO_THREADS) \
-	  $(call eco_blocks_eme_top,revh) $(ECO_KIT_revc) \
-	  $(ECO_PNR) flow/eme_top/timing_eco.tcl > $(@D)/logs/eco.log 2>&1 || { tail -n 30 $(@D)/logs/eco.log; exit 1; }
-	@if grep -E '$(PNR_UNMATCHED_MESSAGES)' $(@D)/logs/eco.log; then \
-	  echo "eme_top revision H round: a constraint matches nothing"; exit 1; fi
-	@grep -E '^(revision|hold|changes|moved|SLVT|clock tree|router|antenna|nets)' $(@D)/reports/eco.summary
-
-$(REVH_eme_top)/stream.key: FORCE $(REVH_eme_top)/final.odb $(call eco_block_gds_eme_top,revh) \
-  $(call eco_block_lef_eme_top,revh) flow/lib/stream.py
-	$(call stage_key,$(REVH_eme_top)/final.def flow/lib/stream.py $(call eco_block_gds_eme_top,revh) \
-	  $(call eco_block_lef_eme_top,revh),)
-
-$(REVH_eme_top)/final.gds: $(REVH_eme_top)/stream.key
-	@echo "eme_top revision H stream"
-	@$(call eco_stream,revh,eme_top,$@) > $(@D)/logs/stream.log 2>&1 || { tail -n 30 $(@D)/logs/stream.log; exit 1; }
-
+$(eval $(call top_timing_round,revh,$(REVF_eme_top),F))
 $(eval $(call stream_check,revh,eme_top))
-
-# equivalence with revision E's RTL, whose top revision H keeps, with the hints of revision A's synthesis; the lanes
-# are compared at their pins by revision H's view
-$(REVH_eme_top)/lec.pass: $(REVH_eme_top)/final.odb $(REVE_RTL_FILES) $(call rtl_files,rtl/eme_top.f) $(LEC_RUN)
-	@echo "eme_top equivalence of the revision H netlist"
-	@$(ECO_KIT_revc) MACRO_LIBS="$(MACRO_LIBS) $(call eco_lec_libs_eme_top,revh)" THREADS=$(ECO_THREADS) $(LEC_RUN) eme_top \
-	  $(REVE_RTL)/eme_top.f $(@D)/final.check.v $(REVA_eme_top)/stages "$(ECO_CLOCKS_eme_top)" \
-	  "$(ECO_RESETS_eme_top)" $(@D)/lec > $(@D)/logs/lec.log 2>&1 || { tail -n 30 $(@D)/logs/lec.log; exit 1; }
-	@tail -n 3 $(@D)/logs/lec.log
-	@touch $@
 
 .PHONY: final-revg-eme_top final-revh-eme_top lec-revh-eme_top
 final-revg-eme_top: $(REVG_eme_top)/final.gds ;

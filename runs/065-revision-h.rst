@@ -30,8 +30,9 @@ The round
 ---------
 
 ``make final-revh-eme_top lec-revh-eme_top`` first stopped at the fill. The start holds SLVT cells already, so
-``read_round_cells`` read no new LEF and the script had no SLVT fill to place. The script now takes the fill of the
-round's LEFs from the database, and revision F's round, run again, gives DEF 0b3885c9 as before. Its first report,
+``read_round_cells`` read no new LEF and the round had no SLVT fill to place. That procedure now takes the fill of a
+library that the start already holds, and the rounds of revisions B to F, run again, give the DEFs that they gave
+before (revision F's 0b3885c9). Its first report,
 with revision H's lane views on the sign-off's extraction of revision F's top, gave -24.7 ps on 31 port endpoints; the
 repair left +5.7 ps on its own estimate, and the flow's extraction -14.0 ps on ``scan_out[16]``, which the sign-off's
 extraction reads more than 40 ps better (``eco/revision_f.rst``). A run of the parasitics step alone and flat timing on

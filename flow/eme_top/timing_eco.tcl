@@ -9,13 +9,6 @@ set start_revision "revision $::env(ECO_START_REVISION)"
 read_kit
 read_db $start/final.odb
 read_round_cells
-
-# a start that an earlier round left holds the round's cells already, and read_round_cells then takes none of their fill
-foreach lef $::env(ECO_LEFS) {
-  foreach master [[[ord::get_db] findLib [file rootname [file tail $lef]]] getMasters] {
-    if {[is_fill $master] && [$master getName] ni $fill_cells} { lappend fill_cells [$master getName] }
-  }
-}
 set ::clock_tree_built 1
 read_round_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers

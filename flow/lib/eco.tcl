@@ -7,12 +7,19 @@ proc read_round_constraints {} {
 }
 
 # A round's cells that revision A's database lacks. Their Liberty cells were read before their masters, and were
-# therefore barred, so the bar is lifted here and the round's own list of barred cells is applied after.
+# therefore barred, so the bar is lifted here and the round's own list of barred cells is applied after. A start that
+# an earlier round left holds them already, and then only their fill is taken.
 proc read_round_cells {} {
   if {![info exists ::env(ECO_LEFS)]} return
   foreach lef $::env(ECO_LEFS) {
     set name [file rootname [file tail $lef]]
-    if {[[ord::get_db] findLib $name] ne "NULL"} continue
+    set lib [[ord::get_db] findLib $name]
+    if {$lib ne "NULL"} {
+      foreach master [$lib getMasters] {
+        if {[is_fill $master]} { lappend ::fill_cells [$master getName] }
+      }
+      continue
+    }
     read_lef $lef
     foreach master [[[ord::get_db] findLib $name] getMasters] {
       set cells [get_lib_cells -quiet */[$master getName]]
