@@ -474,7 +474,7 @@ Revisions G and H close three faults of the lane and hold two reset checks to wh
      - Revision E has functional constraints of its own, revision A's with the reset ports bounded to half a core period, 649.4 ps, and that reason. Revision E is signed off on them, and revision G uses them.
      - revision E's sign-off on its own constraints and revision G's on the same constraints, with the path report on both reset ports. Zero-delay simulation cannot delay a reset port, so no simulation checks the bound.
    * - G6
-     - Revision H's lanes are a new layout. They reach some of their label, sample and scan registers later than revision C's lane does, partly through the lane's own hold cells at those pins, and give some model outputs later. Revision F's top, closed against revision C's lane, then misses setup at 900 MHz on ``lbl_data[16]`` into lane 1 by 28.1 ps in flat timing, and on inputs into lanes 1 and 7 and model outputs of lanes 5 and 6 by 10 to 17 ps.
+     - Revision H's lanes are a new layout. They reach some of their label, sample and scan registers later than revision C's lane does, partly through the lane's own hold cells at those pins, and give some model outputs later. Revision F's top, closed against revision C's lane, then misses setup at 900 MHz on ``lbl_data[16]`` into lane 1 by 28.1 ps in flat timing, and on other inputs into lanes 1 and 7 and on model outputs of lanes 2 to 7 by up to 16.9 ps (run 062's parasitics).
      - serious
      - Revision H's top is revision F's timing round run again on revision F's top with revision H's lane views, within the same ECO limits (``eco/revision_h.rst``). The lane's hold budgets stay as they are.
      - revision H's whole sign-off (run 065) and ``make check-flat-revh`` on its parasitics.

@@ -7,14 +7,13 @@ lane round on revision G's lane (``eco/revision_g.rst``). Its top is a timing ro
 cells. It removes none, adds no register and keeps the pins, the outline, the macros, the lanes, the power grid and
 the clock tree.
 
-Revision F's top was closed against revision C's lane. Revision H's lane is a new layout, whose label, sample and scan
-registers behind some pins sit elsewhere and carry the lane's own hold cells, and whose model outputs leave some
-registers later. With revision F's top unchanged, flat timing on the sign-off's extraction missed setup by up to
-28.1 ps on ``lbl_data[16]`` into lane 1, and by 10 to 17 ps on ``scan_in[61]`` into lane 7, on ``smp_tdata[43]`` into
-lane 1 and on the model outputs of lanes 5 and 6. The lane's part of ``lbl_data[16]`` took 199 ps, where revision C's
+Revision F's top was closed against revision C's lane. Revision H's lane is a new layout, which reaches some of its
+label, sample and scan registers later, partly through the lane's own hold cells at those pins, and gives some model
+outputs later. With revision F's top unchanged, flat timing on the sign-off's extraction missed setup by up to
+28.1 ps on ``lbl_data[16]`` into lane 1, and by up to 16.9 ps on ``scan_in[61]`` into lane 7, on ``smp_tdata[43]``
+into lane 1 and on model outputs of lanes 2 to 7 (run 062's parasitics). The lane's part of ``lbl_data[16]`` took 199 ps, where revision C's
 lane takes 121 ps, and 103 ps of it is one HB4xp67 hold cell in front of the label register, which the lane needs for
-its own hold budget of 0 ps at the pin. The top's part of the same path ran through three RVT hold cells of revision A's
-top (165 ps). The top's round is therefore the place for the fix, since the lane's hold budget stays as it is. That earlier top,
+its own hold budget of 0 ps at the pin. The top's part of the same path ran through three RVT hold cells at the top (165 ps). The top's round is therefore the place for the fix, since the lane's hold budget stays as it is. That earlier top,
 revision F's layout streamed with revision H's lanes (run 062), is built by ``make final-revh-eme_top`` at commit
 e666a26, and its make rule (``lane_stream``) stays in ``flow/eco.mk`` for revision G.
 

@@ -22,7 +22,7 @@ difference inside the lane. On ``lbl_data[16]`` the top's part is the same with 
           slack -28.1 ps                                      slack +48.9 ps
 
 The hold cell serves the lane's own hold budget of 0 ps at its input pins and stays. The top's part of the same path
-runs through three RVT hold cells of revision A's top (165 ps), and model outputs of lanes 5 and 6 missed by up to
+runs through three RVT hold cells at the top (165 ps), and model outputs of lanes 2 to 7 missed by up to
 11.8 ps flat, which the sign-off's timing through the lane views did not show. A round on the top was therefore run, as
 revision F's was, and the lane was left as signed off in run 061.
 
