@@ -612,7 +612,7 @@ SIGNOFF_STEP_NAMES = $(SIGNOFF_BUILDS) $(SIGNOFF_CONFIGS) $(SIGNOFF_CHECKS)
 
 .PHONY: signoff
 signoff:
-	@mkdir -p $(B)
+	@mkdir -p $(B)/steps
 	@free=$$(df -P -k $(B)/ | awk 'NR == 2 { print int($$4 / 1048576) }'); \
 	if [ "$$free" -lt $(SIGNOFF_FREE_GB) ]; then \
 	  echo "signoff: $$free GB free under $(B), less than the $(SIGNOFF_FREE_GB) GB that a whole run needs"; exit 1; fi
