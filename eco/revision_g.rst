@@ -3,8 +3,9 @@ Revisions G and H
 
 Revisions G and H mend three faults of the lane that the lanes of revisions A to F share (design review, G1 to G3).
 Revision G is revision E's function with the mended lane at 770 MHz (1,298.7 ps), and revision H is revision F's
-function with it at 900 MHz (1,111.1 ps). The tops are the routed tops of revisions E and F, whose DEF, netlists and
-parasitics stay as they are, each streamed with its own revision's lanes. What the ports show is given in the
+function with it at 900 MHz (1,111.1 ps). Revision G's top is revision E's routed top, whose DEF, netlist and
+parasitics stay as they are, and revision H's top is a timing round on revision F's routed top
+(``eco/revision_h.rst``). Each is streamed with its own revision's lanes. What the ports show is given in the
 Interface specification, section Revisions G and H, and why the lane is laid out again in the design plan, section
 Revisions G and H.
 
