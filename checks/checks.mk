@@ -596,7 +596,7 @@ SIGNOFF_BUILDS = build-reva build-revb build-revc build-revd build-reve build-re
 # the make targets of each build step, where they are not its name
 SIGNOFF_MAKE_build-reva = final-eme_lane views-eme_lane final-eme_top
 SIGNOFF_MAKE_build-revb = eco-revb-eme_lane eco-revb-eme_top
-SIGNOFF_MAKE_build-revc = eco-revc-eme_lane
+SIGNOFF_MAKE_build-revc = eco-revc-eme_lane bench-revc
 SIGNOFF_MAKE_build-revd = eco-revd-eme_top
 SIGNOFF_MAKE_build-reve = eco-reve-eme_top bench-reve
 SIGNOFF_MAKE_build-revf = eco-revf-eme_top bench-revf
