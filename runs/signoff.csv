@@ -62,13 +62,13 @@ checks_revg,slvt_percent,0
 checks_revg,top_clock_insertion_ps,734.3
 checks_revg,top_clock_skew_ps,41.6
 checks_revg,utilization_percent,23.2
-checks_revh,flat_hold_slack_ps,5.9
-checks_revh,flat_setup_slack_ps,-28.1
+checks_revh,flat_hold_slack_ps,2.8
+checks_revh,flat_setup_slack_ps,13.6
 checks_revh,lane_clock_insertion_ps,271.8
 checks_revh,lane_clock_skew_ps,22.3
 checks_revh,lane_utilization_percent,57.4
 checks_revh,scan_chains_passed,74
-checks_revh,slvt_percent,2.6
+checks_revh,slvt_percent,3.4
 checks_revh,top_clock_insertion_ps,733.9
 checks_revh,top_clock_skew_ps,41.3
 eme_lane,bench_swap_rounds_per_us,45.29
