@@ -787,3 +787,146 @@ One row for each run that reached a stage worth recording. Slack is at the slow 
      - 0
      - 44,753
      - 7,457
+   * - 069
+     - dcc5750
+     - eme_lane
+     - revision A, whole sign-off with --release (first release run of release 1.5, stopped by a restart of the machine), SIGNOFF PASS
+     - +128.6 / not timed
+     - 0
+     - +2.2
+     - 4 edges
+     - 0
+     - 43,364
+     - 7,329
+   * - 070
+     - dcc5750
+     - eme_top
+     - revision A, whole sign-off with --release (first release run of release 1.5, stopped by a restart of the machine), SIGNOFF PASS
+     - +59.9 / not timed
+     - 0
+     - +7.9
+     - 57 edges
+     - 0
+     - 40,587
+     - 7,373
+   * - 071
+     - dcc5750
+     - eme_lane, revision B
+     - whole sign-off with --release (first release run of release 1.5, stopped by a restart of the machine), SIGNOFF FAIL (frozen, goals: tool rows)
+     - +79.9 at 1.25 ns
+     - 0
+     - +2.2
+     - 4 edges
+     - 0
+     - 43,364
+     - 7,329
+   * - 072
+     - dcc5750
+     - eme_top, revision B
+     - whole sign-off with --release (first release run of release 1.5, stopped by a restart of the machine), SIGNOFF FAIL (frozen, levels, goals: tool rows)
+     - +40.9 at 1.25 ns
+     - 0
+     - +7.9
+     - 57 edges
+     - 0
+     - 40,587
+     - 7,373
+   * - 073
+     - dcc5750
+     - eme_lane, revision C
+     - whole sign-off with --release (first release run of release 1.5, stopped by a restart of the machine), SIGNOFF FAIL (design, bench, coverage, mutants, gatesim, power, ir, record: no testbench copy in the build)
+     - +13.0 at 1.1111 ns
+     - 0
+     - +1.5
+     - 4 edges (revision A's)
+     - 0
+     - 43,364
+     - 7,329
+   * - 074
+     - dcc5750
+     - eme_top, revision E
+     - whole sign-off with --release (first release run of release 1.5, stopped by a restart of the machine), SIGNOFF PASS
+     - +60.0
+     - 0
+     - +7.35
+     - 57 edges (revision A's)
+     - 0
+     - 40,686
+     - 7,381
+   * - 075
+     - dcc5750
+     - eme_top, revision F
+     - whole sign-off with --release (first release run of release 1.5, stopped by a restart of the machine), SIGNOFF FAIL (levels, record: lane run 073 failed)
+     - +27.8 at 1.1111 ns
+     - 0
+     - +5.9
+     - 57 edges (revision A's)
+     - 0
+     - 40,686
+     - 7,383
+   * - 076
+     - 37a9f23
+     - eme_lane
+     - revision A, whole sign-off with --release (second release run of release 1.5, stopped after revision E), SIGNOFF PASS
+     - +128.6 / not timed
+     - 0
+     - +2.2
+     - 4 edges
+     - 0
+     - 43,364
+     - 7,329
+   * - 077
+     - 37a9f23
+     - eme_top
+     - revision A, whole sign-off with --release (second release run of release 1.5, stopped after revision E), SIGNOFF PASS
+     - +59.9 / not timed
+     - 0
+     - +7.9
+     - 57 edges
+     - 0
+     - 40,587
+     - 7,373
+   * - 078
+     - 37a9f23
+     - eme_lane, revision B
+     - whole sign-off with --release (second release run of release 1.5, stopped after revision E), SIGNOFF FAIL (frozen, goals: tool rows)
+     - +79.9 at 1.25 ns
+     - 0
+     - +2.2
+     - 4 edges
+     - 0
+     - 43,364
+     - 7,329
+   * - 079
+     - 37a9f23
+     - eme_top, revision B
+     - whole sign-off with --release (second release run of release 1.5, stopped after revision E), SIGNOFF FAIL (frozen, levels, goals: tool rows)
+     - +40.9 at 1.25 ns
+     - 0
+     - +7.9
+     - 57 edges
+     - 0
+     - 40,587
+     - 7,373
+   * - 080
+     - 37a9f23
+     - eme_lane, revision C
+     - whole sign-off with --release (second release run of release 1.5, stopped after revision E), SIGNOFF PASS
+     - +13.0 at 1.1111 ns
+     - 0
+     - +1.5
+     - 4 edges (revision A's)
+     - 0
+     - 43,364
+     - 7,329
+   * - 081
+     - 37a9f23
+     - eme_top, revision E
+     - whole sign-off with --release (second release run of release 1.5, stopped after revision E), SIGNOFF PASS
+     - +60.0
+     - 0
+     - +7.35
+     - 57 edges (revision A's)
+     - 0
+     - 40,686
+     - 7,381
