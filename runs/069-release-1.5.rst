@@ -6,7 +6,7 @@ Release 1.5 is to be revisions A, E, F, G and H, signed off, with revision B as 
 The run of 2026-12-28
 ---------------------
 
-The first run, on a clean clone of commit dcc5750, started at 21:09 UTC with 120 GB free. Every build, equivalence check and the hand-off passed, and seven sign-offs ended before the machine was restarted during the eighth, which ended the run:
+The first run, on a clean clone of commit dcc5750, started at 21:09 UTC with 120 GB free. Every build, equivalence check and the hand-off passed, and seven sign-offs ended before the machine was restarted during the eighth, which ended the run. Its build folder went with the restart, so the figures here are those read from its reports while it ran:
 
 ::
 
@@ -18,12 +18,12 @@ The first run, on a clean clone of commit dcc5750, started at 21:09 UTC with 120
    eme_top_reve (run 074)    SIGNOFF PASS in 1431 s
    eme_top_revf (run 075)    SIGNOFF FAIL (levels, record) in 1478 s
 
-Revision C's lane sign-off reads revision C's testbench copy in ``build/revc/tb``, which the build step ``build-revc`` no longer made once revision C's top had left the run; the development build had the copy from before. On the empty build folder the lane's run failed every check that reads the testbench, on "there is no file build/revc/tb/eme_tb_pkg.sv", while its timing passed (+12.96 ps setup, +1.5 ps hold at 1.1111 ns). Revision F's top then failed its levels check, which reads that lane run's verdict, and its recorded power (12.128 mW against 589.34 mW), since the top's power adds the lane run's. Commit 37a9f23 has ``build-revc`` make the copy (``bench-revc``). Every other figure of the seven runs equalled the recorded one (120 compared), the project's checks that ran gave the README's figures, and every DEF was the signed-off one.
+Revision C's lane sign-off reads revision C's testbench copy in ``build/revc/tb``, which the build step ``build-revc`` no longer made once revision C's top had left the run; the development build had the copy from before. On the empty build folder the lane's run failed every check that reads the testbench, on "there is no file build/revc/tb/eme_tb_pkg.sv", while its timing passed (+12.96 ps setup, +1.5 ps hold at 1.1111 ns). Revision F's top then failed its levels check, which reads that lane run's verdict, and its recorded power (12.128 mW against 589.34 mW), since the top's power adds the lane run's. Commit 37a9f23 has ``build-revc`` make the copy (``bench-revc``). Every other figure of the seven runs equalled the recorded one (120 compared), the project's checks that ran gave the README's figures, and every DEF was the one that the second run's build gave (below).
 
 The run of 2026-12-29
 ---------------------
 
-The second run, on a clean clone of commit 37a9f23, started at 00:28:12 UTC with 120 GB free and was stopped at 05:09 UTC, after 4 hours 41 minutes, once the sign-off of revision E's top and its checks had ended. CI's command (``.ci/run``, at 4 threads, on another clean clone of the same commit, which passed) ran beside its first hour. On this machine the sign-off of a top took 3,325 to 3,582 s, against 1,431 to 1,585 s in the run of 2026-12-28, most of it in the DRC check (3,310 to 3,566 s), and a lane's took 1,607 to 2,093 s. At that pace the eleven sign-offs one after the other take about 8 hours, and the run would have ended after the machine's working time. The steps that ended:
+The second run, on a clean clone of commit 37a9f23, started at 00:28:12 UTC with 120 GB free and was stopped at 05:09 UTC, after 4 hours 41 minutes, once the sign-off of revision E's top and its checks had ended. CI's command (``.ci/run``, at 4 threads, on another clean clone of the same commit, which passed) ran beside its first hour. On this machine the sign-off of a top took 3,325 to 3,582 s, against 1,431 to 1,585 s in the run of 2026-12-28, its longest check, DRC, taking 3,310 to 3,566 s, and a lane's took 1,607 to 2,093 s. At that pace the eleven sign-offs one after the other take about 8 hours, and the run would have ended after the machine's working time. The steps that ended:
 
 ::
 
@@ -141,14 +141,14 @@ Every figure that ``runs/signoff.csv`` holds for the configurations that ended e
 Layouts
 -------
 
-Every DEF of the second run's clean build, as of the first's, equals by sha256 the one that the README's figures come from, and revision F's top the rebuilt one that the README names:
+Both clean builds gave the DEFs below. Where an earlier record gives a DEF's sha256 (the release records of releases 1.1 to 1.4, ``runs/058-revisions-g-h.rst`` and ``eco/revision_h.rst``), the DEF equals it, revision F's top the rebuilt one that the README names. No record gives the sha256 of the lanes of revisions G and H that runs 059 and 061 judged, so for those two the table shows only that both clean builds agree:
 
 .. list-table::
    :header-rows: 1
 
    * - Layout
      - sha256 of ``final.def`` (first 16 digits)
-     - Earlier runs on the same DEF that the README cites
+     - Earlier sign-offs of the same DEF
    * - ``eme_lane``, revisions A and B
      - f70892fa3eefc76c
      - 010, 012, 055 and 063
@@ -166,10 +166,10 @@ Every DEF of the second run's clean build, as of the first's, equals by sha256 t
      - none: run 054 read ef0be79c, which differs only in the order of one net's pins, and the sign-off of this DEF did not run
    * - ``eme_lane``, revision G
      - ac1e3d14b9775207
-     - 059 and 067
+     - not shown: no record gives the DEF of runs 059 and 067 by sha256
    * - ``eme_lane``, revision H
      - ff23c35d1e811fe8
-     - 061 and 068
+     - not shown: no record gives the DEF of runs 061 and 068 by sha256
    * - ``eme_top``, revision H
      - ff1258bb98bae93c
      - 065
